@@ -501,6 +501,8 @@ package rpm_tb_runs;
       int behind;
       int first [3];
       int credit_held [DESC_DEPTH];
+      int credit_out [PORTS][DESC_DEPTH];
+      int reuse [PORTS][3];
       int waiting;
       int streaming;
       longint beats_held;
@@ -561,6 +563,37 @@ package rpm_tb_runs;
       wait_complete(waiting, 5000.0, "full partition granted during a stream");
       wait_complete(streaming, 5000.0, "streaming request");
       wait_idle(5000.0, "tags grant during a stream");
+
+      // Completion to grant on every port. Each port's credit is out and three requests wait in its
+      // partition, so the grant after each returned credit waits for nothing else.
+      note("tags: completion to grant, every port's credit out with three requests waiting for each returned credit");
+      completion_grant_measured = 1'b1;
+      foreach (credit_out[port, index]) credit_out[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
+      for (int port = 0; port < PORTS; port++)
+        while (held_answers[port].size() < DESC_DEPTH) core_cycles(8);
+      foreach (reuse[port, index])
+        reuse[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4, 0, 40.0, 0, 1'b1);
+      foreach (reuse[port, index])
+        while (request_state[reuse[port][index]] != REQUEST_SENT) core_cycles(4);
+      #100.0;
+      for (int port = 0; port < PORTS; port++)
+        for (int index = 0; index < 3; index++) begin
+          if (request_transmitted[reuse[port][index]])
+            fail($sformatf("tags: request %0d beyond port %0d's credit was granted", reuse[port][index], port));
+          completion_grant_armed[port] = 1'b1;
+          release_one_held(port);
+          start = now_ns();
+          while (completion_grant_armed[port] && now_ns() - start < 2000.0) core_cycles(2);
+          if (completion_grant_armed[port])
+            fail($sformatf("tags: port %0d's returned credit was not granted again within 2000 ns", port));
+          completion_grant_armed[port] = 1'b0;
+          core_cycles(16);
+        end
+      note($sformatf("tags: %0d completions timed to their grant, worst %0d cycles", completion_grant_samples,
+                     completion_grant_worst));
+      foreach (reuse[port, index]) wait_transmitted(reuse[port][index], 2000.0, "tags completion to grant");
+      for (int port = 0; port < PORTS; port++) release_held(port);
+      wait_idle(10000.0, "tags completion to grant");
 
       // A request beyond credit fills its partition and holds s_axis. Its credit comes back when a link
       // reset flushes the three OUTs that tx_ready holds in the Tx buffer.
@@ -913,6 +946,10 @@ package rpm_tb_runs;
       int answered;
       int iso [6];
       int cut [PORTS];
+      int before_stop [3];
+      int stopped [9];
+      int neighbour [2];
+      int waited;
       logic [31:0] value;
       real start;
       watchdog_ns = 60000.0;
@@ -967,6 +1004,82 @@ package rpm_tb_runs;
       upstream_always_ready = 1'b1;
       wait_idle(5000.0, "link cases answer in buffer");
 
+      // Link clock stopped while the link is down and the core runs
+      note("link cases: port 2's link goes down with two answers held and an OUT queued, then its PHY stops the link clock");
+      background_ports = 8'b1101_1011;
+      before_stop[0] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
+      before_stop[1] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
+      while (held_answers[2].size() < 2) core_cycles(8);
+      tx_ready_mode[2] = READY_HELD_LOW;
+      before_stop[2] = request(2, 1024, CLASS_BULK);
+      while (request_state[before_stop[2]] != REQUEST_SENT) core_cycles(4);
+      #300.0;
+      request_reset(RESET_LINK_HOLD, 2);
+      #(8 * LINK_PERIOD_NS);
+      link_clock_stopped[2] = 1'b1;
+      note("link cases: port 2's link clock stopped; requests to it must end with link-reset completions");
+      foreach (stopped[index]) begin
+        stopped[index] = request(2, (index % 3 == 1) ? 1024 : 0, CLASS_BULK, 1'b0, index % 3 != 1, ANSWER_FINAL, 16);
+        if (index % 3 == 2) #150.0;
+      end
+      neighbour[0] = request(3, 64, CLASS_BULK);
+      neighbour[1] = request(3, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
+      foreach (before_stop[index]) wait_complete(before_stop[index], 5000.0, "request ended with port 2's clock stopped");
+      foreach (stopped[index]) wait_complete(stopped[index], 5000.0, "request to port 2 with its clock stopped");
+      foreach (before_stop[index]) expect_status(before_stop[index], STATUS_LINK_RESET, "request outstanding when port 2 went down");
+      foreach (stopped[index]) expect_status(stopped[index], STATUS_LINK_RESET, "request to port 2 with its clock stopped");
+      foreach (neighbour[index]) wait_complete(neighbour[index], 3000.0, "port 3 beside the stopped port 2");
+      foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 3 beside the stopped port 2");
+      read_register(port_register(REG_PORT_STATUS, 2), value);
+      if (value[0]) fail("PORT_STATUS shows port 2 up with its link clock stopped");
+      #1000.0;
+
+      // Restart the clock for the shortest legal reset before the link comes back
+      note("link cases: port 2's link clock runs again, and its link reset ends 4 link cycles later");
+      link_clock_stopped[2] = 1'b0;
+      tx_ready_mode[2] = READY_ALWAYS;
+      #(4 * LINK_PERIOD_NS);
+      request_reset(RESET_LINK_RELEASE, 2);
+      expect_port_back(2, "port 2 after its link clock stopped");
+
+      // Core reset while one port's link clock is stopped
+      note("link cases: core reset in mid-traffic while port 5's link is down and its link clock stopped");
+      background_ports = 8'b1101_1111;
+      request_reset(RESET_LINK_HOLD, 5);
+      #(8 * LINK_PERIOD_NS);
+      link_clock_stopped[5] = 1'b1;
+      #300.0;
+      core_reset(10);
+      waited = 0;
+      while (!s_axis_ready_seen && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!s_axis_ready_seen) fail("s_axis_tready still low 400 cycles after a core reset with port 5's link clock stopped");
+      note($sformatf("link cases: s_axis_tready high %0d core cycles after the core reset, port 5's link clock stopped",
+                     waited));
+      expect_register(port_register(REG_PORT_STATUS, 5), port_status(DESC_DEPTH, PORT_BEAT_CREDIT, 1'b0),
+                      "PORT_STATUS of port 5 after the core reset with its link clock stopped");
+      foreach (stopped[index])
+        stopped[index] = request(5, (index % 3 == 1) ? 1024 : 0, CLASS_BULK, 1'b0, index % 3 != 1, ANSWER_FINAL, 16);
+      neighbour[0] = request(4, 64, CLASS_BULK);
+      neighbour[1] = request(4, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
+      foreach (stopped[index]) wait_complete(stopped[index], 5000.0, "request to port 5 after the core reset");
+      foreach (stopped[index]) expect_status(stopped[index], STATUS_LINK_RESET, "request to port 5 after the core reset");
+      foreach (neighbour[index]) wait_complete(neighbour[index], 3000.0, "port 4 after the core reset");
+      foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 4 after the core reset");
+      for (int port = 0; port < PORTS; port++)
+        if (port != 5 && !rx_credit_seen[port])
+          fail($sformatf("rx_credit of port %0d low after the core reset with port 5's link clock stopped", port));
+      #500.0;
+      note("link cases: port 5's link clock runs again, and its link reset ends 4 link cycles later");
+      link_clock_stopped[5] = 1'b0;
+      #(4 * LINK_PERIOD_NS);
+      request_reset(RESET_LINK_RELEASE, 5);
+      expect_port_back(5, "port 5 after the core reset with its clock stopped");
+      background_ports = '0;
+      wait_idle(10000.0, "link cases stopped link clocks");
+
       // Core reset in the middle of an Rx packet
       note("link cases: core reset while every port is in the middle of a 264-word packet");
       foreach (cut[port]) cut[port] = device_packet(port, 264, TYPE_DP, ADDRESS_BULK_DATA);
@@ -983,6 +1096,27 @@ package rpm_tb_runs;
         void'(device_packet(port, 4));
       end
       wait_idle(5000.0, "link cases after the core reset");
+    endtask
+
+    // Wait for a port's link to come back, then send it requests both ways and a device packet
+    task automatic expect_port_back(int port, string what);
+      int recovered [3];
+      logic [31:0] value;
+      real start;
+      start = now_ns();
+      do read_register(port_register(REG_PORT_STATUS, port), value);
+      while (!value[0] && now_ns() - start < 1000.0);
+      if (!value[0]) fail($sformatf("%s: not up 1000 ns after its link reset", what));
+      start = now_ns();
+      while (!rx_credit_seen[port] && now_ns() - start < 1000.0) core_cycles(4);
+      if (!rx_credit_seen[port]) fail($sformatf("%s: rx_credit low 1000 ns after its link reset", what));
+      recovered[0] = request(port, 64, CLASS_BULK);
+      recovered[1] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
+      recovered[2] = request(port, 1024, CLASS_BULK);
+      void'(device_packet(port, 12, TYPE_DP, ADDRESS_BULK_DATA));
+      foreach (recovered[index]) wait_complete(recovered[index], 3000.0, what);
+      foreach (recovered[index]) expect_status(recovered[index], STATUS_GOOD, what);
+      note($sformatf("%s: link up, rx_credit high and three requests completed good", what));
     endtask
 
     // Scenarios of the protocol models, at the block's real sizes
