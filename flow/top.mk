@@ -1,4 +1,4 @@
-# rpm_top flow through placement, and the early sign-off of both levels
+# rpm_top flow to GDS, and the early sign-off of both levels
 
 include flow/common/orfs.mk
 
@@ -12,19 +12,25 @@ TOP_RTL = rtl/common/rpm_pkg.sv \
   $(sort $(wildcard rtl/slice/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 
-# The slice abstract is taken from the slice's power grid database
-TOP_SLICE_DB ?= build/rpm_slice/2_4_pdn.odb
+# Hand-off views of the routed slice
+SLICE_VIEWS ?= build/rpm_slice
+TOP_SLICE_LEF = $(SLICE_VIEWS)/rpm_slice.lef
+TOP_SLICE_GDS = $(SLICE_VIEWS)/6_final.gds
 
-TOP_OPENROAD = openroad -exit -no_init -threads 4
+# The thread count is pinned, because placement and routing repeat exactly
+# only at a fixed count.
+TOP_THREADS = 8
+TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
-  TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(TOP_BUILD)/rpm_slice.lef) \
+  TOP_SDC=$(abspath $(TOP_SDC)) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)'
 
 # Environment of the own stages
 TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
-  ASAP7_DIR=$(ASAP7_DIR) TOP_SLICE_DB=$(TOP_SLICE_DB) \
-  TOP_SS_LIBS='$(STDCELL_SS_LIBS) $(TOP_SRAM_LIBS)' \
+  ASAP7_DIR=$(ASAP7_DIR) QT_QPA_PLATFORM=offscreen \
+  TOP_SS_LIBS='$(STDCELL_SS_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_SS.lib' \
+  TOP_FF_LIBS='$(STDCELL_FF_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_FF.lib' \
   DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)'
 
 # Write a stage's input hash, and touch it only when the hash changes, so
@@ -45,13 +51,6 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Slice abstract
-$(TOP_BUILD)/1_0_abstract.hash: $(TOP_SLICE_DB) $(TOP_FLOW)/1_0_abstract.tcl FORCE
-	$(top_hash)
-
-$(TOP_BUILD)/rpm_slice.lef: $(TOP_BUILD)/1_0_abstract.hash
-	$(call top_stage_run,1_0_abstract)
-
 # Synthesis of the top's own logic, the slices as black boxes
 $(TOP_BUILD)/1_synth.hash: $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl flow/common/orfs.mk FORCE
 	$(top_hash)
@@ -61,7 +60,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	$(TOP_ORFS_MAKE) $(abspath $(TOP_RESULTS))/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/rpm_slice.lef
+$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.v $(TOP_SLICE_LEF)
 	$(TOP_ORFS_MAKE) synth
 	cp $(TOP_RESULTS)/1_synth.odb $@.new
 	mv $@.new $@
@@ -78,16 +77,93 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
 	$$(call top_stage_run,$(1))
 endef
 
+TOP_TIMING = $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_SDC) \
+  $(SLICE_VIEWS)/rpm_slice_SS.lib $(SLICE_VIEWS)/rpm_slice_FF.lib
+
 $(eval $(call top_stage,2_1_floorplan,1_synth))
 $(eval $(call top_stage,2_2_macros,2_1_floorplan))
 $(eval $(call top_stage,2_3_pins,2_2_macros))
 $(eval $(call top_stage,2_4_pdn,2_3_pins))
-$(eval $(call top_stage,3_1_gpl,2_4_pdn,$(TOP_FLOW)/timing.tcl $(TOP_SDC)))
-$(eval $(call top_stage,3_2_dpl,3_1_gpl,$(TOP_FLOW)/timing.tcl $(TOP_SDC)))
+$(eval $(call top_stage,2_5_scan,2_4_pdn))
+$(eval $(call top_stage,3_1_gpl,2_5_scan,$(TOP_TIMING)))
+$(eval $(call top_stage,3_2_spares,3_1_gpl,$(TOP_FLOW)/clocks.tcl))
+$(eval $(call top_stage,3_3_dpl,3_2_spares))
+$(eval $(call top_stage,3_4_stitch,3_3_dpl,$(TOP_FLOW)/clocks.tcl))
+
+# Placed timing at both corners and the grant loop estimate
+$(TOP_BUILD)/3_5_report.log: $(TOP_BUILD)/3_4_stitch.odb $(TOP_FLOW)/3_5_report.tcl $(TOP_FLOW)/settings.tcl $(TOP_TIMING)
+	$(call top_stage_run,3_5_report)
+	cp $(TOP_BUILD)/logs/3_5_report.log $@
 
 .PHONY: floorplan-top place-top
-floorplan-top: $(TOP_BUILD)/2_4_pdn.odb
-place-top: $(TOP_BUILD)/3_2_dpl.odb
+floorplan-top: $(TOP_BUILD)/2_5_scan.odb
+place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
+
+# Clock trees, repair and routing, each from the database before it
+$(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_FLOW)/reports.tcl $(TOP_TIMING)))
+$(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING)))
+$(eval $(call top_stage,5_1_grt,4_2_repair,$(TOP_TIMING)))
+$(eval $(call top_stage,5_2_route,5_1_grt))
+$(eval $(call top_stage,6_final,5_2_route,$(TOP_TIMING)))
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+# Congestion map of the global route. The heat map is filled only in a GUI
+# session, which stays open on an error, hence the time limit.
+$(TOP_BUILD)/reports/congestion.csv: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/5_1_congestion.tcl
+	@mkdir -p $(@D) $(TOP_BUILD)/logs
+	@echo "== rpm_top 5_1_congestion"
+	@set -o pipefail; $(TOP_STAGE_ENV) TOP_HEATMAP=$@.new timeout 1200 \
+	  openroad -gui -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/5_1_congestion.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/5_1_congestion.log
+	mv $@.new $@
+
+runs/img/rpm_top_congestion.png: $(TOP_BUILD)/reports/congestion.csv flow/slice/congestion_map.py
+	@mkdir -p $(@D)
+	python3 flow/slice/congestion_map.py $< $@
+
+# Final timing at both corners with the extracted parasitics
+$(TOP_BUILD)/6_report.log: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/6_report.tcl $(TOP_FLOW)/settings.tcl $(TOP_TIMING)
+	$(call top_stage_run,6_report)
+	cp $(TOP_BUILD)/logs/6_report.log $@
+
+# Stream the GDS with KLayout, merging the routed slice. The kit ships no
+# layout for the fakeregfile, whose cells stay empty under GDS_ALLOW_EMPTY.
+# The layer map finds its LEF files relative to the DEF, so the technology
+# file is written beside it.
+TOP_GDS_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_SLICE_LEF)
+TOP_GDS_IN = $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(TOP_SLICE_GDS)
+
+$(TOP_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_GDS)
+	@echo "== rpm_top 6_gds"
+	@set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rpm_top \
+	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_IN)" -rd seal_file= \
+	  -rd out_file=$(TOP_BUILD)/6_final.new.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
+	@if grep -iE 'warning.*via|not found|unknown' $(TOP_BUILD)/logs/6_gds.log; then \
+	  echo "FAIL: the stream lost shapes"; exit 1; fi
+	mv $(TOP_BUILD)/6_final.new.gds $@
+
+.PHONY: route-top
+route-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_report.log
+
+# Layout pictures of the placed and the routed top
+define top_image
+runs/img/rpm_top_$(1).png: $(TOP_BUILD)/$(2).odb $(TOP_FLOW)/image.tcl
+	@mkdir -p $$(@D)
+	@echo "== image of $(2).odb"
+	@$(TOP_STAGE_ENV) TOP_IMAGE_DB=$$< TOP_IMAGE=$$@ $$(TOP_OPENROAD) $(TOP_FLOW)/image.tcl
+endef
+$(eval $(call top_image,placed,3_4_stitch))
+$(eval $(call top_image,routed,6_final))
+
+.PHONY: images-top
+images-top: runs/img/rpm_top_placed.png runs/img/rpm_top_routed.png runs/img/rpm_top_congestion.png
 
 # Early sign-off: the slice on its placed database, the top on its netlist
 .PHONY: early-slice early-top

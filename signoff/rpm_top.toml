@@ -18,7 +18,7 @@ sdc = ["flow/sdc/rpm_top.shift.sdc"]
 # The port slice, hardened once and placed four times
 [[macro]]
 name = "rpm_slice"
-lef = "build/flow_top/rpm_slice.lef"
+lef = "build/rpm_slice/rpm_slice.lef"
 gds = "build/rpm_slice/6_final.gds"
 lib = { slow = "build/rpm_slice/rpm_slice_SS.lib", typical = "build/rpm_slice/rpm_slice_TT.lib", fast = "build/rpm_slice/rpm_slice_FF.lib" }
 

@@ -17,8 +17,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/top/synth_canonicalize.tcl
 TOP_SDC ?= $(PROJECT_ROOT)/flow/sdc/rpm_top.func.sdc
 export SDC_FILE = $(TOP_SDC)
 
-# The slice abstract comes from the slice's own power grid database
-SLICE_LEF ?= $(PROJECT_ROOT)/build/flow_top/rpm_slice.lef
+# Abstract of the routed slice
+SLICE_LEF ?= $(PROJECT_ROOT)/build/rpm_slice/rpm_slice.lef
 export ADDITIONAL_LEFS = $(TOP_SRAM_LEFS) $(SLICE_LEF)
 
 # The front end resolves every module under the black-box slice, so the

@@ -33,10 +33,64 @@ set m8_strap {1.6 1.6 10.8 2.0}
 set m9_strap {1.6 1.6 10.8 2.0}
 set slice_grid_halo 0.5
 
+# Scan
+set first_top_chain 32
+set core_chains 7
+set max_chain_length 1000
+set sync_first_stage_pattern {*_sync.stage1*}
+
 # Placement and reports
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set place_padding 1
+set setup_margin 10
+set repair_utilization 70
 set arbiter_pattern *arbiter*
 set grant_loop_reserve 250
+set grant_loop_parts {
+    grant {*u_arbiter.grant_* *u_arbiter.eligible_q* *u_arbiter.after_last* *u_arbiter.pending_*}
+    {credit update} {*u_arbiter.request_credit* *u_arbiter.beat_credit* *u_arbiter.charge_*}
+    {free-tag choice} {*u_arbiter.candidate_* *u_arbiter.pool* *u_arbiter.pick_* *u_arbiter.use_slot* *u_arbiter.free_count*}
+}
+
+# Spares. The arbiter's round-robin pick (the pointer, the eligibility
+# register and the granted port) gets clusters of its own, because the
+# periodic-first change lands there.
+set spare_ratio 0.03
+set spare_pitch 14.0
+set spare_radius 15.0
+set spare_spread 3.0
+set spare_mix {NAND2x1 NOR2x1 INVx1 SDFHx1 AOI21x1 OAI21x1 AO22x1 NAND2x1 SDFHx1 NOR2x1 INVx1 AO22x1}
+set spare_vt L
+set spare_dense_patterns {*u_arbiter.after_last* *u_arbiter.eligible_q* *u_arbiter.grant_port*}
+set spare_dense_clusters 3
+
+# Clock tree
+set min_clock_layer M4
+set clock_wire_layer M5
+set macro_clock_pins {clk rclk wclk}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 16
+set clock_cluster_diameter 12
+set clock_buffer_reach 20
+# Mean core_clk insertion inside the routed slice at SS, which its models
+# carry in their arcs
+set slice_insertion 364
+
+# Repair after the clock tree, with the delay cells freed for hold alone
+set hold_margin 10
+set hold_buffer_percent 30
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
+
+# Fill in each Vt flavour, since a filler must match the implant of its
+# neighbours
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Pictures
+set image_width 1200

@@ -1,4 +1,4 @@
-# Slow-corner timing setup
+# Slow-corner timing setup, the slices by their SS model
 
 foreach lib $::env(TOP_SS_LIBS) {
     read_liberty $lib

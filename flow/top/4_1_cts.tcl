@@ -1,0 +1,192 @@
+# rpm_top clock trees
+
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/reports.tcl
+set build $::env(TOP_BUILD)
+read_db $build/3_4_stitch.odb
+
+# Build at SS alone. With the fast corner loaded too, the tree builder
+# picks a dummy load from its Liberty that has no master (CTS-0118).
+source $::env(TOP_FLOW)/timing.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Estimate clock wires on M5, where the tree is routed. The platform's
+# default clock wire is about 2.5 times as resistive.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off their nets. The tree builder would give the
+# macros a tree of their own, clocked apart from the registers. The slices
+# stay on it, because the tree builder balances a macro sink by the
+# insertion that its model gives.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rpm_slice"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no clock net"
+        }
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "took [llength $macro_clocks] SRAM clock pins off the tree"
+
+# Build the trees of core_clk, axil_clk and the link clocks
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Collect the macro keep-outs
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round($sram_halo * $dbu)}]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# Move each tree buffer that stands far from its loads to their centre,
+# as in the slice, where the tree builder put branch buffers beside a
+# macro up to 100 um from the cluster that they drive. A centre on a macro
+# is left alone, and so is a buffer with one load, whose wire would only
+# move upstream.
+set reach [expr {round($clock_buffer_reach * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+    }
+    if {$loads < 2} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    lassign [$output getAvgXY] found x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach} {
+        continue
+    }
+    set blocked 0
+    foreach box $keepouts {
+        lassign $box left bottom right top
+        if {$centre_x > $left && $centre_x < $right && $centre_y > $bottom && $centre_y < $top} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        continue
+    }
+    puts [format "moving %-36s %5.1f um to the centre of its %d loads" [$inst getName] \
+        [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}] $loads]
+    $inst setLocation [expr {$centre_x - [[$inst getMaster] getWidth] / 2}] $centre_y
+    incr moved
+}
+puts "moved $moved tree buffers"
+
+# Follow a net back through tree buffers alone to its port
+proc ungated_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    set next [[$inst findITerm A] getNet]
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Collect the leaf nets of each ungated register tree with their drivers
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$driver eq "" || $flops == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set root [ungated_root $net]
+    if {$root ne ""} {
+        lassign [$driver getLocation] x y
+        dict lappend leaves $root [list $net $x $y]
+    }
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own clock, so that
+# the macro is clocked with the registers around it
+foreach entry $macro_clocks {
+    lassign $entry iterm root
+    if {![dict exists $leaves $root]} {
+        error "no register leaf of $root for [[$iterm getInst] getName]"
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
+        }
+    }
+    lassign $best net distance
+    $iterm connect $net
+    puts [format "%-40s %-5s on %-40s %6.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [expr {$distance / double($dbu)}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+check_placement -verbose
+
+# Report the trees with propagated clocks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees
+report_corners cts
+report_cells cts
+report_grant_loop cts
+
+write_db $build/4_1_cts.odb

@@ -1,0 +1,37 @@
+# rpm_top timing repair after the clock trees
+
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/reports.tcl
+set build $::env(TOP_BUILD)
+read_db $build/4_1_cts.odb
+
+# Read the constraints with the trees built, so that every port delay
+# counts from its clock's mean arrival at the registers
+set ::clock_tree_built 1
+source $::env(TOP_FLOW)/corners.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_corners cts
+
+# Repair slew and capacitance, then setup at SS and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
+    -max_buffer_percent $hold_buffer_percent
+
+# Legalize the new cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners repair
+report_clock_trees
+report_cells repair
+report_grant_loop repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+write_db $build/4_2_repair.odb
