@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include flow/top.mk
 -include model/model.mk
 -include tb/bench.mk
+-include flow/scan.mk
 
 .PHONY: all
 all: ci-flow-slice
