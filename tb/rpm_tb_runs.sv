@@ -1032,7 +1032,7 @@ package rpm_tb_runs;
       foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 3 beside the stopped port 2");
       read_register(port_register(REG_PORT_STATUS, 2), value);
       if (value[0]) fail("PORT_STATUS shows port 2 up with its link clock stopped");
-      #1000.0;
+      #400.0;
 
       // Restart the clock for the shortest legal reset before the link comes back
       note("link cases: port 2's link clock runs again, and its link reset ends 4 link cycles later");
@@ -1056,8 +1056,8 @@ package rpm_tb_runs;
         waited++;
       end
       if (!s_axis_ready_seen) fail("s_axis_tready still low 400 cycles after a core reset with port 5's link clock stopped");
-      note($sformatf("link cases: s_axis_tready high %0d core cycles after the core reset, port 5's link clock stopped",
-                     waited));
+      else note($sformatf("link cases: s_axis_tready high %0d core cycles after the core reset, port 5's link clock stopped",
+                          waited));
       expect_register(port_register(REG_PORT_STATUS, 5), port_status(DESC_DEPTH, PORT_BEAT_CREDIT, 1'b0),
                       "PORT_STATUS of port 5 after the core reset with its link clock stopped");
       foreach (stopped[index])
@@ -1071,7 +1071,7 @@ package rpm_tb_runs;
       for (int port = 0; port < PORTS; port++)
         if (port != 5 && !rx_credit_seen[port])
           fail($sformatf("rx_credit of port %0d low after the core reset with port 5's link clock stopped", port));
-      #500.0;
+      #200.0;
       note("link cases: port 5's link clock runs again, and its link reset ends 4 link cycles later");
       link_clock_stopped[5] = 1'b0;
       #(4 * LINK_PERIOD_NS);
