@@ -608,6 +608,13 @@ module rpm_tb;
           link_reset_end(reset_port);
         end
 
+        // Release a link reset while its clock is stopped, between core edges
+        RESET_LINK_RELEASE_STOPPED: begin
+          @(negedge core_clk);
+          link_rst_n[reset_port] = 1'b1;
+          link_reset_end(reset_port);
+        end
+
         default: begin
           for (int port = 0; port < PORTS; port++) begin
             wait_link_negedge(port);

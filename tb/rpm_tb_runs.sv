@@ -947,6 +947,7 @@ package rpm_tb_runs;
       int iso [6];
       int cut [PORTS];
       int before_stop [3];
+      int cut_by_stop;
       int stopped [9];
       int neighbour [2];
       int waited;
@@ -1005,7 +1006,7 @@ package rpm_tb_runs;
       wait_idle(5000.0, "link cases answer in buffer");
 
       // Link clock stopped while the link is down and the core runs
-      note("link cases: port 2's link goes down with two answers held and an OUT queued, then its PHY stops the link clock");
+      note("link cases: port 2's link goes down inside an Rx packet, with two answers held and an OUT queued, then its PHY stops the link clock");
       background_ports = 8'b1101_1011;
       before_stop[0] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
       before_stop[1] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
@@ -1013,7 +1014,9 @@ package rpm_tb_runs;
       tx_ready_mode[2] = READY_HELD_LOW;
       before_stop[2] = request(2, 1024, CLASS_BULK);
       while (request_state[before_stop[2]] != REQUEST_SENT) core_cycles(4);
-      #300.0;
+      cut_by_stop = device_packet(2, 264, TYPE_DP, ADDRESS_BULK_DATA);
+      start = now_ns();
+      while (!(rx_current[2] == cut_by_stop && rx_word_index[2] >= 100) && now_ns() - start < 3000.0) core_cycles(2);
       request_reset(RESET_LINK_HOLD, 2);
       #(8 * LINK_PERIOD_NS);
       link_clock_stopped[2] = 1'b1;
@@ -1041,6 +1044,20 @@ package rpm_tb_runs;
       #(4 * LINK_PERIOD_NS);
       request_reset(RESET_LINK_RELEASE, 2);
       expect_port_back(2, "port 2 after its link clock stopped");
+
+      // Link reset released before the clock returns
+      note("link cases: port 7's link reset ends while its link clock is stopped, and the clock returns 300 ns later");
+      background_ports = 8'b0111_1111;
+      request_reset(RESET_LINK_HOLD, 7);
+      #(8 * LINK_PERIOD_NS);
+      link_clock_stopped[7] = 1'b1;
+      #200.0;
+      request_reset(RESET_LINK_RELEASE_STOPPED, 7);
+      #300.0;
+      read_register(port_register(REG_PORT_STATUS, 7), value);
+      if (value[0]) fail("PORT_STATUS shows port 7 up before its link clock returned");
+      link_clock_stopped[7] = 1'b0;
+      expect_port_back(7, "port 7 after its link clock returned");
 
       // Core reset while one port's link clock is stopped
       note("link cases: core reset in mid-traffic while port 5's link is down and its link clock stopped");
