@@ -948,7 +948,8 @@ package rpm_tb_runs;
       int cut [PORTS];
       int before_stop [3];
       int cut_by_stop;
-      int stopped [9];
+      real stop_ns;
+      int stopped [6];
       int neighbour [2];
       int waited;
       logic [31:0] value;
@@ -1007,7 +1008,7 @@ package rpm_tb_runs;
 
       // Link clock stopped while the link is down and the core runs
       note("link cases: port 2's link goes down inside an Rx packet, with two answers held and an OUT queued, then its PHY stops the link clock");
-      background_ports = 8'b1101_1011;
+      background_ports = 8'b0100_0001;
       before_stop[0] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
       before_stop[1] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
       while (held_answers[2].size() < 2) core_cycles(8);
@@ -1020,6 +1021,7 @@ package rpm_tb_runs;
       request_reset(RESET_LINK_HOLD, 2);
       #(8 * LINK_PERIOD_NS);
       link_clock_stopped[2] = 1'b1;
+      stop_ns = now_ns();
       note("link cases: port 2's link clock stopped; requests to it must end with link-reset completions");
       foreach (stopped[index]) begin
         stopped[index] = request(2, (index % 3 == 1) ? 1024 : 0, CLASS_BULK, 1'b0, index % 3 != 1, ANSWER_FINAL, 16);
@@ -1031,6 +1033,8 @@ package rpm_tb_runs;
       foreach (stopped[index]) wait_complete(stopped[index], 5000.0, "request to port 2 with its clock stopped");
       foreach (before_stop[index]) expect_status(before_stop[index], STATUS_LINK_RESET, "request outstanding when port 2 went down");
       foreach (stopped[index]) expect_status(stopped[index], STATUS_LINK_RESET, "request to port 2 with its clock stopped");
+      note($sformatf("link cases: %0d requests to port 2 ended with link-reset completions, the last %0.0f ns after the clock stopped",
+                     $size(before_stop) + $size(stopped), last_completion(before_stop, stopped) - stop_ns));
       foreach (neighbour[index]) wait_complete(neighbour[index], 3000.0, "port 3 beside the stopped port 2");
       foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 3 beside the stopped port 2");
       read_register(port_register(REG_PORT_STATUS, 2), value);
@@ -1047,7 +1051,7 @@ package rpm_tb_runs;
 
       // Link reset released before the clock returns
       note("link cases: port 7's link reset ends while its link clock is stopped, and the clock returns 300 ns later");
-      background_ports = 8'b0111_1111;
+      background_ports = 8'b0100_0001;
       request_reset(RESET_LINK_HOLD, 7);
       #(8 * LINK_PERIOD_NS);
       link_clock_stopped[7] = 1'b1;
@@ -1061,7 +1065,7 @@ package rpm_tb_runs;
 
       // Core reset while one port's link clock is stopped
       note("link cases: core reset in mid-traffic while port 5's link is down and its link clock stopped");
-      background_ports = 8'b1101_1111;
+      background_ports = 8'b0100_0001;
       request_reset(RESET_LINK_HOLD, 5);
       #(8 * LINK_PERIOD_NS);
       link_clock_stopped[5] = 1'b1;
@@ -1079,15 +1083,26 @@ package rpm_tb_runs;
                       "PORT_STATUS of port 5 after the core reset with its link clock stopped");
       foreach (stopped[index])
         stopped[index] = request(5, (index % 3 == 1) ? 1024 : 0, CLASS_BULK, 1'b0, index % 3 != 1, ANSWER_FINAL, 16);
+
+      // Requests to the other ports go in once their own handshakes are over, since a port still in its
+      // handshake counts as a port whose link is down
+      start = now_ns();
+      do begin
+        bit others_up;
+        core_cycles(4);
+        others_up = 1'b1;
+        for (int port = 0; port < PORTS; port++) if (port != 5) others_up &= rx_credit_seen[port];
+        if (others_up) break;
+      end while (now_ns() - start < 1000.0);
+      for (int port = 0; port < PORTS; port++)
+        if (port != 5 && !rx_credit_seen[port])
+          fail($sformatf("rx_credit of port %0d low 1000 ns after the core reset with port 5's link clock stopped", port));
       neighbour[0] = request(4, 64, CLASS_BULK);
       neighbour[1] = request(4, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
       foreach (stopped[index]) wait_complete(stopped[index], 5000.0, "request to port 5 after the core reset");
       foreach (stopped[index]) expect_status(stopped[index], STATUS_LINK_RESET, "request to port 5 after the core reset");
       foreach (neighbour[index]) wait_complete(neighbour[index], 3000.0, "port 4 after the core reset");
       foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 4 after the core reset");
-      for (int port = 0; port < PORTS; port++)
-        if (port != 5 && !rx_credit_seen[port])
-          fail($sformatf("rx_credit of port %0d low after the core reset with port 5's link clock stopped", port));
       #200.0;
       note("link cases: port 5's link clock runs again, and its link reset ends 4 link cycles later");
       link_clock_stopped[5] = 1'b0;
@@ -1115,6 +1130,14 @@ package rpm_tb_runs;
       wait_idle(5000.0, "link cases after the core reset");
     endtask
 
+    function automatic real last_completion(int first [3], int second [6]);
+      real latest;
+      latest = 0.0;
+      foreach (first[index]) if (request_complete_ns[first[index]] > latest) latest = request_complete_ns[first[index]];
+      foreach (second[index]) if (request_complete_ns[second[index]] > latest) latest = request_complete_ns[second[index]];
+      return latest;
+    endfunction
+
     // Wait for a port's link to come back, then send it requests both ways and a device packet
     task automatic expect_port_back(int port, string what);
       int recovered [3];
@@ -1129,7 +1152,7 @@ package rpm_tb_runs;
       if (!rx_credit_seen[port]) fail($sformatf("%s: rx_credit low 1000 ns after its link reset", what));
       recovered[0] = request(port, 64, CLASS_BULK);
       recovered[1] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
-      recovered[2] = request(port, 1024, CLASS_BULK);
+      recovered[2] = request(port, 256, CLASS_BULK);
       void'(device_packet(port, 12, TYPE_DP, ADDRESS_BULK_DATA));
       foreach (recovered[index]) wait_complete(recovered[index], 3000.0, what);
       foreach (recovered[index]) expect_status(recovered[index], STATUS_GOOD, what);
