@@ -26,7 +26,7 @@ FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_")
 FLOP_DELAY_NS = 0.05
 KNOWN_COMPILE_MESSAGE = re.compile(r"sorry: ifnone with an edge-sensitive path is not supported")
 PATTERN_BITS = 128
-TOOL_SECONDS = 1200
+TOOL_SECONDS = 1800
 
 
 class Failure(Exception):
