@@ -9,6 +9,7 @@ SHELL := /bin/bash
 -include model/model.mk
 -include tb/bench.mk
 -include flow/scan.mk
+-include flow/targets.mk
 
 .PHONY: all
 all: ci-flow-slice
