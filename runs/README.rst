@@ -99,3 +99,13 @@ estimates. A record of each run stands beside this table.
      -
      -
      -
+   * - 009
+     - slice, routed, first full sign-off run
+     - ``c633004``
+     - GDS, ``signoff run``
+     - +169.3
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 5,475 um2

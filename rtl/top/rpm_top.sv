@@ -192,9 +192,6 @@ module rpm_top (
     .rst_n     (axil_rst_sync_n)
   );
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = '0;
-
   // Switch ports of the slices
 
   logic [7:0]        dn_valid;
@@ -215,9 +212,7 @@ module rpm_top (
   logic [7:0][1:0]   up_status;
   logic [7:0]        link_up;
   logic [7:0]        cfg_timeout;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][7:0]   slice_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Port slices
 
@@ -500,6 +495,11 @@ module rpm_top (
     .scan_in          (scan_in[31:24]),
     .scan_out         (slice_scan_out[3])
   );
+
+  // Bring each slice chain straight out; the top's own chains on the upper
+  // eight bits are stitched by placement
+  assign scan_out[31:0]  = slice_scan_out;
+  assign scan_out[39:32] = '0;
 
   // Downstream staging
 
