@@ -13,11 +13,16 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 **Status: not signed off.** What is done: the specification with its design
 review, the Murphi models of the tag and credit protocol, the reference model,
 the full-size RTL of both levels (`DESC_DEPTH` 8), the self-checking bench with
-eleven runs that all pass, mutants of both levels, the four-state reset check,
-constraints of both levels in both modes, and the flow of both levels through
-placement. What is open: clock trees, routing, GDS, the slice's abstract and
-timing models, scan shift simulation, flat timing, coverage in CI, the
-`signoff` runs of whole levels, `make signoff`, RTL freeze, and stepping B0.
+eleven runs that all pass (with the completion-to-grant assertion and the
+stopped-link-clock cases), mutants of both levels, the four-state reset check,
+constraints of both levels in both modes, the slice routed to GDS with its
+abstract and timing models at SS, TT and FF, and the slice's first full
+`signoff` run (run 009: 23 checks pass; gatesim, structure, crossings,
+electrical and record fail). Scripts exist for the scan shift simulation, the
+clock-tree report, flat timing and the targets that `signoff` does not
+measure, not yet run on a routed top. What is open: the top's clock tree,
+routing and GDS, the top's `signoff` run, the slice's slew ECO, flat timing
+figures, coverage in CI, `make signoff`, RTL freeze, and stepping B0.
 
 The picture shows the placed slice of run 007 (blue: SRAMs, grey: cell
 density), drawn by `make picture-slice`.
@@ -32,9 +37,9 @@ views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz, setup uncertainty 35 ps | slice placed WNS +190.2 ps, TNS 0 | 007 |
+| core clock | 850 MHz, setup uncertainty 35 ps | slice routed WNS +169.3 ps, TNS 0 (`signoff`) | 009 at `c633004` |
 | core clock, top | 850 MHz | top placed WNS +125.2 ps, TNS 0 (slices as abstracts) | 005 |
-| hold | no negative slack at FF | not measured (no clock tree yet) | |
+| hold | no negative slack at FF | slice routed +0.7 ps (`signoff`) | 009 at `c633004` |
 | slice cells | about 22,000 | 23,820 at `DESC_DEPTH` 8 | 001 |
 | top cells | about 16,000 | 32,915 at synthesis, all cells | 005 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
@@ -45,7 +50,7 @@ views is an estimate.
 | mutants, top | 85% of 30, 70% of 20 in control | 90%, 100% | 006 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 86.7%, 95% | 008 |
 | arbiter grant loop | at least 250 ps setup slack at SS | 417.9 ps after placement, estimate | 005 |
-| completion to grant | at most 6 core cycles | 5 in the pipeline model; 4 cycles from `m_axis` to `s_axis_tready` at the ports | 006 |
+| completion to grant | at most 6 core cycles | 5 cycles over 24 completions (bench assertion, run `tags`) | bench at `8980ed1` |
 | slice utilization | 56% with spares, final | 52.4% at placement | 007 |
 | spares | at least 2%, within 15 um | 3.01%, 10.9 um (slice) | 007 |
 | SLVT share | at most 32% of cells | 10.9% (slice, placed) | 007 |
@@ -53,8 +58,8 @@ views is an estimate.
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M2-M6 at placement | 007 |
 | coverage, top (not yet in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `17533ed` |
 | coverage, slice (not yet in CI) | 90% of lines and branches | lines 100%, branches 99.7% | bench at `17533ed` |
-| static IR drop | 1.5% a level | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| static IR drop | 1.5% a level | slice passed (ideal supplies on its M6 pins); top not run | 009 at `c633004` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 23 passed, 5 failed; top: not run | 009 at `c633004` |
 
 ## Using the repository
 
