@@ -650,6 +650,15 @@ module rpm_tb;
     end
   end
 
+  // Hold the assertions off until the initial reset has acted. The gate-level runs start
+  // every register at random or all ones, so the design's own checks would judge state
+  // that the reset has not yet cleared; 32 core cycles cover the link domain's synchronizers.
+  initial begin
+    $assertoff;
+    repeat (32) @(posedge core_clk);
+    $asserton;
+  end
+
   // Start in reset and hand over to the selected run
   initial begin
     rpm_runs runs;
