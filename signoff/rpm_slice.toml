@@ -90,12 +90,6 @@ driver = "BUFx2_ASAP7_75t_L"
 
 # Crossings, each through rpm_sync2 or rpm_reset_sync
 [[crossing]]
-scheme = "other"
-from = ["p0_link_rst_n", "p1_link_rst_n"]
-modes = ["shift"]
-reason = "while shifting, scan enable deselects the data input of every synchronizer stage"
-
-[[crossing]]
 scheme = "reset"
 from = ["p0_link_rst_n", "p1_link_rst_n"]
 modes = ["func"]
@@ -115,6 +109,12 @@ reason = "rate FIFO reset handshake states, each held until the other half has s
 scheme = "qualified"
 from = ["*.flags"]
 reason = "end-of-packet and one-word flags, read only below the synchronized write pointer"
+
+# Test ports of the plan that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition takes the plan's test ports, but the slice's clock gates and synchronizers are held in shift by scan_en alone, so test_mode has no load in the slice"
 
 # Scan is swapped in and stitched in layout
 [[inserted]]

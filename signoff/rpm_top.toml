@@ -106,12 +106,6 @@ driver = "BUFx2_ASAP7_75t_L"
 
 # Raw resets, each through rpm_reset_sync
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "while shifting, scan enable deselects the data input of every synchronizer stage"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
