@@ -8,8 +8,8 @@ import time
 # steps in order: name, command
 STEPS = [
     ("lock", "signoff lock"),
-    ("slice function", "signoff run signoff/rpm_slice.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff_slice"),
-    ("top function", "signoff run signoff/rpm_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/signoff_top"),
+    ("slice function", "signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_slice"),
+    ("top function", "signoff run signoff/rpm_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff_top"),
     ("reference model", "python3 -m pytest -q tests"),
     ("four-state reset", "make fourstate"),
     ("slice flow to placement", "make ci-flow-slice"),

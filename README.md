@@ -22,7 +22,7 @@ electrical and record fail). Scripts exist for the scan shift simulation, the
 clock-tree report, flat timing and the targets that `signoff` does not
 measure, not yet run on a routed top. What is open: the top's clock tree,
 routing and GDS, the top's `signoff` run, the slice's slew ECO, flat timing
-figures, coverage in CI, `make signoff`, RTL freeze, and stepping B0.
+figures, `make signoff`, RTL freeze, and stepping B0.
 
 The picture shows the placed slice of run 007 (blue: SRAMs, grey: cell
 density), drawn by `make picture-slice`.
@@ -56,8 +56,8 @@ views is an estimate.
 | SLVT share | at most 32% of cells | 10.9% (slice, placed) | 007 |
 | channels between slices | at most 10 um | 4.03 um | 003 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M2-M6 at placement | 007 |
-| coverage, top (not yet in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `17533ed` |
-| coverage, slice (not yet in CI) | 90% of lines and branches | lines 100%, branches 99.7% | bench at `17533ed` |
+| coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `17533ed` |
+| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | bench at `17533ed` |
 | static IR drop | 1.5% a level | slice passed (ideal supplies on its M6 pins); top not run | 009 at `c633004` |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 23 passed, 5 failed; top: not run | 009 at `c633004` |
 
