@@ -83,8 +83,10 @@ are named by their plusargs.
        core cycles before it crosses, and the interface requires a raw link
        reset of at least 4 link cycles with the clock running.
      - ``test=resets`` (each reset alone in mid-traffic) and
-       ``test=reset_cases`` (the shortest legal pulses); no run stops a link
-       clock yet
+       ``test=reset_cases`` (the shortest legal pulses), and
+       ``test=link_cases`` (port 2's link clock stopped inside an Rx
+       packet while its link is down, and port 7's link reset released
+       while its clock is stopped)
    * - R7
      - The B0 periodic-first change must sit between eligibility and the
        round-robin pick. AND2, OR4, NOR2 and OA21 at SS come to about
@@ -244,7 +246,8 @@ cases below held for that version and are now fixed in it.
      - high
      - The engine streams rise after the core reset alone, and a port whose
        handshake has not finished is treated as link-down.
-     - not covered yet: no run stops a link clock
+     - ``test=link_cases`` (a 10-cycle core reset while port 5's link
+       clock is stopped)
    * - R22
      - One request that can never be granted stops ``s_axis`` for every
        port: with ``DESC_DEPTH`` 32, 256 requests of credit meet 128 tags,
