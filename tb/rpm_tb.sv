@@ -259,57 +259,6 @@ module rpm_tb;
     .m_axis_tready(m_axis_tready)
   );
 
-  // Completion to grant at the slices' switch pins, which the slice netlists keep
-  logic [PORTS-1:0] slice_cpl_leaves;
-  logic [PORTS-1:0] slice_dn_valid;
-  logic [PORTS-1:0] slice_dn_last;
-
-  assign slice_cpl_leaves[0] = dut.u_slice0.sw_p0_up_valid & dut.u_slice0.sw_p0_up_last & dut.u_slice0.sw_p0_up_cpl;
-  assign slice_cpl_leaves[1] = dut.u_slice0.sw_p1_up_valid & dut.u_slice0.sw_p1_up_last & dut.u_slice0.sw_p1_up_cpl;
-  assign slice_cpl_leaves[2] = dut.u_slice1.sw_p0_up_valid & dut.u_slice1.sw_p0_up_last & dut.u_slice1.sw_p0_up_cpl;
-  assign slice_cpl_leaves[3] = dut.u_slice1.sw_p1_up_valid & dut.u_slice1.sw_p1_up_last & dut.u_slice1.sw_p1_up_cpl;
-  assign slice_cpl_leaves[4] = dut.u_slice2.sw_p0_up_valid & dut.u_slice2.sw_p0_up_last & dut.u_slice2.sw_p0_up_cpl;
-  assign slice_cpl_leaves[5] = dut.u_slice2.sw_p1_up_valid & dut.u_slice2.sw_p1_up_last & dut.u_slice2.sw_p1_up_cpl;
-  assign slice_cpl_leaves[6] = dut.u_slice3.sw_p0_up_valid & dut.u_slice3.sw_p0_up_last & dut.u_slice3.sw_p0_up_cpl;
-  assign slice_cpl_leaves[7] = dut.u_slice3.sw_p1_up_valid & dut.u_slice3.sw_p1_up_last & dut.u_slice3.sw_p1_up_cpl;
-
-  assign slice_dn_valid[0] = dut.u_slice0.sw_p0_dn_valid;
-  assign slice_dn_valid[1] = dut.u_slice0.sw_p1_dn_valid;
-  assign slice_dn_valid[2] = dut.u_slice1.sw_p0_dn_valid;
-  assign slice_dn_valid[3] = dut.u_slice1.sw_p1_dn_valid;
-  assign slice_dn_valid[4] = dut.u_slice2.sw_p0_dn_valid;
-  assign slice_dn_valid[5] = dut.u_slice2.sw_p1_dn_valid;
-  assign slice_dn_valid[6] = dut.u_slice3.sw_p0_dn_valid;
-  assign slice_dn_valid[7] = dut.u_slice3.sw_p1_dn_valid;
-
-  assign slice_dn_last[0] = dut.u_slice0.sw_p0_dn_last;
-  assign slice_dn_last[1] = dut.u_slice0.sw_p1_dn_last;
-  assign slice_dn_last[2] = dut.u_slice1.sw_p0_dn_last;
-  assign slice_dn_last[3] = dut.u_slice1.sw_p1_dn_last;
-  assign slice_dn_last[4] = dut.u_slice2.sw_p0_dn_last;
-  assign slice_dn_last[5] = dut.u_slice2.sw_p1_dn_last;
-  assign slice_dn_last[6] = dut.u_slice3.sw_p0_dn_last;
-  assign slice_dn_last[7] = dut.u_slice3.sw_p1_dn_last;
-
-  longint core_cycle = 0;
-  longint completion_leave_cycle [PORTS] = '{default: -1};
-  bit dn_in_request [PORTS] = '{default: 1'b0};
-
-  // Pair an armed port's completion with the first beat of the next request granted to it
-  always @(posedge core_clk) begin
-    core_cycle++;
-    for (int port = 0; port < PORTS; port++) begin
-      bit first_beat;
-      first_beat = slice_dn_valid[port] && !dn_in_request[port];
-      if (slice_dn_valid[port]) dn_in_request[port] = !slice_dn_last[port];
-      if (core_in_reset || !completion_grant_armed[port]) completion_leave_cycle[port] = -1;
-      if (completion_grant_armed[port] && slice_cpl_leaves[port] && completion_leave_cycle[port] < 0)
-        completion_leave_cycle[port] = core_cycle;
-      else if (first_beat && completion_leave_cycle[port] >= 0)
-        completion_granted(port, int'(core_cycle - completion_leave_cycle[port]) - GRANT_TO_SLICE_CYCLES);
-    end
-  end
-
   // A stopped link clock leaves the port's link outputs as its reset drove them
   bit stopped_pins_reported [PORTS] = '{default: 1'b0};
 

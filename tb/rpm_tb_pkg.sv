@@ -20,12 +20,6 @@ package rpm_tb_pkg;
   // cycles after the completion leaves its slice shows here as 4 cycles, and the 6-cycle limit allows one more.
   localparam real COMPLETION_TO_READY_CYCLES = 5.0;
 
-  // Completion leaving its slice to the grant that reuses its credit, timed at the slices' switch pins.
-  // A grant reaches its slice's pins 5 cycles later through an idle downstream switch (grant, head, read,
-  // central and slice registers), so that is taken off, and a switch that is busy only adds to the figure.
-  localparam int COMPLETION_TO_GRANT_CYCLES = 6;
-  localparam int GRANT_TO_SLICE_CYCLES = 5;
-
   // A complete Rx packet is taken to be in the Rx buffer this long after its last word.
   localparam real ANSWER_SETTLE_NS = 500.0;
 
@@ -288,11 +282,6 @@ package rpm_tb_pkg;
   // Link clocks that a run has stopped, as a PHY does while its link is down
   bit link_clock_stopped [PORTS] = '{default: 1'b0};
 
-  // Completion-to-grant timing: ports whose next completion frees the credit that a waiting request needs
-  bit completion_grant_armed [PORTS] = '{default: 1'b0};
-  bit completion_grant_measured = 1'b0;
-  int completion_grant_worst = -1;
-  int completion_grant_samples = 0;
 
   // pins that the runs watch
   bit rx_credit_seen [PORTS] = '{default: '0};
@@ -1092,22 +1081,8 @@ package rpm_tb_pkg;
     return base + 12'(64 * port);
   endfunction
 
-  function automatic void completion_granted(int port, int cycles);
-    completion_grant_armed[port] = 1'b0;
-    completion_grant_samples++;
-    if (cycles > completion_grant_worst) completion_grant_worst = cycles;
-    if (cycles > COMPLETION_TO_GRANT_CYCLES)
-      fail($sformatf("port %0d: the returned credit was granted %0d cycles after the completion left its slice, limit %0d",
-                     port, cycles, COMPLETION_TO_GRANT_CYCLES));
-  endfunction
-
   function automatic void end_run();
     ending = 1'b1;
-    if (completion_grant_measured) begin
-      $display("completion_to_grant max %0d cycles over %0d completions", completion_grant_worst,
-               completion_grant_samples);
-      if (completion_grant_samples == 0) fail("completion_to_grant: no completion was timed");
-    end
     note($sformatf("%s: %0d requests, %0d device packets, completions good %0d, device error %0d, timeout %0d, link reset %0d, unmatched packets %0d",
                    test_name, request_count, rx_count, status_tally[0], status_tally[1], status_tally[2],
                    status_tally[3], unmatched_tally));

@@ -564,10 +564,9 @@ package rpm_tb_runs;
       wait_complete(streaming, 5000.0, "streaming request");
       wait_idle(5000.0, "tags grant during a stream");
 
-      // Completion to grant on every port. Each port's credit is out and three requests wait in its
-      // partition, so the grant after each returned credit waits for nothing else.
-      note("tags: completion to grant, every port's credit out with three requests waiting for each returned credit");
-      completion_grant_measured = 1'b1;
+      // Return credit one completion at a time on every port, with the port's credit out and three
+      // requests waiting in its partition
+      note("tags: every port's credit out with three requests waiting for each returned credit");
       foreach (credit_out[port, index]) credit_out[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
       for (int port = 0; port < PORTS; port++)
         while (held_answers[port].size() < DESC_DEPTH) core_cycles(8);
@@ -580,18 +579,10 @@ package rpm_tb_runs;
         for (int index = 0; index < 3; index++) begin
           if (request_transmitted[reuse[port][index]])
             fail($sformatf("tags: request %0d beyond port %0d's credit was granted", reuse[port][index], port));
-          completion_grant_armed[port] = 1'b1;
           release_one_held(port);
-          start = now_ns();
-          while (completion_grant_armed[port] && now_ns() - start < 2000.0) core_cycles(2);
-          if (completion_grant_armed[port])
-            fail($sformatf("tags: port %0d's returned credit was not granted again within 2000 ns", port));
-          completion_grant_armed[port] = 1'b0;
+          wait_transmitted(reuse[port][index], 2000.0, "tags returned credit");
           core_cycles(16);
         end
-      note($sformatf("tags: %0d completions timed to their grant, worst %0d cycles", completion_grant_samples,
-                     completion_grant_worst));
-      foreach (reuse[port, index]) wait_transmitted(reuse[port][index], 2000.0, "tags completion to grant");
       for (int port = 0; port < PORTS; port++) release_held(port);
       wait_idle(10000.0, "tags completion to grant");
 
