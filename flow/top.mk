@@ -12,8 +12,10 @@ TOP_RTL = rtl/common/rpm_pkg.sv \
   $(sort $(wildcard rtl/slice/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 
-# Hand-off views of the routed slice
-SLICE_VIEWS ?= build/rpm_slice
+# Hand-off views of the routed slice, taken as delivered. They are named by
+# absolute path, which no slice rule matches, so that building the top
+# never rebuilds the slice.
+SLICE_VIEWS ?= $(abspath build/rpm_slice)
 TOP_SLICE_LEF = $(SLICE_VIEWS)/rpm_slice.lef
 TOP_SLICE_GDS = $(SLICE_VIEWS)/6_final.gds
 
@@ -34,10 +36,13 @@ TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
   DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)'
 
 # Write a stage's input hash, and touch it only when the hash changes, so
-# that a stage reruns on new content and never on a new date alone.
+# that a stage reruns on new content and never on a new date alone. Of the
+# settings file, only the lines that the stage's scripts read are hashed.
 define top_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(ORFS_DONT_USE_CELLS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE $(TOP_FLOW)/settings.tcl,$^); echo '$(ORFS_DONT_USE_CELLS)'; \
+	  for name in $$(grep -ohE '\$$(::)?[a-z_]+' $(1) /dev/null | sed 's/^\$$\(::\)\?//' | sort -u); do \
+	    grep -E "^set $$name " $(TOP_FLOW)/settings.tcl || true; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -53,7 +58,7 @@ FORCE:
 
 # Synthesis of the top's own logic, the slices as black boxes
 $(TOP_BUILD)/1_synth.hash: $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth_canonicalize.tcl flow/common/orfs.mk FORCE
-	$(top_hash)
+	$(call top_hash,/dev/null)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash
 	rm -rf $(TOP_ORFS)
@@ -71,7 +76,7 @@ synth-top: $(TOP_BUILD)/1_synth.odb
 # Own stages, each from the database before it
 define top_stage
 $(TOP_BUILD)/$(1).hash: $(TOP_BUILD)/$(2).odb $(TOP_FLOW)/$(1).tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/geometry.tcl $(3) FORCE
-	$$(top_hash)
+	$$(call top_hash,$(TOP_FLOW)/$(1).tcl $(TOP_FLOW)/geometry.tcl $(filter %.tcl,$(3)))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
 	$$(call top_stage_run,$(1))
@@ -85,7 +90,7 @@ $(eval $(call top_stage,2_2_macros,2_1_floorplan))
 $(eval $(call top_stage,2_3_pins,2_2_macros))
 $(eval $(call top_stage,2_4_pdn,2_3_pins))
 $(eval $(call top_stage,2_5_scan,2_4_pdn))
-$(eval $(call top_stage,3_1_gpl,2_5_scan,$(TOP_TIMING)))
+$(eval $(call top_stage,3_1_gpl,2_5_scan,$(TOP_FLOW)/timing.tcl $(TOP_SDC) $(SLICE_VIEWS)/rpm_slice_SS.lib))
 $(eval $(call top_stage,3_2_spares,3_1_gpl,$(TOP_FLOW)/clocks.tcl))
 $(eval $(call top_stage,3_3_dpl,3_2_spares))
 $(eval $(call top_stage,3_4_stitch,3_3_dpl,$(TOP_FLOW)/clocks.tcl))
@@ -100,7 +105,7 @@ floorplan-top: $(TOP_BUILD)/2_5_scan.odb
 place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
 
 # Clock trees, repair and routing, each from the database before it
-$(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_FLOW)/reports.tcl $(TOP_TIMING)))
+$(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING)))
 $(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING)))
 $(eval $(call top_stage,5_1_grt,4_2_repair,$(TOP_TIMING)))
 $(eval $(call top_stage,5_2_route,5_1_grt))

@@ -177,12 +177,45 @@ foreach entry $macro_clocks {
         [[$iterm getMTerm] getName] [$net getName] [expr {$distance / double($dbu)}]]
 }
 
+# Delay the register clock to the core clock's insertion. Both arrive
+# edge-aligned at their ports, but the core tree is balanced to the slices'
+# own insertion and is about 600 ps longer than the small register tree,
+# which all their crossings would see as skew. Buffers are added one at a
+# time after the port until the two means meet.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_net [[$block findBTerm axil_clk] getNet]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+lassign [$root_buffer getLocation] root_x root_y
+set location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set core_mean [flop_insertion core_clk]
+set added 0
+while {[set gap [expr {$core_mean - [flop_insertion axil_clk]}]] > $clock_delay_step / 2} {
+    if {$added == $clock_delay_limit} {
+        error [format "axil_clk is still %.1f ps early after %d delay buffers" $gap $added]
+    }
+    insert_buffer -net [[[$block findBTerm axil_clk] getNet] getName] -buffer_cell $clock_delay_buffer -location $location \
+        -buffer_name clkdelay_axil_$added -net_name clkdelay_axil_net_$added
+    foreach iterm [[[$block findBTerm axil_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+        }
+    }
+    incr added
+    estimate_parasitics -placement
+}
+puts [format "axil_clk delayed by %d buffers, %.1f ps from core_clk's mean insertion of %.1f ps" \
+    $added $gap $core_mean]
+
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose
 
 # Report the trees with propagated clocks
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees
 report_corners cts

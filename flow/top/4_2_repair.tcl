@@ -14,12 +14,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_corners cts
+report_checks -path_delay min -scenes FF -digits 1
+report_checks -path_delay min -scenes SS -digits 1
 
 # Repair slew and capacitance, then setup at SS and hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
+repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
     -max_buffer_percent $hold_buffer_percent
 
 # Legalize the new cells

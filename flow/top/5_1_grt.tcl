@@ -25,9 +25,9 @@ if {$congested} {
 estimate_parasitics -global_routing
 report_corners grt
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
+repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
     -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Repair hold once more, because legalizing the new buffers took 7 ps of
 # the margin at FF
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
+repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
     -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

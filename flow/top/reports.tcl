@@ -14,6 +14,20 @@ proc report_corners {stage} {
     }
 }
 
+# Find a clock's mean insertion at the top's flops, in ps
+proc flop_insertion {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[string match {SDF*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "$clock reaches no flop"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Print each clock's insertion at the top's flops, and the arrival at every
 # macro clock pin. A slice pin is also shown with the slice's own mean
 # insertion added, which is where its registers are clocked.
@@ -83,7 +97,7 @@ proc report_cells {stage} {
         dict incr counts cells
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         set name [$inst getName]
-        if {[string match clkbuf* $name] || [string match clkload* $name] || [string match delaybuf* $name]} {
+        if {[regexp {^(clkbuf|clkload|clkdelay|delaybuf)} $name]} {
             dict incr counts clock
         } elseif {[string match hold* $name]} {
             dict incr counts hold
@@ -137,7 +151,8 @@ proc report_grant_loop {stage} {
             [path_start $path_end] [get_full_name [$path_end pin]]]
     }
     set loop_slack [expr {[[lindex $loop 0] slack] * 1e12}]
-    foreach {part patterns} $::grant_loop_parts {
+    set parts [list grant $::grant_registers {credit update} $::credit_registers {free-tag choice} $::tag_registers]
+    foreach {part patterns} $parts {
         set ends {}
         foreach register $arbiter_registers {
             foreach pattern $patterns {

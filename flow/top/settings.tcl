@@ -48,11 +48,9 @@ set setup_margin 10
 set repair_utilization 70
 set arbiter_pattern *arbiter*
 set grant_loop_reserve 250
-set grant_loop_parts {
-    grant {*u_arbiter.grant_* *u_arbiter.eligible_q* *u_arbiter.after_last* *u_arbiter.pending_*}
-    {credit update} {*u_arbiter.request_credit* *u_arbiter.beat_credit* *u_arbiter.charge_*}
-    {free-tag choice} {*u_arbiter.candidate_* *u_arbiter.pool* *u_arbiter.pick_* *u_arbiter.use_slot* *u_arbiter.free_count*}
-}
+set grant_registers {*u_arbiter.grant_* *u_arbiter.eligible_q* *u_arbiter.after_last* *u_arbiter.pending_*}
+set credit_registers {*u_arbiter.request_credit* *u_arbiter.beat_credit* *u_arbiter.charge_*}
+set tag_registers {*u_arbiter.candidate_* *u_arbiter.pool* *u_arbiter.pick_* *u_arbiter.use_slot* *u_arbiter.free_count*}
 
 # Spares. The arbiter's round-robin pick (the pointer, the eligibility
 # register and the granted port) gets clusters of its own, because the
@@ -78,8 +76,15 @@ set clock_buffer_reach 20
 # Mean core_clk insertion inside the routed slice at SS, which its models
 # carry in their arcs
 set slice_insertion 364
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 20
+set clock_delay_limit 60
 
-# Repair after the clock tree, with the delay cells freed for hold alone
+# Repair after the clock tree, with the delay cells freed for hold alone.
+# The resizer counts the slices and SRAMs into the core's utilization
+# (about 83% at placement), so its limit is raised above that. The cells
+# themselves only fill the top strip, where placement left 40% free.
+set tree_repair_utilization 90
 set hold_margin 10
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
