@@ -137,7 +137,8 @@ $(eval $(call slice_stage,4_1_cts,3_4_stitch,$(SLICE_TIMING)))
 $(eval $(call slice_stage,4_2_repair,4_1_cts,$(SLICE_TIMING)))
 $(eval $(call slice_stage,5_1_grt,4_2_repair,$(SLICE_TIMING)))
 $(eval $(call slice_stage,5_2_route,5_1_grt))
-$(eval $(call slice_stage,6_final,5_2_route,$(SLICE_TIMING)))
+$(eval $(call slice_stage,5_3_eco,5_2_route,$(SLICE_TIMING)))
+$(eval $(call slice_stage,6_final,5_3_eco,$(SLICE_TIMING)))
 
 $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef: $(SLICE_BUILD)/6_final.odb
 
@@ -170,7 +171,7 @@ $(SLICE_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE_BUILD)
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
 	@echo "== 6_gds"
 	@set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rpm_slice \
 	  -rd in_def=$(SLICE_BUILD)/6_final.def -rd in_files="$(STDCELL_GDS)" -rd seal_file= \

@@ -1,0 +1,53 @@
+# Slew ECO on the routed slice
+
+source $::env(SLICE_FLOW)/settings.tcl
+source $::env(SLICE_FLOW)/reports.tcl
+set build $::env(SLICE_BUILD)
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+source $::env(SLICE_FLOW)/corners.tcl
+
+# Time with the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+set spef_file $build/5_3_eco.spef
+read_parasitics
+
+# Swap each driver of a pin over its slew limit to the next faster Vt of
+# the same cell. The flavours share one footprint and pin layout, so the
+# routing stays as it is and only the GDS changes.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 1}
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "$pin_name: no single driver"
+    }
+    set inst [get_cells -of_objects $driver]
+    dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {inst_name master} $drivers {
+    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
+    if {![dict exists $faster $suffix]} {
+      error "$inst_name ($master) drives a slew violation and has no faster flavour"
+    }
+    set target [string map [list $suffix [dict get $faster $suffix]] $master]
+    puts "round $round: $inst_name $master -> $target"
+    replace_cell $inst_name $target
+  }
+}
+
+# Report what remains
+report_check_types -max_slew -violators -digits 1
+report_corners eco
+write_db $build/5_3_eco.odb
