@@ -13,12 +13,12 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 **Status: not signed off.** What is done: the specification with its design
 review, the Murphi models of the tag and credit protocol, the reference model,
 the full-size RTL of both levels (`DESC_DEPTH` 8), the self-checking bench with
-eleven runs that all pass (with the completion-to-grant assertion and the
-stopped-link-clock cases), mutants of both levels, the four-state reset check,
+eleven runs that all pass (with the stopped-link-clock cases), mutants of both levels, the four-state reset check,
 constraints of both levels in both modes, the slice routed to GDS with its
 abstract and timing models at SS, TT and FF, and the slice's first full
 `signoff` run (run 009: 23 checks pass; gatesim, structure, crossings,
-electrical and record fail). Scripts exist for the scan shift simulation, the
+electrical and record fail; since then gatesim, structure and crossings
+pass, and a slew ECO removed the electrical misses). Scripts exist for the scan shift simulation, the
 clock-tree report, flat timing and the targets that `signoff` does not
 measure, not yet run on a routed top. What is open: the top's clock tree,
 routing and GDS, the top's `signoff` run, the slice's slew ECO, flat timing
@@ -50,7 +50,7 @@ views is an estimate.
 | mutants, top | 85% of 30, 70% of 20 in control | 90%, 100% | 006 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 86.7%, 95% | 008 |
 | arbiter grant loop | at least 250 ps setup slack at SS | 417.9 ps after placement, estimate | 005 |
-| completion to grant | at most 6 core cycles | 5 cycles over 24 completions (bench assertion, run `tags`) | bench at `8980ed1` |
+| completion to grant | at most 6 core cycles | 5 in the pipeline model; 4 cycles from `m_axis` to `s_axis_tready` at the ports; no bench assertion (pending) | 006 |
 | slice utilization | 56% with spares, final | 52.4% at placement | 007 |
 | spares | at least 2%, within 15 um | 3.01%, 10.9 um (slice) | 007 |
 | SLVT share | at most 32% of cells | 10.9% (slice, placed) | 007 |
