@@ -42,6 +42,7 @@ MESH_LAYERS = {"slice": [], "top": ["M8", "M9"]}
 
 ARBITER_PATTERN = "*u_arbiter*"
 COMPLETION_LINE = re.compile(r"\bcompletion_to_grant max (\d+) cycles\b")
+BENCH_TARGETS = ("completion to grant",)
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
 BUFFER = re.compile(r"(BUF|HB)")
 CLOCK_CELL = re.compile(r"(BUF|CKINV|INV|ICG)")
@@ -598,7 +599,7 @@ SPOILS = ("utilization", "slvt", "spare_share", "spare_mix", "spare_distance", "
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("database")
+    parser.add_argument("database", nargs="?", help="placed or routed database; the bench checks need none")
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--only", help="targets to check, with commas between them")
     parser.add_argument("--json", help="summary file, by default build/targets/<design>.json")
@@ -613,6 +614,21 @@ def main():
     args = parser.parse_args()
     args.json = args.json or f"build/targets/{DESIGNS[args.level]}.json"
 
+    wanted = LEVELS[args.level]
+    if args.only:
+        wanted = [name.strip() for name in args.only.split(",")]
+        unknown = [name for name in wanted if name not in LEVELS[args.level]]
+        if unknown:
+            print(f"FAIL run: no target {', '.join(unknown)} at the {args.level} level")
+            return 1
+
+    # Judge the bench logs alone when no target needs the database
+    if all(name in BENCH_TARGETS for name in wanted) and not args.spoil:
+        results = Results(stage_of(args.database) if args.database else "bench")
+        print(f"checking {DESIGNS[args.level]} from its bench logs, {args.bench}", flush=True)
+        check_completion(results, args.bench)
+        return finish(results, args)
+
     if odb is None:
         command = ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__), *sys.argv[1:]]
         try:
@@ -621,18 +637,11 @@ def main():
             print(f"FAIL run: cannot start openroad: {error}")
             return 1
 
-    stage = stage_of(args.database)
+    stage = stage_of(args.database) if args.database else "none"
     results = Results(stage)
-    wanted = LEVELS[args.level]
-    if args.only:
-        wanted = [name.strip() for name in args.only.split(",")]
-        unknown = [name for name in wanted if name not in LEVELS[args.level]]
-        if unknown:
-            print(f"FAIL run: no target {', '.join(unknown)} at the {args.level} level")
-            return 1
     try:
-        if not os.path.exists(args.database):
-            raise FileNotFoundError(args.database)
+        if args.database is None or not os.path.exists(args.database):
+            raise FileNotFoundError(args.database or "no database given")
         db = odb.dbDatabase.create()
         odb.read_db(db, args.database)
         block = db.getChip().getBlock()
@@ -668,8 +677,12 @@ def main():
     missing = [name for name in wanted if name not in {row["target"] for row in results.rows}]
     for name in missing:
         results.report(name, False, None, "a figure", "not measured")
+    return finish(results, args)
+
+
+def finish(results, args):
     failed = results.failed()
-    summary = {"design": DESIGNS[args.level], "database": args.database, "stage": stage,
+    summary = {"design": DESIGNS[args.level], "database": args.database, "stage": results.stage,
                "verdict": "FAIL" if failed else "PASS", "targets": results.rows}
     os.makedirs(os.path.dirname(os.path.abspath(args.json)), exist_ok=True)
     with open(args.json, "w") as handle:

@@ -772,4 +772,77 @@ module rpm_top (
     .port_enable       (port_enable)
   );
 
+  // Completion-to-grant check
+
+  // Time a completion from its header beat at the slice pins to the grant of its port, when the
+  // port's head request waits for nothing but the request credit that the completion returns.
+  // A completion is judged only if no other port is granted meanwhile, because the bound leaves
+  // out round-robin order. The logic feeds only the assertion, so synthesis removes it.
+  localparam int COMPLETION_TO_GRANT_CYCLES = 6;
+
+  logic [7:0]      up_in_packet;
+  logic [7:0]      credit_wait_start;
+  logic [7:0]      credit_wait_end;
+  logic [7:0]      credit_wait;
+  logic [7:0]      credit_wait_shared;
+  logic [7:0][2:0] credit_wait_cycles;
+  logic [7:0]      credit_wait_judged;
+  logic [2:0]      judged_cycles;
+  logic [2:0]      judged_worst;
+
+  for (genvar p = 0; p < 8; p++) begin : g_credit_wait
+    logic other_grant;
+
+    assign other_grant = |(grant & ~(8'd1 << p));
+    assign credit_wait_start[p] = up_valid[p] & !up_in_packet[p] & up_matched[p] & up_cpl[p] & !credit_wait[p] &
+                                  head_valid[p] & port_enable[p] & (request_credit[p] == 6'd0) &
+                                  ({2'd0, head_beats[p]} <= beat_credit[p]);
+    assign credit_wait_end[p] = grant[p] | (credit_wait_cycles[p] == 3'd7) | !head_valid[p] | !port_enable[p];
+    assign credit_wait_judged[p] = credit_wait[p] & !credit_wait_shared[p] & !other_grant &
+                                   (grant[p] | (credit_wait_cycles[p] == 3'd7));
+
+    // Count up to 7, which stands for any count past the bound
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        up_in_packet[p] <= 1'b0;
+        credit_wait[p] <= 1'b0;
+        credit_wait_shared[p] <= 1'b0;
+        credit_wait_cycles[p] <= 3'd0;
+      end else begin
+        up_in_packet[p] <= up_valid[p] ? !up_last[p] : up_in_packet[p];
+        credit_wait[p] <= credit_wait_start[p] | (credit_wait[p] & !credit_wait_end[p]);
+        credit_wait_shared[p] <= !credit_wait_start[p] & (credit_wait_shared[p] | other_grant);
+        credit_wait_cycles[p] <= credit_wait_start[p] ? 3'd1 :
+                                 credit_wait_cycles[p] + {2'd0, credit_wait_cycles[p] != 3'd7};
+      end
+    end
+  end
+
+  // Take the longest count judged in this cycle
+  always_comb begin
+    judged_cycles = 3'd0;
+    for (int p = 0; p < 8; p++) begin
+      judged_cycles = judged_cycles | (credit_wait_cycles[p] & {3{credit_wait_judged[p]}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      judged_worst <= 3'd0;
+    end else if ((credit_wait_judged != 8'd0) && (judged_cycles > judged_worst)) begin
+      judged_worst <= judged_cycles;
+    end
+  end
+
+  // Print each new maximum, so the last such line of a run gives the run's maximum
+  always_ff @(posedge core_clk) begin
+    if (rst_n && (credit_wait_judged != 8'd0) && (judged_cycles > judged_worst)) begin
+      a_grant_after_completion: assert (judged_cycles <= 3'(COMPLETION_TO_GRANT_CYCLES))
+        $display("completion_to_grant max %0d cycles", judged_cycles);
+      else
+        $error("completion_to_grant max %0d cycles, over the bound of %0d (7 stands for any count past it)",
+               judged_cycles, COMPLETION_TO_GRANT_CYCLES);
+    end
+  end
+
 endmodule
