@@ -297,6 +297,37 @@ register file (about 9,400 cells) and the per-port request and packet queues
 of the staging buffers (about 4,800 cells downstream), which the function
 needs.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``cfe9197``. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+names that reason.
+
+The outlines below are derived from the frozen RTL and the 56% target. They
+become the goal on ``die_area_um2`` of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - derivation
+     - outline
+     - die area
+   * - ``rpm_slice``
+     - (6,554 of SRAMs + 3,667 of cells + 484 of scan flops + 623 of
+       repair at 15% + 106 of spares + 134 of taps) / 0.56 = 20,658 um2 of
+       core at 1:2, with 1.08 um margins, snapped to 0.432 um across and
+       0.54 um up
+     - 104.112 x 208.440 um
+     - 21,701.1 um2
+   * - ``rpm_top``
+     - four slices at a 108.288 um pitch (a 4.176 um channel) and 3.456 um
+       edge margins across, and 5.13 um of band, the slice and a 60 um
+       strip up
+     - 436.032 x 273.780 um
+     - 119,376.8 um2
+
 Other budgets:
 
 .. list-table::
