@@ -170,6 +170,7 @@ set spare_count 0
 set flop_count 0
 set untouchable {}
 set cluster_index 0
+set gate_clusters 0
 foreach cluster $clusters {
     lassign $cluster cluster_x cluster_y
     set prefix spare_c$cluster_index
@@ -188,9 +189,18 @@ foreach cluster $clusters {
     set clock_net [[$block findBTerm $root] getNet]
     set enable_net [lindex $nearest 0 4]
 
+    # Give a cluster flops only where registers stand near it. The band
+    # under the slices holds none, and a spare flop there would pull a
+    # register clock branch across the slices.
+    set mix $spare_mix
+    if {[lindex $nearest 0 0] > $spare_radius} {
+        set mix [lsearch -all -inline -not -glob $spare_mix SDF*]
+        incr gate_clusters
+    }
+
     set members [list $tie]
     for {set index 0} {$index < $per_cluster} {incr index} {
-        set cell [lindex $spare_mix [expr {$index % [llength $spare_mix]}]]
+        set cell [lindex $mix [expr {$index % [llength $mix]}]]
         set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
         set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $cell]_$index]
         foreach iterm [$inst getITerms] {
@@ -237,7 +247,7 @@ foreach inst $untouchable {
 }
 
 set total [llength [$block getInsts]]
-puts [format "added %d spares (%d scan flops) in %d clusters, %.2f%% of %d instances" \
-    $spare_count $flop_count [llength $clusters] [expr {100.0 * $spare_count / $total}] $total]
+puts [format "added %d spares (%d scan flops) in %d clusters, %d of them without flops, %.2f%% of %d instances" \
+    $spare_count $flop_count [llength $clusters] $gate_clusters [expr {100.0 * $spare_count / $total}] $total]
 
 write_db $build/3_2_spares.odb

@@ -40,11 +40,17 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $macro_clocks] SRAM clock pins off the tree"
 
-# Build the trees of core_clk, axil_clk and the link clocks
+# Build the trees of core_clk, axil_clk and the link clocks. The builder
+# counts each clock gate, whose own tree gives it an insertion delay, as a
+# macro sink, and clusters those across several hundred microns by default.
+# They are clustered as tightly as the registers, so that a gate is fed
+# from beside it.
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $clock_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
 
 # Collect the macro keep-outs
 set keepouts {}

@@ -83,7 +83,7 @@ set clock_delay_limit 60
 # Repair after the clock tree, with the delay cells freed for hold alone.
 # The resizer counts the slices and SRAMs into the core's utilization
 # (about 83% at placement), so its limit is raised above that. The cells
-# themselves only fill the top strip, where placement left 40% free.
+# themselves take about a quarter of the strip and the band.
 set tree_repair_utilization 90
 set hold_margin 10
 set hold_buffer_percent 30
