@@ -10,6 +10,8 @@ SHELL := /bin/bash
 -include tb/bench.mk
 -include flow/scan.mk
 -include flow/targets.mk
+-include flow/timing.mk
+-include flow/release.mk
 
 .PHONY: all
 all: ci-flow-slice

@@ -250,7 +250,9 @@ foreach instance $instances {
   }
   foreach side {max min} check {setup hold} {
     if {$view eq "netlist"} {
-      dict set figures ${instance}_inside_$check [worst $side -to [get_cells $instance/*]]
+      set cells [get_cells $instance/*]
+      dict set figures ${instance}_inside_$check [worst $side -to $cells]
+      dict set figures ${instance}_internal_$check [worst $side -from $cells -to $cells]
     }
     dict set figures ${instance}_into_$check [worst $side -through $data_inputs]
     dict set figures ${instance}_out_$check [worst $side -through $outputs]

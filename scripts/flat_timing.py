@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Flat timing of rpm_top"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+INSTANCES = tuple(f"u_slice{index}" for index in range(4))
+VIEWS = ("slice", "model", "flat")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--slice-spef", required=True)
+    parser.add_argument("--slice-model", required=True, help="Liberty model with CORNER in its name")
+    parser.add_argument("--stage", default="routed, extracted parasitics")
+    parser.add_argument("--out", default="build/timing_reports")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--views", nargs="+", default=list(VIEWS), choices=VIEWS)
+    parser.add_argument("--sdc", default="flow/sdc/{level}.{mode}.sdc",
+                        help="SDC of each level and mode, with {level} and {mode} in its path")
+    return parser.parse_args()
+
+
+def sessions(arguments):
+    """Yield (name, environment) for every session to run"""
+    slice_spefs = " ".join(f"{instance}={arguments.slice_spef}" for instance in INSTANCES)
+    top_sdc = lambda mode: arguments.sdc.format(level="rpm_top", mode=mode)
+    for mode in arguments.modes:
+        for corner in CORNERS:
+            libs = os.environ[f"TIMING_LIBS_{corner}"]
+            common = {"TIMING_MODE": mode, "TIMING_CORNER": corner, "TIMING_STAGE": arguments.stage}
+            if "flat" in arguments.views:
+                yield f"flat_{mode}_{corner}", dict(
+                    common, TIMING_LEVEL="rpm_top", TIMING_BLOCK="rpm_slice", TIMING_VIEW="netlist",
+                    TIMING_LIBS=libs, TIMING_NETLISTS=f"{arguments.top_netlist} {arguments.slice_netlist}",
+                    TIMING_SPEF=arguments.top_spef, TIMING_BLOCK_SPEFS=slice_spefs, TIMING_SDC=top_sdc(mode))
+            if "model" in arguments.views:
+                yield f"model_{mode}_{corner}", dict(
+                    common, TIMING_LEVEL="rpm_top", TIMING_BLOCK="rpm_slice", TIMING_VIEW="model",
+                    TIMING_LIBS=f"{libs} {arguments.slice_model.replace('CORNER', corner)}",
+                    TIMING_NETLISTS=arguments.top_netlist, TIMING_SPEF=arguments.top_spef,
+                    TIMING_SDC=top_sdc(mode))
+            if "slice" in arguments.views:
+                yield f"slice_{mode}_{corner}", dict(
+                    common, TIMING_LEVEL="rpm_slice", TIMING_VIEW="netlist", TIMING_LIBS=libs,
+                    TIMING_NETLISTS=arguments.slice_netlist, TIMING_SPEF=arguments.slice_spef,
+                    TIMING_SDC=arguments.sdc.format(level="rpm_slice", mode=mode),
+                    TIMING_STAGE="routed, extracted parasitics")
+
+
+def run(name, settings, out):
+    """Run one sta session and return its figures, or an error text"""
+    environment = dict(os.environ, **settings)
+    environment["TIMING_FIGURES"] = os.path.join(out, f"{name}.figures")
+    environment["TIMING_REPORT"] = os.path.join(out, f"{name}.rpt")
+    if os.path.exists(environment["TIMING_FIGURES"]):
+        os.remove(environment["TIMING_FIGURES"])
+    log = os.path.join(out, f"{name}.log")
+    started = time.time()
+    with open(log, "w") as channel:
+        result = subprocess.run(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"],
+                                stdout=channel, stderr=subprocess.STDOUT, env=environment)
+    minutes = (time.time() - started) / 60
+    if result.returncode != 0:
+        with open(log) as channel:
+            failures = [line.strip() for line in channel if line.startswith(("FAIL", "Error"))]
+        return name, None, f"exit {result.returncode} after {minutes:.1f} min: {'; '.join(failures) or 'see ' + log}"
+    figures = {}
+    with open(environment["TIMING_FIGURES"]) as channel:
+        for line in channel:
+            key, value = line.rstrip("\n").split(" ", 1)
+            figures[key] = value.strip("{}")
+    print(f"{name}: done in {minutes:.1f} min", flush=True)
+    return name, figures, None
+
+
+def number(figures, key):
+    value = figures.get(key)
+    if value is None or not re.fullmatch(r"-?\d+(\.\d+)?", value):
+        raise ValueError(f"figure {key} reads {value!r}")
+    return float(value)
+
+
+def summary(results, modes, views):
+    """Return the summary lines and the failures that they show"""
+    lines = []
+    failures = []
+    lines.append(f"{'mode':6} {'view':28} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>10}")
+    labels = {"slice": "rpm_slice alone", "model": "rpm_top, slice models", "flat": "rpm_top flat"}
+    for mode in modes:
+        for prefix in VIEWS:
+            if prefix not in views:
+                continue
+            setup = results[f"{prefix}_{mode}_SS"]
+            hold = results[f"{prefix}_{mode}_FF"]
+            row = [number(setup, "setup_wns"), number(setup, "setup_tns"),
+                   number(hold, "hold_wns"), number(hold, "hold_tns")]
+            lines.append(f"{mode:6} {labels[prefix]:28} {row[0]:10.1f} {row[1]:10.1f} {row[2]:9.1f} {row[3]:10.1f}")
+            if prefix != "model" and row[0] < 0:
+                failures.append(f"{mode} {labels[prefix]} setup WNS {row[0]:.1f} ps at SS")
+            if prefix != "model" and row[2] < 0:
+                failures.append(f"{mode} {labels[prefix]} hold WNS {row[2]:.1f} ps at FF")
+    if not {"model", "flat", "slice"} <= set(views):
+        return lines, failures
+    lines.append("")
+    lines.append("Worst slack across each slice boundary, model against flat (ps), and the slice's own paths")
+    lines.append(f"{'mode':6} {'instance':9} {'into setup':>17} {'out setup':>17} {'into hold':>17} "
+                 f"{'out hold':>17} {'internal hold':>17}")
+    for mode in modes:
+        for instance in INSTANCES:
+            cells = []
+            for check, corner in (("setup", "SS"), ("hold", "FF")):
+                for direction in ("into", "out"):
+                    model = results[f"model_{mode}_{corner}"].get(f"{instance}_{direction}_{check}", "none")
+                    flat = results[f"flat_{mode}_{corner}"].get(f"{instance}_{direction}_{check}", "none")
+                    cells.append(f"{model:>8} {flat:>8}")
+            cells[1], cells[2] = cells[2], cells[1]
+            alone = results[f"slice_{mode}_FF"].get("hold_wns", "none")
+            internal = results[f"flat_{mode}_FF"].get(f"{instance}_internal_hold", "none")
+            cells.append(f"{alone:>8} {internal:>8}")
+            lines.append(f"{mode:6} {instance:9} " + " ".join(cells))
+    lines.append("")
+    lines.append("Each pair is model then flat, and for internal hold the slice alone then flat.")
+    return lines, failures
+
+
+def main():
+    arguments = parse_arguments()
+    os.makedirs(arguments.out, exist_ok=True)
+    paths = [arguments.slice_netlist, arguments.slice_spef]
+    if {"model", "flat"} & set(arguments.views):
+        paths += [arguments.top_netlist, arguments.top_spef]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    for path in missing:
+        print(f"FAIL: {path} is missing")
+    if missing:
+        return 1
+    # Start the long flat sessions first
+    work = sorted(sessions(arguments), key=lambda item: not item[0].startswith("flat"))
+    print(f"running {len(work)} sessions, {arguments.jobs} at a time, on {arguments.top_netlist} ({arguments.stage})",
+          flush=True)
+    results = {}
+    errors = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for name, figures, error in pool.map(lambda item: run(*item, arguments.out), work):
+            if error:
+                print(f"{name}: FAIL {error}", flush=True)
+                errors.append(f"{name} {error}")
+            else:
+                results[name] = figures
+    if errors:
+        for error in errors:
+            print(f"FAIL: {error}")
+        return 1
+    try:
+        lines, failures = summary(results, arguments.modes, arguments.views)
+    except ValueError as error:
+        print(f"FAIL: {error}")
+        return 1
+    lines.insert(0, f"rpm_top flat timing, {arguments.stage}, setup at SS and hold at FF")
+    lines.insert(1, "")
+    text = "\n".join(lines)
+    with open(os.path.join(arguments.out, "flat_timing_summary.rpt"), "w") as channel:
+        channel.write(text + "\n")
+    print(text)
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"PASS: {', '.join(arguments.views)} timing meets setup at SS and hold at FF in {', '.join(arguments.modes)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
