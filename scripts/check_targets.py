@@ -527,6 +527,12 @@ def check_grant_loop(results, args, stage):
 
 # Bad copies for the negative tests
 
+def remove_instance(inst):
+    """Destroy an instance, spares included, which carry dont_touch"""
+    inst.setDoNotTouch(False)
+    odb.dbInst_destroy(inst)
+
+
 def spoil(block, db, dbu, kind):
     insts = sorted(block.getInsts(), key=lambda inst: inst.getName())
     spares = [inst for inst in insts if is_spare(inst)]
@@ -550,11 +556,11 @@ def spoil(block, db, dbu, kind):
     if kind == "spare_share":
         doomed = [inst for index, inst in enumerate(spares) if index % 3]
         for inst in doomed:
-            odb.dbInst_destroy(inst)
+            remove_instance(inst)
         return f"removed {len(doomed)} of {len(spares)} spares"
     if kind == "spare_mix":
         for inst in spare_flops:
-            odb.dbInst_destroy(inst)
+            remove_instance(inst)
         return f"removed all {len(spare_flops)} spare flops"
     if kind == "spare_distance":
         core = block.getCoreArea()
@@ -562,7 +568,7 @@ def spoil(block, db, dbu, kind):
         doomed = [inst for inst in spares
                   if centre(inst.getBBox(), dbu)[0] < left + 36 and centre(inst.getBBox(), dbu)[1] < bottom + 36]
         for inst in doomed:
-            odb.dbInst_destroy(inst)
+            remove_instance(inst)
         return f"removed {len(doomed)} spares within 36 um of the south-west corner"
     if kind == "spare_clock":
         flop = spare_flops[0]
@@ -588,6 +594,7 @@ def spoil(block, db, dbu, kind):
     if kind == "channels":
         inst = block.findInst("u_slice3")
         x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
         inst.setLocation(x + 8 * dbu, y)
         return "moved u_slice3 8 um east"
     raise ValueError(f"unknown fault {kind}")
