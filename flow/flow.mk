@@ -137,7 +137,7 @@ $(eval $(call slice_stage,4_1_cts,3_4_stitch,$(SLICE_TIMING)))
 $(eval $(call slice_stage,4_2_repair,4_1_cts,$(SLICE_TIMING)))
 $(eval $(call slice_stage,5_1_grt,4_2_repair,$(SLICE_TIMING)))
 $(eval $(call slice_stage,5_2_route,5_1_grt))
-$(eval $(call slice_stage,5_3_eco,5_2_route,$(SLICE_TIMING)))
+$(eval $(call slice_stage,5_3_eco,5_2_route,$(SLICE_TIMING) $(SLICE_FLOW)/5_3_apply.tcl))
 $(eval $(call slice_stage,6_final,5_3_eco,$(SLICE_TIMING)))
 
 $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.spef: $(SLICE_BUILD)/6_final.odb

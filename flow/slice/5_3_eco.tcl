@@ -17,6 +17,7 @@ read_parasitics
 # Swap each driver of a pin over its slew limit to the next faster Vt of
 # the same cell. The flavours share one footprint and pin layout, so the
 # routing stays as it is and only the GDS changes.
+set swaps [dict create]
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 for {set round 1} {$round <= 3} {incr round} {
   with_output_to_variable report {report_check_types -max_slew -violators -digits 1}
@@ -44,10 +45,19 @@ for {set round 1} {$round <= 3} {incr round} {
     set target [string map [list $suffix [dict get $faster $suffix]] $master]
     puts "round $round: $inst_name $master -> $target"
     replace_cell $inst_name $target
+    dict set swaps $inst_name $target
   }
 }
 
 # Report what remains
 report_check_types -max_slew -violators -digits 1
 report_corners eco
-write_db $build/5_3_eco.odb
+# Apply the swaps to the routed database in a session of its own.
+# Extraction drops the router's patches from the database it runs on, and
+# the GDS then lacks them.
+set channel [open $build/5_3_eco.swaps w]
+dict for {inst_name target} $swaps {
+  puts $channel "$inst_name $target"
+}
+close $channel
+exec openroad -no_init -exit $::env(SLICE_FLOW)/5_3_apply.tcl >@ stdout 2>@ stderr
