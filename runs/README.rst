@@ -109,3 +109,33 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0
      - 5,475 um2
+   * - 010
+     - top, clock trees on interim slice models
+     - ``bad60cc``
+     - repair after the trees
+     - -13.0
+     - -51.5
+     - +7.7 (FF)
+     - not routed
+     - not run
+     -
+   * - 011
+     - slice, rebuilt, sign-off run with the ECO applied apart
+     - ``47e5c8c``
+     - GDS, ``signoff run``
+     - +169.3
+     - 0
+     - +0.7 (FF)
+     - 0
+     - 0
+     - 5,475 um2
+   * - 012
+     - top, first detailed route
+     - ``bad60cc``
+     - global route; detailed route stopped (DRT-0255)
+     - -35.8
+     - -43.6
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 6,221 um2

@@ -8,63 +8,80 @@ as four identical port slices (`rpm_slice`), hardened once and placed four
 times, and a top level (`rpm_top`) with the packet switch, the transaction
 arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
-![placed rpm_slice](runs/img/rpm_slice_placed.png)
+![routed rpm_slice](runs/img/rpm_slice_routed.png)
 
-**Status: not signed off.** What is done: the specification with its design
-review, the Murphi models of the tag and credit protocol, the reference model,
-the full-size RTL of both levels (`DESC_DEPTH` 8), the self-checking bench with
-eleven runs that all pass (with the stopped-link-clock cases), mutants of both levels, the four-state reset check,
-constraints of both levels in both modes, the slice routed to GDS with its
-abstract and timing models at SS, TT and FF, and the slice's first full
-`signoff` run (run 009: 23 checks pass; gatesim, structure, crossings,
-electrical and record fail; since then gatesim, structure and crossings
-pass, and a slew ECO removed the electrical misses). Scripts exist for the scan shift simulation, the
-clock-tree report, flat timing and the targets that `signoff` does not
-measure, not yet run on a routed top. What is open: the top's clock tree,
-routing and GDS, the top's `signoff` run, the slice's slew ECO, flat timing
-figures, `make signoff`, RTL freeze, and stepping B0.
+**Status: not signed off.** The RTL is frozen at `cfe9197` (see the plan,
+Outlines at RTL freeze). The slice is routed to GDS with its abstract and
+timing models at SS, TT and FF, and its full `signoff` run (run 011)
+passes every check except those listed below. The top is built through its
+clock trees, repair and global route with no overflow. Its first detailed
+route stopped on SRAM pins that supply vias blocked (run 012), and the fix
+is in the flow but has not yet routed. The top therefore has no GDS, no
+`signoff` run, no flat timing and no R7, R9 or R10 figures.
 
-The picture shows the placed slice of run 007 (blue: SRAMs, grey: cell
-density), drawn by `make picture-slice`.
+What is done:
+
+- the specification and its design review, the Murphi models of the tag
+  and credit protocol, and the reference model
+- the RTL of both levels (`DESC_DEPTH` 8) with the completion-to-grant
+  assertion, the self-checking bench (eleven runs), mutants and coverage of
+  both levels, and the four-state reset check
+- constraints of both levels in both modes
+- scan stitching by placement at both levels, and the scan shift
+  simulation, which passes on the routed slice and fails on a broken chain
+- the slice routed to GDS (0 router violations), with the slew ECO applied
+  apart from extraction
+- the top's clock trees with spare flops only beside registers (run 010)
+- the target checks of both levels, each seen failing on a bad input
+  (`make check-targets-negative`), the clock-tree report and flat timing
+  with their bad inputs, the hand-off targets and `make signoff`
+
+What is open:
+
+- the top's detailed route, GDS, views and `signoff` run in both modes
+- flat timing figures across the hierarchy, the top's clock report, the
+  scan shift of the routed top, and the review findings R7, R9 and R10
+- the slice's utilization, 57.7% against 56% (`signoff/pending`)
+- the slice's `signoff` misses listed under Targets
+- stepping B0
 
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`.
-The README's figures come from commit `f029fe5` unless a run names another.
-Slack is at SS with 5% OCV and the SRAMs' 10% derate; before the clock tree it
-is with ideal clocks, and every figure that rests on the SRAMs' typical-only
-views is an estimate.
+The README's figures come from commit `47e5c8c` unless a row names another.
+Slack is at SS with 5% OCV and the SRAMs' 10% derate, and every figure that
+rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 850 MHz, setup uncertainty 35 ps | slice routed WNS +169.3 ps, TNS 0 (`signoff`) | 009 at `c633004` |
-| core clock, top | 850 MHz | top placed WNS +125.2 ps, TNS 0 (slices as abstracts) | 005 |
-| hold | no negative slack at FF | slice routed +0.7 ps (`signoff`) | 009 at `c633004` |
-| slice cells | about 22,000 | 23,820 at `DESC_DEPTH` 8 | 001 |
+| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +169.3 ps, TNS 0 (`signoff`) | 011 |
+| core clock, top | 850 MHz | -35.8 ps, TNS -43.6 ps at global route; not routed | 012 at `bad60cc` |
+| hold | no negative slack at FF | slice +0.7 ps (`signoff`); top +8.0 ps at global route | 011, 012 |
+| slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8 | 011 |
 | top cells | about 16,000 | 32,915 at synthesis, all cells | 005 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
-| upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 006 |
-| downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 006 |
-| switch upstream, saturated | at least 107.7 Gb/s | 108.84 Gb/s | 006 |
-| switch downstream, saturated | at least 107.7 Gb/s | 108.84 Gb/s | 006 |
+| upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 011 |
+| downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 011 |
+| switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 011 |
 | mutants, top | 85% of 30, 70% of 20 in control | 90%, 100% | 006 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 86.7%, 95% | 008 |
-| arbiter grant loop | at least 250 ps setup slack at SS | 417.9 ps after placement, estimate | 005 |
-| completion to grant | at most 6 core cycles | 5 in the pipeline model; 4 cycles from `m_axis` to `s_axis_tready` at the ports; no bench assertion (pending) | 006 |
-| slice utilization | 56% with spares, final | 52.4% at placement | 007 |
-| spares | at least 2%, within 15 um | 3.01%, 10.9 um (slice) | 007 |
-| SLVT share | at most 32% of cells | 10.9% (slice, placed) | 007 |
-| channels between slices | at most 10 um | 4.03 um | 003 |
-| layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M2-M6 at placement | 007 |
-| coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `17533ed` |
-| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | bench at `17533ed` |
-| static IR drop | 1.5% a level | slice passed (ideal supplies on its M6 pins); top not run | 009 at `c633004` |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 23 passed, 5 failed; top: not run | 009 at `c633004` |
+| mutants, slice | 85% of 30, 70% of 20 in control | 86.7%, 95% | 011 |
+| arbiter grant loop | at least 250 ps setup slack at SS | +312.9 ps at global route; routed figure (R7) open | 012 at `bad60cc` |
+| completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` (runs `tags`, `scenarios`) | bench at `cfe9197` |
+| slice utilization | 56% with spares, final | 57.7% (miss, `signoff/pending`) | 011 |
+| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.31%, 11.5 um, 204 flops all on leaves and in chains; top 3.41% at placement | 011, 012 |
+| SLVT share | at most 32% of cells | slice 6.05% | 011 |
+| channels between slices | at most 10 um | 4.176 um | 012 |
+| layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M2-M6, supply at most M6; top not routed | 011 |
+| coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `cfe9197` |
+| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 011 |
+| static IR drop | 1.5% a level | slice 1.35% (8.5 mV, fed at its M6 pins); top not run (R10 open) | 011 |
+| outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned | 011, 012 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks; top: not run | 011 |
 
 ## Using the repository
 
 The test command is `make ci` (also what `.ci/run` calls). It runs the
-sign-off command's lock, design, bench and mutant checks on both levels, the
+sign-off command's lock, design, bench, coverage and mutant checks on both levels, the
 reference model's tests, the four-state reset check, the slice's flow through
 placement with its checks, the early sign-off of both levels' constraints, and
 the floorplan and scan check.
@@ -77,6 +94,13 @@ the floorplan and scan check.
 | `make model-test` | the reference model's tests |
 | `make ci-flow-slice` | the slice from synthesis to stitched placement |
 | `make place-top` | the top from synthesis to placement |
+| `make route-slice views-slice` | the slice to GDS, with its abstract and its SS, TT and FF models |
+| `make route-top` | the top to GDS on the slice's views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both levels rebuilt, then `signoff` and every project check, with a summary |
+| `make scan-shift` | the scan shift of both routed levels, and of a broken chain |
+| `make check-targets-slice`, `check-targets-top`, `check-targets-negative` | the targets that `signoff` does not measure, and their bad inputs |
+| `make flat-timing`, `clock-report`, and their `-negative` targets | flat timing across the hierarchy and the clock-tree report |
 
 `build/` holds every generated file and can be a link to a cache folder.
 
