@@ -36,27 +36,33 @@ Detailed routing then stopped with 13 errors like these, all at SRAM pins:
     Failed to find a path between pin u_tag_table.u_header.u_macro/waddr_in[0] and source aps
     [ERROR DRT-0255] Maze Route cannot find path of net net2663 in worker of routeBox ( 223440 255360 ) ( 227430 259350 ).
 
-Cause
------
+Diagnosis so far
+----------------
 
-Each failing pin lies on an M4 track that a supply via stack blocks. The
-stack joins an M2 rail to a core-grid M5 strap beside the SRAM's pin edge,
-and its M3 and M4 pads sit on the pin's row:
+The failing pins are the same few on three of the six SRAMs in both
+attempts: the west pins of ``u_dn_staging.u_buffer_hi`` and
+``u_tag_table.u_context`` and the east pins of ``u_tag_table.u_header``.
+Each lies in a 4 um worker box that straddles the SRAM's pin edge, at the
+foot of the boxes at y = 239.4, 247.4, 255.4 and 263.3 um. The other three
+SRAMs, built and placed alike, route.
+
+The first guess was the rail-to-strap via stacks of the core grid, whose M3
+and M4 pads sit on some pin rows about 1.5 to 2.6 um from the pin edge:
 
 ::
 
     pin u_tag_table.u_header.u_macro/waddr_in[0]  226.936 258.366 226.960 258.390
     VDD VIA34_1_2_58_52                            229.526 258.373 229.618 258.407
 
-The slice places no cell within 2.16 um of an SRAM and has no such stack
-there. The top keeps a 1.08 um halo, so its grid reaches closer.
+A second run cleared those stacks in a 3 um lane in front of each SRAM's
+pin edge before global routing (2,748 shapes, with every supply shape still
+connected). Detailed routing failed on exactly the same pins, so the stacks
+are not the cause, and the change was taken out again. Around
+``u_dn_staging.u_buffer_hi.u_macro/wdata_in[1]`` the only shapes within
+1.5 um are the tap cells of the 1.08 um halo, the M1 and M2 rails that end
+at it, and M5, M7 and M9 straps. The slice, whose SRAMs keep cells 2.16 um
+away, routes its SRAM pins cleanly.
 
-Fix
----
-
-Before global routing, the stage now clears the rail-to-strap via stacks
-(M2 to M5 vias and their M3 and M4 pads) in a 3 um lane in front of each
-SRAM's pin edge. That removed 2,748 shapes, and ``check_power_grid`` still
-finds every shape of VDD and VSS connected. The rails are fed by the straps
-beyond the lane. Global and detailed routing are run again from the
-repaired database.
+The top is therefore not routed. The next step is to give the top's SRAMs
+the slice's 2.16 um keep-out and judge the pin access in a short detailed
+route of the region, before any other change.

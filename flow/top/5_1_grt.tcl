@@ -9,60 +9,6 @@ source $::env(TOP_FLOW)/corners.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/reports
 
-# Clear the rail-to-strap via stacks in front of each SRAM's pin edge.
-# Their M3 and M4 pads sit on the M4 tracks by which the pins leave, and
-# detailed routing found no path to some pins (DRT-0255). The rails stay
-# fed by the straps beyond the lane.
-set block [ord::get_db_block]
-set lane [expr {round($sram_pin_lane * [$block getDefUnits])}]
-set cleared 0
-foreach inst [$block getInsts] {
-    if {![string match fakeregfile* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-        set lane_left [expr {[$box xMin] - $lane}]
-        set lane_right [$box xMin]
-    } else {
-        set lane_left [$box xMax]
-        set lane_right [expr {[$box xMax] + $lane}]
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            continue
-        }
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                if {[$shape xMax] <= $lane_left || [$shape xMin] >= $lane_right
-                        || [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} {
-                    continue
-                }
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getBlockVia]
-                    }
-                    set layers [[$via getBottomLayer] getName]
-                } else {
-                    set layers [[$shape getTechLayer] getName]
-                    if {$layers ni {M3 M4}} {
-                        continue
-                    }
-                }
-                if {$layers ni {M2 M3 M4}} {
-                    continue
-                }
-                odb::dbSBox_destroy $shape
-                incr cleared
-            }
-        }
-    }
-}
-puts "cleared $cleared supply shapes in front of the SRAM pins"
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 # Route signals on M2 to M7 and clocks on M4 to M7
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment

@@ -92,7 +92,6 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Routing
 set route_adjustment 0.25
 set route_iterations 64
-set sram_pin_lane 3.0
 
 # Fill in each Vt flavour, since a filler must match the implant of its
 # neighbours

@@ -14,9 +14,9 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 Outlines at RTL freeze). The slice is routed to GDS with its abstract and
 timing models at SS, TT and FF, and its full `signoff` run (run 011)
 passes every check except those listed below. The top is built through its
-clock trees, repair and global route with no overflow. Its first detailed
-route stopped on SRAM pins that supply vias blocked (run 012), and the fix
-is in the flow but has not yet routed. The top therefore has no GDS, no
+clock trees, repair and global route with no overflow. Its detailed route
+stopped at pins of three of its six SRAMs (run 012), whose cause is not yet
+found. The top therefore has no GDS, no
 `signoff` run, no flat timing and no R7, R9 or R10 figures.
 
 What is done:
@@ -38,7 +38,7 @@ What is done:
 
 What is open:
 
-- the top's detailed route, GDS, views and `signoff` run in both modes
+- the top's detailed route (DRT-0255 at SRAM pins), GDS, views and `signoff` run in both modes
 - flat timing figures across the hierarchy, the top's clock report, the
   scan shift of the routed top, and the review findings R7, R9 and R10
 - the slice's utilization, 57.7% against 56% (`signoff/pending`)
