@@ -63,6 +63,24 @@ are not the cause, and the change was taken out again. Around
 at it, and M5, M7 and M9 straps. The slice, whose SRAMs keep cells 2.16 um
 away, routes its SRAM pins cleanly.
 
-The top is therefore not routed. The next step is to give the top's SRAMs
-the slice's 2.16 um keep-out and judge the pin access in a short detailed
-route of the region, before any other change.
+A third build gave the top's SRAMs the slice's 2.16 um keep-out, from the
+macro placement on. Timing after repair at global route came out better
+(setup +3.4 ps at SS, hold +8.8 ps at FF), but detailed routing failed on
+the same three SRAMs, in the same worker boxes, on the pins that now stand
+in them. The keep-out is therefore not the cause either, and the setting
+stays at 1.08 um.
+
+In every failure the access points that the pin cannot reach lie on the
+worker box's own edge, several over the SRAM itself:
+
+::
+
+    Failed to find a path between pin u_dn_staging.u_buffer_hi.u_macro/raddr_in[3] and source aps:
+    ( 618 468 5 ) (Idx) / ( 171570 256400 ) (coords)
+    Failed to find a path between pin u_tag_table.u_header.u_macro/waddr_in[6] and source aps:
+    ( 615 643 3 ) (Idx) / ( 227430 258204 ) (coords)
+
+The global routes of these nets cross the worker's edge above the macro,
+where the detailed router cannot follow them down to the pin. The next run
+lowers the global router's capacity over the SRAMs on M4 to M6, so that
+their routes leave each pin beside the macro. The top is not routed.
