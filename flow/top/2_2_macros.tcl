@@ -37,7 +37,7 @@ set sram_master [[ord::get_db] findMaster fakeregfile_128x64]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set pair_width [expr {2 * $sram_width + $sram_back_gap}]
-set sram_y [expr {floor(($die_height - $core_inset - $sram_halo - $sram_height) / $row_height) * $row_height}]
+set sram_y [expr {floor(($die_height - $core_inset - $sram_halo - $sram_height) / $sram_y_grid) * $sram_y_grid}]
 set tag_x [expr {$center - $pair_width / 2}]
 set pair_x [list \
     $downstream_pair [expr {$tag_x - $sram_pair_gap - $pair_width}] \

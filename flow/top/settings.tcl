@@ -15,6 +15,11 @@ set upstream_pattern *up_staging*
 set sram_halo 1.08
 set sram_back_gap 1.152
 set sram_pair_gap 20.736
+# SRAM rows snap to 2.16 um, a multiple of both the row height (0.27) and
+# the M4 pitch (0.048), so that every M4 pin of the SRAM lies on an M4
+# track. Off that grid the pins lie 30 nm off track and the detailed
+# router cannot reach some of them (DRT-0255, run 013).
+set sram_y_grid 2.16
 set tap_distance 25
 set row_min_width 5.0
 
