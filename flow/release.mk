@@ -46,7 +46,7 @@ handoff: handoff-slice handoff-top
 # checks, every one whatever the verdict of the others. Each step's
 # verdict goes to the summary, and the target fails if any step failed.
 SIGNOFF_SUMMARY = build/signoff_summary.txt
-SIGNOFF_STEPS = signoff-run-slice signoff-run-top scan-shift-slice scan-shift-top scan-shift-broken \
+SIGNOFF_STEPS = signoff-run-slice signoff-run-top check-sram-tracks-top check-sram-tracks-negative scan-shift-slice scan-shift-top scan-shift-broken \
   check-targets-slice check-targets-top check-targets-negative flat-timing flat-timing-negative \
   clock-report-slice clock-report-top clock-report-negative fourstate images-slice images-top
 

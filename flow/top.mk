@@ -100,6 +100,17 @@ $(TOP_BUILD)/3_5_report.log: $(TOP_BUILD)/3_4_stitch.odb $(TOP_FLOW)/3_5_report.
 	$(call top_stage_run,3_5_report)
 	cp $(TOP_BUILD)/logs/3_5_report.log $@
 
+# The SRAMs' signal pins on M4 tracks, and the same check on the SRAMs
+# moved one row up, which it must fail
+.PHONY: check-sram-tracks-top check-sram-tracks-negative
+check-sram-tracks-top: $(TOP_BUILD)/2_2_macros.odb $(TOP_FLOW)/check_sram_tracks.tcl
+	$(TOP_STAGE_ENV) TOP_CHECK_DB=$< $(TOP_OPENROAD) $(TOP_FLOW)/check_sram_tracks.tcl
+
+check-sram-tracks-negative: $(TOP_BUILD)/2_2_macros.odb $(TOP_FLOW)/check_sram_tracks.tcl
+	@if $(TOP_STAGE_ENV) TOP_CHECK_DB=$< TOP_CHECK_SHIFT=0.27 $(TOP_OPENROAD) $(TOP_FLOW)/check_sram_tracks.tcl; then \
+	  echo "FAIL: the track check passed SRAMs one row off the grid"; exit 1; fi
+	@echo "PASS: the track check fails on SRAMs one row off the grid"
+
 .PHONY: floorplan-top place-top
 floorplan-top: $(TOP_BUILD)/2_5_scan.odb
 place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
