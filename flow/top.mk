@@ -120,7 +120,8 @@ $(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING)))
 $(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING)))
 $(eval $(call top_stage,5_1_grt,4_2_repair,$(TOP_TIMING)))
 $(eval $(call top_stage,5_2_route,5_1_grt))
-$(eval $(call top_stage,6_final,5_2_route,$(TOP_TIMING)))
+$(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
+$(eval $(call top_stage,6_final,5_3_eco,$(TOP_TIMING)))
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 

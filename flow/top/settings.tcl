@@ -104,3 +104,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 
 # Pictures
 set image_width 1200
+
+# Setup ECO on the routed top: rounds of Vt swaps on the paths that miss
+# setup at SS, and the hold slack at FF below which a swap is undone (ps)
+set eco_rounds 6
+set eco_hold_guard 5

@@ -1,0 +1,134 @@
+# rpm_top setup ECO on the routed database
+#
+# Extract the routed top, then swap the cells on each path that comes
+# within the setup margin at SS, or within the margin of its reserve in
+# the grant loop (reserve.tcl), to the next faster threshold voltage of
+# the same footprint
+# (RVT to LVT, LVT to SLVT). The flavours share their layout, so the
+# routing stays as it is. A swap that takes a hold path at FF below the
+# guard is undone, and that cell is not swapped again. The swaps are
+# written to 5_3_eco.swaps and applied by 5_3_apply.tcl to the routed
+# database as read, since writing the extracted database would drop the
+# router's patches (as on the slice).
+
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/reports.tcl
+source $::env(TOP_FLOW)/reserve.tcl
+set build $::env(TOP_BUILD)
+read_db $build/5_2_route.odb
+
+set ::clock_tree_built 1
+source $::env(TOP_FLOW)/corners.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+set spef_file $build/5_3_eco.spef
+read_parasitics
+report_corners routed
+report_grant_loop routed
+reserve_grant_loop
+
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swaps [dict create]
+set frozen [dict create]
+
+# The cells that drive a path's data: every output pin on it, the launching
+# register's included, but no clock tree cell, clock gate or macro
+proc path_drivers {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(clkbuf|delaybuf|clkload|clone_clk)} $name] || [string match ICG* $master]
+            || [get_property $cell is_macro]} {
+            continue
+        }
+        lappend cells $name
+    }
+    return $cells
+}
+
+proc faster_master {master} {
+    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
+    if {$suffix eq "" || ![dict exists $::faster $suffix]} {
+        return ""
+    }
+    set target [string map [list $suffix [dict get $::faster $suffix]] $master]
+    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+        return ""
+    }
+    return $target
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set misses [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+    if {![llength $misses]} {
+        puts "round $round: no path within the setup margin at SS"
+        break
+    }
+    set changed {}
+    foreach path_end $misses {
+        foreach name [path_drivers $path_end] {
+            if {[dict exists $frozen $name]} {
+                continue
+            }
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            set target [faster_master $master]
+            if {$target eq ""} {
+                continue
+            }
+            if {![dict exists $swaps $name]} {
+                dict set swaps $name [list $master $target]
+            } else {
+                dict set swaps $name [list [lindex [dict get $swaps $name] 0] $target]
+            }
+            replace_cell $name $target
+            lappend changed $name
+        }
+    }
+    # Undo swaps on hold paths that fall below the guard at FF
+    set undone 0
+    set holds [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $eco_hold_guard]
+    foreach path_end $holds {
+        foreach name [path_drivers $path_end] {
+            if {![dict exists $swaps $name] || [dict exists $frozen $name]} {
+                continue
+            }
+            replace_cell $name [lindex [dict get $swaps $name] 0]
+            dict unset swaps $name
+            dict set frozen $name 1
+            incr undone
+        }
+    }
+    puts [format "round %d: %d setup misses at SS, %d cells swapped, %d swaps undone for hold at FF" \
+        $round [llength $misses] [llength $changed] $undone]
+    if {![llength $changed]} {
+        break
+    }
+}
+
+release_grant_loop
+report_corners eco
+report_grant_loop eco
+report_checks -path_delay max -scenes SS -digits 1 -fields {fanout cap slew}
+
+set channel [open $build/5_3_eco.swaps w]
+dict for {name pair} $swaps {
+    lassign $pair original target
+    if {$original ne $target} {
+        puts $channel "$name $target"
+    }
+}
+close $channel
+puts "[dict size $swaps] cells to swap"
+exec openroad -no_init -exit $::env(TOP_FLOW)/5_3_apply.tcl >@ stdout 2>@ stderr
