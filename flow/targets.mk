@@ -22,6 +22,7 @@ check-targets-slice:
 # leaves its logs, which the check then reads.
 $(TARGETS_BENCH)/verdict.txt: $(wildcard rtl/*/*.sv tb/*.sv) design.json signoff/rpm_top.toml
 	@echo "== bench of rpm_top"
+	@mkdir -p $(TARGETS_BUILD)
 	signoff run signoff/rpm_top.toml --only bench -j 4 --out $(TARGETS_BENCH) > $(TARGETS_BUILD)/bench_top.log 2>&1; \
 	  tail -1 $(TARGETS_BUILD)/bench_top.log > $@
 

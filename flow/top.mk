@@ -130,14 +130,18 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 $(TOP_BUILD)/reports/congestion.csv: $(TOP_BUILD)/5_1_grt.odb $(TOP_FLOW)/5_1_congestion.tcl
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
 	@echo "== rpm_top 5_1_congestion"
-	@set -o pipefail; $(TOP_STAGE_ENV) TOP_HEATMAP=$@.new timeout 1200 \
+	@set -o pipefail; $(TOP_STAGE_ENV) TOP_HEATMAP=$@.new timeout 2400 \
 	  openroad -gui -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/5_1_congestion.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/5_1_congestion.log
 	mv $@.new $@
 
+# The figures leave out the gcells over the slices, whose abstracts block
+# every layer up to M6, so that the map reads 100% there.
 runs/img/rpm_top_congestion.png: $(TOP_BUILD)/reports/congestion.csv flow/slice/congestion_map.py
 	@mkdir -p $(@D)
-	python3 flow/slice/congestion_map.py $< $@
+	boxes=$$(awk '/^u_slice[0-3] / {gsub(/[(),]/, " "); n++; printf " --skip-box %s,%s,%s,%s", $$3, $$4, $$5, $$6} \
+	  END {if (n != 4) exit 1}' $(TOP_BUILD)/logs/2_2_macros.log) || { echo "FAIL: no four slice boxes"; exit 1; }; \
+	python3 flow/slice/congestion_map.py $< $@ $$boxes
 
 # Final timing at both corners with the extracted parasitics
 $(TOP_BUILD)/6_report.log: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/6_report.tcl $(TOP_FLOW)/settings.tcl $(TOP_TIMING)

@@ -54,7 +54,15 @@ def main():
     parser.add_argument("heatmap", help="CSV written by gui::dump_heatmap")
     parser.add_argument("picture")
     parser.add_argument("--height", type=int, default=800)
+    parser.add_argument("--skip-box", action="append", default=[], metavar="X0,Y0,X1,Y1",
+                        help="leave gcells inside this box (um), such as a hard block, out of the figures")
     args = parser.parse_args()
+    skips = []
+    for box in args.skip_box:
+        fields = box.split(",")
+        if len(fields) != 4:
+            raise ValueError(f"--skip-box {box}: expected X0,Y0,X1,Y1")
+        skips.append(tuple(float(field) for field in fields))
 
     cells = read_map(args.heatmap)
     xs = sorted({cell[0] for cell in cells})
@@ -67,9 +75,13 @@ def main():
     # Paint each gcell, north at the top
     pixels = [[0] * (3 * width) for _ in range(height)]
     worst = (0.0, 0.0, 0.0)
-    for x0, y0, _, _, value in cells:
-        if value > worst[0]:
-            worst = (value, x0, y0)
+    counted = []
+    for x0, y0, x1, y1, value in cells:
+        if not any(x0 >= left and x1 <= right and y0 >= bottom and y1 <= top
+                   for left, bottom, right, top in skips):
+            counted.append(value)
+            if value > worst[0]:
+                worst = (value, x0, y0)
         red, green, blue = colour(value / 100.0)
         left = column[x0] * scale
         top = (len(ys) - 1 - row[y0]) * scale
@@ -78,9 +90,12 @@ def main():
                 line[3 * offset:3 * offset + 3] = [red, green, blue]
     write_png(args.picture, width, height, pixels)
 
-    values = sorted(cell[4] for cell in cells)
+    if not counted:
+        raise ValueError("every gcell lies in a skipped box")
+    values = sorted(counted)
     over = sum(1 for value in values if value > 100.0)
-    print(f"{len(cells)} gcells, usage median {values[len(values) // 2]:.1f}%, "
+    skipped = f" ({len(cells) - len(values)} in skipped boxes left out)" if skips else ""
+    print(f"{len(values)} gcells{skipped}, usage median {values[len(values) // 2]:.1f}%, "
           f"90th percentile {values[len(values) * 9 // 10]:.1f}%, "
           f"worst {worst[0]:.1f}% at {worst[1]:.1f} {worst[2]:.1f} um, {over} over 100%")
     print(f"wrote {args.picture}, {width} x {height} px")
