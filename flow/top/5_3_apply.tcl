@@ -13,7 +13,11 @@ foreach line [split [read -nonewline $channel] "\n"] {
     continue
   }
   lassign $line inst_name target
+  # The database keeps the brackets of bus bits escaped, the timer does not
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   set master [$db findMaster $target]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "cannot swap $inst_name to $target"

@@ -120,7 +120,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 release_grant_loop
 report_corners eco
 report_grant_loop eco
-report_checks -path_delay max -scenes SS -digits 1 -fields {fanout cap slew}
+report_checks -path_delay max -scenes SS -digits 1 -fields {fanout cap slew} -slack_max 0 -group_path_count 3
 
 set channel [open $build/5_3_eco.swaps w]
 dict for {name pair} $swaps {
