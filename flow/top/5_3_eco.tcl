@@ -2,8 +2,8 @@
 #
 # Extract the routed top, then swap the cells on each path that comes
 # within the setup margin at SS, or within the margin of its reserve in
-# the grant loop (reserve.tcl), to the next faster threshold voltage of
-# the same footprint
+# the grant loop (reserve.tcl), and the driver of each net that breaks the
+# slew limit, to the next faster threshold voltage of the same footprint
 # (RVT to LVT, LVT to SLVT). The flavours share their layout, so the
 # routing stays as it is. A swap that takes a hold path at FF below the
 # guard is undone, and that cell is not swapped again. The swaps are
@@ -55,6 +55,36 @@ proc path_drivers {path_end} {
     return $cells
 }
 
+# The drivers of the nets whose pins break the slew limit at SS
+proc slew_drivers {} {
+    with_output_to_variable report {report_check_types -max_slew -violators -digits 1}
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        if {$pin eq ""} {
+            error "slew report: unknown pin $pin_name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[regexp {^(clkbuf|delaybuf|clkload|clone_clk)} $name] || [get_property $cell is_macro]} {
+            continue
+        }
+        lappend drivers $name
+    }
+    return [lsort -unique $drivers]
+}
+
 proc faster_master {master} {
     set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
     if {$suffix eq "" || ![dict exists $::faster $suffix]} {
@@ -70,30 +100,28 @@ proc faster_master {master} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set misses [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $setup_margin]
-    if {![llength $misses]} {
-        puts "round $round: no path within the setup margin at SS"
-        break
-    }
     set changed {}
+    set candidates [slew_drivers]
     foreach path_end $misses {
-        foreach name [path_drivers $path_end] {
-            if {[dict exists $frozen $name]} {
-                continue
-            }
-            set cell [get_cells $name]
-            set master [get_property $cell ref_name]
-            set target [faster_master $master]
-            if {$target eq ""} {
-                continue
-            }
-            if {![dict exists $swaps $name]} {
-                dict set swaps $name [list $master $target]
-            } else {
-                dict set swaps $name [list [lindex [dict get $swaps $name] 0] $target]
-            }
-            replace_cell $name $target
-            lappend changed $name
+        lappend candidates {*}[path_drivers $path_end]
+    }
+    foreach name [lsort -unique $candidates] {
+        if {[dict exists $frozen $name]} {
+            continue
         }
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set target [faster_master $master]
+        if {$target eq ""} {
+            continue
+        }
+        if {![dict exists $swaps $name]} {
+            dict set swaps $name [list $master $target]
+        } else {
+            dict set swaps $name [list [lindex [dict get $swaps $name] 0] $target]
+        }
+        replace_cell $name $target
+        lappend changed $name
     }
     # Undo swaps on hold paths that fall below the guard at FF
     set undone 0
@@ -110,8 +138,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             incr undone
         }
     }
-    puts [format "round %d: %d setup misses at SS, %d cells swapped, %d swaps undone for hold at FF" \
-        $round [llength $misses] [llength $changed] $undone]
+    puts [format "round %d: %d setup misses at SS, %d slew drivers, %d cells swapped, %d swaps undone for hold at FF" \
+        $round [llength $misses] [llength [slew_drivers]] [llength $changed] $undone]
     if {![llength $changed]} {
         break
     }
@@ -120,6 +148,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 release_grant_loop
 report_corners eco
 report_grant_loop eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 report_checks -path_delay max -scenes SS -digits 1 -fields {fanout cap slew} -slack_max 0 -group_path_count 3
 
 set channel [open $build/5_3_eco.swaps w]
