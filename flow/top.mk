@@ -160,7 +160,7 @@ $(TOP_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_GDS)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_GDS)
 	@echo "== rpm_top 6_gds"
 	@set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rpm_top \
 	  -rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$(TOP_GDS_IN)" -rd seal_file= \
