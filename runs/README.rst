@@ -139,3 +139,23 @@ estimates. A record of each run stands beside this table.
      - 0
      - not run
      - 6,221 um2
+   * - 013
+     - top on interim slice views, SRAM row on the M4 track grid
+     - ``4ff2adb``
+     - detailed route, first iteration (stopped by hand)
+     - -75.2 (estimate)
+     - -149.6 (estimate)
+     - +4.1 (FF, estimate)
+     - 0
+     - 21,015 after the first iteration, no DRT-0255
+     - not counted
+   * - 014
+     - top, routed, Vt-swap ECO
+     - ``db30147``
+     - GDS, ``signoff run``
+     - -49.6
+     - -49.6
+     - +3.2 (FF)
+     - 0
+     - 0 (router)
+     - 6,263.9 um2

@@ -123,6 +123,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by placement"
 
+# Port bits that the register file never drives or reads
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each AXI4-Lite response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32 bits wide and word-aligned, decoded from address bits 11 to 2, so the byte offset within a word is not read"
+
 # Code that no input at the block's ports reaches
 [[coverage.exclude]]
 module = "rpm_outstanding"
