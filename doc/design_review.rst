@@ -94,7 +94,9 @@ are named by their plusargs.
      - high
      - A0 keeps at least 250 ps of setup slack on the grant loop at SS,
        with a spare cluster at the round-robin logic.
-     - the routed A0 timing report of the loop, and B0's sign-off
+     - the routed A0 timing report of the loop, and B0's sign-off; run
+       014 routed the loop at +303.9 ps at SS after its ECO (198.2 ps
+       before it)
    * - R8
      - A 64-bit FIFO entry holds two link words and no flags, and a
        128-bit staging entry cannot hold ``tkeep``, ``tlast`` and TUSER.
@@ -109,13 +111,18 @@ are named by their plusargs.
      - Each slice's two upstream ports are merged in the register stage
        above it, the buses run along the south half of the strip, and the
        SRAMs stand along its north edge.
-     - the top's global-route congestion map in the first full pass
+     - the top's global-route congestion map in the first full pass; run
+       014: no overflow, and over the strip the median gcell at 54.1% and
+       the 90th percentile at 88.9%, busiest in front of the SRAMs' pin
+       edges and along the strip's south edge
    * - R10
      - The top's drop analysis seemed to leave out the slices' current.
      - not a fault
      - Each copy of a hardened slice counts at its own run's power, SRAMs
        included.
-     - the top's ``ir`` figures against the slice's ``power_mw``
+     - the top's ``ir`` figures against the slice's ``power_mw``; run
+       014: the top's drop of 1.42% rests on 231.7 mW, more than the four
+       slices' 4 x 46.7 mW, so their current is counted
 
 Second review
 -------------

@@ -85,3 +85,50 @@ The endpoint left is ``u_dn_staging.main_data[24]``, from
 ``s_axis_tvalid``: every cell on it is already SLVT, and a NOR2x1 driving
 10.7 fF takes 186 ps of it. Closing it needs a sizing ECO with rerouting,
 which this run does not have.
+
+Sign-off
+--------
+
+``make signoff-run-top`` at ``3cbf8b5``, both modes, after the slice's own
+run had passed again in this build:
+
+::
+
+    SIGNOFF FAIL rpm_top (not signed off): 25 passed; failed: structure, slack, clocks, electrical
+    fail setup/func/SS: -0.054189 ns (at least 0), s_axis_tvalid to u_dn_staging.main_data[24]$_DFFE_PP_/D; 1 of 15360 endpoints miss
+    fail slew/func/SS: 10 pins over; worst u_dn_switch.g_slice[0].u_slice_gate.u_icg/ENA 0.3721 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.10178 ns (at most 0.0588), spare_c174_sdfhx1_3/CLK at 0.6888, mean 0.587; 2 of 334 port registers over
+    fail slew/func/TT: 171.64 ps (at most 60), spare_c174_sdfhx1_3/CLK; 67 of 6546 pins over
+    fail constant_output: 2 constant outputs not listed under [[allow]]: s_axil_bresp[0], s_axil_rresp[0]
+    fail unread_input: 4 unread inputs not listed under [[allow]]: s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+
+drc (258 rules), lvs (0 opens of 43,836 nets, 0 shorts), routing, ir,
+power, parasitics, corners, gatesim, equiv, crossings, levels and mutants
+(93.3% of 30, 100% of 20 in control) pass. Hold is +3.2 ps at FF and
++5.4 ps at SS. The drop is 1.36% on VDD and 1.42% on VSS (8.9 mV, limit
+1.5%), fed at the 40 M9 pin shapes, on 231.7 mW at SS: more than the four
+slices' 4 x 46.7 mW, so the slices' current is counted (R10).
+
+The register file answers OKAY or SLVERR only and decodes its registers
+from address bits 11 to 2, so the structure failures are by design; they
+are now listed under ``[[allow]]`` with those reasons, and ``signoff run
+--only structure`` passes with them. The other misses stand in
+``signoff/pending``. The full run has not been repeated with the
+``[[allow]]`` entries.
+
+The project's own checks on the same layout:
+
+- ``make check-targets-top``: all pass (channels 4.176 um, SLVT 8.85%,
+  spares 2.79% within 12.9 um, all 112 spare flops on leaves and in chains,
+  signals on M2 to M7, completion to grant 5 cycles, grant loop +303.9 ps).
+- ``make scan-shift-top``: 40 chains of 119 to 943 flops, through the four
+  slices, shift 128 pattern bits intact.
+- ``make clock-report-top``: core_clk at the top's registers 551.4 to
+  739.1 ps at SS (spread 187.7 ps), at the slices' registers 513.2 to
+  634.7 ps (92.4 ps within each), 225.9 ps over all 29,099 sinks.
+- ``make flat-timing`` fails, as a miss: flat across the hierarchy, setup
+  in func at SS is -137.1 ps, on paths into ``u_slice3`` whose slice model
+  gives +129.2 ps, and hold at FF is -11.2 ps (func) and -8.3 ps (shift);
+  the slice alone has +2.4 ps of hold, and -1.8 ps inside ``u_slice0``
+  when timed flat. The slice models therefore overstate the slack into the
+  slices by up to 266 ps, which the top's own figures do not show.
