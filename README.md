@@ -43,6 +43,9 @@ What is done:
   check-sram-tracks-top` and its bad input) and a scripted Vt-swap ECO on
   the routed database (`5_3_eco`) for setup, the grant loop's reserve and
   slew
+- the hand-off views of both levels from run 014's layouts (`make
+  handoff`: GDS, LEF, Liberty at SS, TT and FF, each corner in a session of
+  its own, netlist, SPEF and SDC of both modes, with their checksums)
 - the target checks of both levels, each seen failing on a bad input
   (`make check-targets-negative`), the clock-tree report and flat timing
   with their bad inputs, the hand-off targets and `make signoff`
