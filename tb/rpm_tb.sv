@@ -557,7 +557,13 @@ module rpm_tb;
           link_reset_end(reset_port);
         end
 
-        // Release a link reset while its clock is stopped, between core edges
+        // Assert or release a link reset while its clock is stopped, between core edges
+        RESET_LINK_HOLD_STOPPED: begin
+          @(negedge core_clk);
+          link_rst_n[reset_port] = 1'b0;
+          link_reset_begin(reset_port);
+        end
+
         RESET_LINK_RELEASE_STOPPED: begin
           @(negedge core_clk);
           link_rst_n[reset_port] = 1'b1;

@@ -266,6 +266,7 @@ package rpm_tb_pkg;
     RESET_LINK,
     RESET_LINK_HOLD,
     RESET_LINK_RELEASE,
+    RESET_LINK_HOLD_STOPPED,
     RESET_LINK_RELEASE_STOPPED,
     RESET_RELEASE_ALL
   } reset_kind_t;
