@@ -942,6 +942,9 @@ package rpm_tb_runs;
       real stop_ns;
       int stopped [6];
       int neighbour [2];
+      int read_out [4];
+      int cut_in_read;
+      int tx_waiting [3];
       int waited;
       logic [31:0] value;
       real start;
@@ -1102,6 +1105,64 @@ package rpm_tb_runs;
       expect_port_back(5, "port 5 after the core reset with its clock stopped");
       background_ports = '0;
       wait_idle(10000.0, "link cases stopped link clocks");
+
+      // Cut an Rx packet while the switch reads port 6's Rx buffer in every cycle, so that the cut waits for the
+      // reads and the Rx FIFO finishes its handshake well after the Tx FIFO. The clock stops in that gap, and after
+      // the core reset only the Tx FIFO's link half has to leave run, which it cannot do without a clock.
+      note("link cases: port 6's link resets inside an Rx packet while the switch reads four packets from its Rx buffer");
+      upstream_always_ready = 1'b0;
+      upstream_ready_mode = READY_HELD_LOW;
+      foreach (read_out[index]) read_out[index] = device_packet(6, (index == 3) ? 232 : 264, TYPE_DP, ADDRESS_BULK_DATA);
+      start = now_ns();
+      while (rx_state[read_out[3]] != RX_SENT && now_ns() - start < 5000.0) core_cycles(8);
+      cut_in_read = device_packet(6, 264, TYPE_DP, ADDRESS_BULK_DATA);
+      start = now_ns();
+      while (!(rx_current[6] == cut_in_read && rx_word_index[6] >= 20) && now_ns() - start < 3000.0) core_cycles(2);
+      if (rx_current[6] != cut_in_read) fail("link cases: port 6 never started its fifth Rx packet behind a stalled m_axis");
+      upstream_ready_mode = READY_ALWAYS;
+      upstream_always_ready = 1'b1;
+      #30.0;
+      link_reset(6, 4);
+      #100.0;
+      link_clock_stopped[6] = 1'b1;
+      note($sformatf("link cases: port 6's link clock stopped 100 ns after its link reset, rx_credit %0d", rx_credit_seen[6]));
+      #100.0;
+      core_reset(10);
+      waited = 0;
+      while (!s_axis_ready_seen && waited < 400) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (!s_axis_ready_seen) fail("s_axis_tready still low 400 cycles after a core reset with port 6's link clock stopped");
+      foreach (tx_waiting[index])
+        tx_waiting[index] = request(6, (index == 1) ? 256 : 0, CLASS_BULK, 1'b0, index != 1, ANSWER_FINAL, 16);
+      start = now_ns();
+      do begin
+        bit others_up;
+        core_cycles(4);
+        others_up = 1'b1;
+        for (int port = 0; port < PORTS; port++) if (port != 6) others_up &= rx_credit_seen[port];
+        if (others_up) break;
+      end while (now_ns() - start < 1000.0);
+      read_register(port_register(REG_PORT_STATUS, 6), value);
+      if (value[0]) fail("PORT_STATUS shows port 6 up after the core reset, with its Tx FIFO waiting for the link clock");
+      neighbour[0] = request(7, 64, CLASS_BULK);
+      neighbour[1] = request(7, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 40);
+      foreach (tx_waiting[index]) wait_complete(tx_waiting[index], 3000.0, "request to port 6 after the core reset");
+      foreach (tx_waiting[index]) expect_status(tx_waiting[index], STATUS_LINK_RESET, "request to port 6 after the core reset");
+      foreach (neighbour[index]) wait_complete(neighbour[index], 3000.0, "port 7 after the core reset");
+      foreach (neighbour[index]) expect_status(neighbour[index], STATUS_GOOD, "port 7 after the core reset");
+      expect_register(port_register(REG_PORT_STATUS, 6), port_status(DESC_DEPTH, PORT_BEAT_CREDIT, 1'b0),
+                      "PORT_STATUS of port 6 once its requests ended");
+
+      // Restart the clock through the shortest legal link reset
+      note("link cases: port 6's link reset is asserted with its clock stopped, the clock runs again and the reset ends 4 link cycles later");
+      request_reset(RESET_LINK_HOLD_STOPPED, 6);
+      link_clock_stopped[6] = 1'b0;
+      #(4 * LINK_PERIOD_NS);
+      request_reset(RESET_LINK_RELEASE, 6);
+      expect_port_back(6, "port 6 after the core reset with its clock stopped");
+      wait_idle(10000.0, "link cases Tx FIFO waiting for the clock");
 
       // Core reset in the middle of an Rx packet
       note("link cases: core reset while every port is in the middle of a 264-word packet");
