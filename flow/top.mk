@@ -118,7 +118,8 @@ place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
 # Clock trees, repair and routing, each from the database before it
 $(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING)))
 $(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING)))
-$(eval $(call top_stage,5_1_grt,4_2_repair,$(TOP_TIMING)))
+$(eval $(call top_stage,4_3_clock,4_2_repair))
+$(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING)))
 $(eval $(call top_stage,5_2_route,5_1_grt))
 $(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
 $(eval $(call top_stage,6_final,5_3_eco,$(TOP_TIMING)))

@@ -3,7 +3,7 @@
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/reports.tcl
 set build $::env(TOP_BUILD)
-read_db $build/4_2_repair.odb
+read_db $build/4_3_clock.odb
 set ::clock_tree_built 1
 source $::env(TOP_FLOW)/corners.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -78,6 +78,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 16
 set clock_cluster_diameter 12
 set clock_buffer_reach 20
+# Each SRAM's own clock buffer, added before detailed routing
+set sram_clock_buffer BUFx12_ASAP7_75t_L
 # Mean core_clk insertion inside the routed slice at SS, which its models
 # carry in their arcs
 set slice_insertion 364
@@ -109,3 +111,4 @@ set image_width 1200
 # setup at SS, and the hold slack at FF below which a swap is undone (ps)
 set eco_rounds 6
 set eco_hold_guard 5
+
