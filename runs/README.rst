@@ -159,3 +159,13 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0 (router)
      - 6,263.9 um2
+   * - 015
+     - top, own SRAM clock buffers before global routing, Vt-swap ECO
+     - ``7c99d43``
+     - GDS, ``signoff run``
+     - +10.9
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router)
+     - 6,239.8 um2

@@ -25,6 +25,13 @@ listed under `[[allow]]` with their reasons; a `signoff run --only
 structure` passes with them, but the full run has not been repeated since.
 Every other miss stands in `signoff/pending` with its figure.
 
+Run 015 (flow at `7c99d43`) gives each of the top's SRAMs a clock buffer
+of its own before global routing. Its routed top meets setup in the flow's
+own final report (+10.9 ps at SS, hold +6.9 ps at FF, grant loop
++289.6 ps) and leaves 11 slew misses. Its `signoff` run had not finished
+when this README was written, so the figures in the table below are still
+run 014's unless a row names run 015.
+
 What is done:
 
 - the specification and its design review, the Murphi models of the tag
@@ -66,8 +73,15 @@ What is open:
 - the slice's utilization, 57.7% against 56% (`signoff/pending`)
 - a full `signoff` run of the top with the `[[allow]]` entries, and `make
   signoff` from a clean checkout, which has not been run end to end
-- two surviving mutants at the top (rpm_tx_unpack.sv line 42 and
-  rpm_port.sv line 158, both in reset terms), which want better tests
+- one surviving mutant at the top (rpm_tx_unpack.sv line 42, a reset
+  term that no input sequence can reach, as the testbench guide explains);
+  the one at rpm_port.sv line 158 is caught by a new `link_cases` case
+- broadcast nets from the top into several slices (such as
+  `cfg_timeout[0]`, 70 fF driven by a BUFx3) reach up to 867 ps of slew at
+  a slice's pin in flat timing, which the top's sign-off does not see
+  because the slice models set no slew limit on their inputs; this is the
+  main part of the flat setup miss, and the top's SDC needs a slew limit
+  on the slice pins, which rebuilds the top from its floorplan
 - stepping B0
 
 ## Targets
