@@ -96,7 +96,7 @@ are named by their plusargs.
        with a spare cluster at the round-robin logic.
      - the routed A0 timing report of the loop, and B0's sign-off; run
        014 routed the loop at +303.9 ps at SS after its ECO (198.2 ps
-       before it)
+       before it), and run 015 at +289.6 ps (213.8 ps before it)
    * - R8
      - A 64-bit FIFO entry holds two link words and no flags, and a
        128-bit staging entry cannot hold ``tkeep``, ``tlast`` and TUSER.

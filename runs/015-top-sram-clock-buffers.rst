@@ -104,4 +104,55 @@ flow's own extraction (worst 466.6 ps at ``_47312_/B``, against 10 and
 buffering, which only the global route stage can give them now, since the
 router cannot mend the routed database.
 
-The sign-off run of this layout is recorded below once it has finished.
+Sign-off
+--------
+
+``make signoff-run-top`` at ``5120ffe`` (flow as at ``7c99d43``), both
+modes:
+
+::
+
+    SIGNOFF FAIL rpm_top (not signed off): 26 passed; failed: slack, clocks; open: electrical
+    fail pending/setup/func/SS: nothing fails under the pending row rpm_top:slack:setup/func/SS: remove the row
+    fail pending/port_skew/*: nothing fails under the pending row rpm_top:clocks:port_skew/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row rpm_top:clocks:slew/*: remove the row
+    fail slew/func/SS: 25 pins over; worst _47312_/B 0.4666 ns (at most 0.32), _54887_/A2 0.4178 ns (at most 0.32)
+
+Slack and clocks fail only on the rows of run 014's misses, which this
+layout no longer has. The rows are taken out of ``signoff/pending``, and
+the full run has not been repeated since. The one miss left is slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 014
+     - run 015
+   * - setup at SS
+     - -54.2 ps, 1 endpoint
+     - +11.1 ps
+   * - hold at FF, both modes
+     - +3.2 ps
+     - +6.9 ps
+   * - clock pin slew at TT
+     - 171.6 ps, 67 pins over 60 ps
+     - 43.0 ps, none over
+   * - core_clk port skew at SS
+     - 101.8 ps, 2 of 334 over 58.8 ps
+     - 30.2 ps, none over
+   * - slew at SS
+     - 10 pins, worst 372.1 ps
+     - 25 pins, worst 466.6 ps (7 at TT, 6 at FF)
+   * - IR drop
+     - 1.42%
+     - 1.47%
+   * - mutants
+     - 93.3%
+     - 96.7% (29 of 30, with the new ``link_cases`` case)
+
+drc, lvs (0 opens of 43,593 nets, 0 shorts), routing, ir, power,
+gatesim, equiv, crossings, structure, levels and mutants pass. The project's
+own checks on this layout: ``make check-targets-top`` passes all ten
+(SLVT 8.84%, spares 2.81% within 12.9 um, channels 4.176 um, grant loop
++289.6 ps), and ``make scan-shift-top`` shifts 128 pattern bits through
+all 40 chains intact.
