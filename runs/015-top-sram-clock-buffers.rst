@@ -156,3 +156,14 @@ own checks on this layout: ``make check-targets-top`` passes all ten
 (SLVT 8.84%, spares 2.81% within 12.9 um, channels 4.176 um, grant loop
 +289.6 ps), and ``make scan-shift-top`` shifts 128 pattern bits through
 all 40 chains intact.
+
+``make flat-timing`` fails, as a miss: setup in func at SS is -312.0 ps
+flat against +11.2 ps on the slice models, all into ``u_slice2`` and
+``u_slice3``, and hold at FF is -4.8 ps (func) and -3.3 ps (shift). The
+worst paths end on the slices' ``timeout`` registers through their
+``cfg_timeout`` inputs, which the top drives from one buffer to three
+slices. Read flat, that net (70 fF from a BUFx3 in run 014) reaches 867 ps
+of slew at the far slice's first cell, and the top's own sign-off does not
+see it, because the slice models set no slew limit on their inputs and the
+top's SDC sets none on the slice pins. A slew limit there lets the repair
+buffer these nets, and rebuilds the top from its floorplan.

@@ -93,8 +93,8 @@ typical-only views is an estimate.
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +169.3 ps, TNS 0 (`signoff`) | 011 |
 | core clock, top | 850 MHz | routed WNS +11.1 ps, TNS 0 (`signoff`) | 015 |
-| hold | no negative slack at FF | slice +0.7 ps, top +6.9 ps (`signoff`); flat -11.2 ps (miss) | 011, 015, 014 |
-| flat timing | the top's own figures | func setup -137.1 ps, hold -11.2 ps; shift setup +493.0 ps, hold -8.3 ps (`make flat-timing`; miss) | 014 |
+| hold | no negative slack at FF | slice +0.7 ps, top +6.9 ps (`signoff`); flat -4.8 ps (miss) | 011, 015 |
+| flat timing | the top's own figures | func setup -312.0 ps at SS into `u_slice3` (+20.4 ps on the slice models), hold -4.8 ps; shift setup +493.0 ps, hold -3.3 ps (`make flat-timing`; miss) | 015 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8 | 011 |
 | top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,311 routed, 6,414 of them hold buffers | 015 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
