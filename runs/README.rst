@@ -169,3 +169,13 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0 (router)
      - 6,239.8 um2
+   * - 016
+     - ``make signoff`` from a clean checkout (run 014's flow)
+     - ``d288369``
+     - slice SIGNOFF PASS; top GDS, ``signoff run``
+     - +5.5
+     - 0
+     - -2.8 (FF)
+     - 0
+     - 0 (router)
+     - 6,274.3 um2

@@ -72,10 +72,12 @@ What is open:
   budgets count from the mean arrival of every register in the flat
   netlist, the slices' included
 - the slice's utilization, 57.7% against 56% (`signoff/pending`)
-- `make signoff` from a clean checkout was started at `d288369` (run 014's
-  flow): the slice rebuilt to the same sign-off pass, and the rest of
-  that run had not ended when this README was written. It has not been
-  run at the current commit
+- `make signoff` from a clean checkout at `d288369` (run 014's flow, run
+  016) rebuilt the slice to the same sign-off pass, but the top came out
+  different from run 014 (setup +5.5 ps, hold -2.8 ps at FF on one
+  endpoint, 12 slew misses), so the top's rebuild does not yet repeat
+  exactly, for a cause not yet found. `make signoff` has not been run at
+  the current commit
 - one surviving mutant at the top (rpm_tx_unpack.sv line 42), a reset
   term that no input sequence can reach, as the testbench guide explains;
   the one at rpm_port.sv line 158 is caught by a new `link_cases` case
