@@ -46,3 +46,8 @@ name = "link_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.1, 0.1]
+
+# outline at RTL freeze: 104.112 x 208.440 um, from the 56% utilization target
+[[goal]]
+figure = "die_area_um2"
+max = 21701.2

@@ -119,3 +119,8 @@ min = 107.7
 [[goal]]
 figure = "bench_switch_down_gbps"
 min = 107.7
+
+# outline at RTL freeze: 436.032 x 273.780 um, four slices in one row and the top strip
+[[goal]]
+figure = "die_area_um2"
+max = 119377.0
