@@ -133,9 +133,9 @@ ci-flow-slice: $(SLICE_BUILD)/3_5_report.log check-floorplan
 
 # Clock trees, repair and routing, each from the database before it
 SLICE_TIMING = $(SLICE_FLOW)/timing.tcl $(SLICE_FLOW)/corners.tcl $(SLICE_FLOW)/reports.tcl $(SLICE_SDC)
-$(eval $(call slice_stage,4_1_cts,3_4_stitch,$(SLICE_TIMING)))
-$(eval $(call slice_stage,4_2_repair,4_1_cts,$(SLICE_TIMING)))
-$(eval $(call slice_stage,5_1_grt,4_2_repair,$(SLICE_TIMING)))
+$(eval $(call slice_stage,4_1_cts,3_4_stitch,$(SLICE_TIMING) $(SLICE_FLOW)/clocks.tcl flow/common/scan_order.tcl))
+$(eval $(call slice_stage,4_2_repair,4_1_cts,$(SLICE_TIMING) flow/common/hold_report.tcl))
+$(eval $(call slice_stage,5_1_grt,4_2_repair,$(SLICE_TIMING) flow/common/hold_report.tcl))
 $(eval $(call slice_stage,5_2_route,5_1_grt))
 $(eval $(call slice_stage,5_3_eco,5_2_route,$(SLICE_TIMING) $(SLICE_FLOW)/5_3_apply.tcl))
 $(eval $(call slice_stage,6_final,5_3_eco,$(SLICE_TIMING)))
@@ -218,7 +218,7 @@ $(SLICE_BUILD)/views.sdc: $(SLICE_SDC)
 	mv $@.new $@
 
 $(SLICE_BUILD)/rpm_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/views.sdc \
-  $(SLICE_FLOW)/6_timing_model.tcl
+  $(SLICE_FLOW)/6_timing_model.tcl $(SLICE_FLOW)/settings.tcl
 	@echo "== 6_timing_model $*"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_CORNER=$* SLICE_CORNER_LIBS='$(STDCELL_$*_LIBS) $(SLICE_SRAM_LIBS)' \
 	  SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc $(OPENROAD_STAGE) $(SLICE_FLOW)/6_timing_model.tcl \

@@ -116,10 +116,10 @@ floorplan-top: $(TOP_BUILD)/2_5_scan.odb
 place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
 
 # Clock trees, repair and routing, each from the database before it
-$(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING)))
-$(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING)))
+$(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING) $(TOP_FLOW)/clocks.tcl flow/common/scan_order.tcl))
+$(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING) flow/common/hold_report.tcl))
 $(eval $(call top_stage,4_3_clock,4_2_repair))
-$(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING)))
+$(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING) flow/common/hold_report.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt))
 $(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
 $(eval $(call top_stage,6_final,5_3_eco,$(TOP_TIMING)))
@@ -194,3 +194,21 @@ early-slice: build/rpm_slice/3_4_stitch.odb
 
 early-top: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/rpm_top.toml --early $< --out build/signoff_early_rpm_top
+
+# Build the top a second time to global route and compare every stage
+# with the first build. The bad input compares two different stages.
+TOP_REPEAT_BUILD ?= $(TOP_BUILD)_repeat
+TOP_REPEAT_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 2_5_scan 3_1_gpl 3_2_spares 3_3_dpl \
+  3_4_stitch 4_1_cts 4_2_repair 4_3_clock 5_1_grt
+
+.PHONY: repeat-top repeat-top-negative
+repeat-top: $(TOP_BUILD)/5_1_grt.odb
+	$(MAKE) --no-print-directory TOP_BUILD=$(TOP_REPEAT_BUILD) $(TOP_REPEAT_BUILD)/5_1_grt.odb
+	scripts/compare_builds.sh $(TOP_BUILD) $(TOP_REPEAT_BUILD) $(TOP_REPEAT_STAGES)
+
+repeat-top-negative: $(TOP_BUILD)/3_3_dpl.odb $(TOP_BUILD)/3_4_stitch.odb
+	@mkdir -p $(TOP_BUILD)/repeat_negative
+	cp $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/repeat_negative/3_3_dpl.odb
+	@if scripts/compare_builds.sh $(TOP_BUILD) $(TOP_BUILD)/repeat_negative 3_3_dpl; then \
+	  echo "FAIL: the comparison passed two different databases"; exit 1; fi
+	@echo "PASS: the comparison fails on two different databases"

@@ -180,6 +180,11 @@ foreach entry $macro_clocks {
 detailed_placement
 check_placement -verbose
 
+# Order the chains by clock leaf, so that shift paths stay on one leaf
+source $::env(SLICE_FLOW)/clocks.tcl
+source [file dirname $::env(SLICE_FLOW)]/common/scan_order.tcl
+order_chains_by_leaf $sync_first_stage_pattern
+
 # Report the trees with propagated clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source $::env(SLICE_FLOW)/settings.tcl
 source $::env(SLICE_FLOW)/reports.tcl
+source [file dirname $::env(SLICE_FLOW)]/common/hold_report.tcl
 set build $::env(SLICE_BUILD)
 read_db $build/4_1_cts.odb
 
@@ -16,7 +17,7 @@ estimate_parasitics -placement
 report_corners cts
 
 # Repair slew and capacitance, then setup at SS and hold at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
@@ -24,13 +25,13 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilizati
 
 # Legalize the new cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_corners repair
 report_clock_trees
 report_cells repair
+report_hold_buffers repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 write_db $build/4_2_repair.odb

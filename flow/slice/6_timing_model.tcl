@@ -18,6 +18,39 @@ read_sdc $::env(SLICE_VIEWS_SDC)
 read_spef $build/6_final.spef
 
 write_timing_model -library_name rpm_slice_$corner -cell_name rpm_slice $build/rpm_slice_$corner.lib.new
+
+# Bound the slew that the top may drive into each data input, and give
+# each input the capacitance of its whole net inside the slice. The
+# model's arcs are scalar, taken at the slew of the SDC's driving cell, so
+# a slower edge from the top would go unseen.
+source $::env(SLICE_FLOW)/settings.tcl
+set model [open $build/rpm_slice_$corner.lib.new]
+set text [read $model]
+close $model
+set scene [sta::cmd_scene]
+set limited 0
+foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "input $name has no net of its own name"
+  }
+  set total [expr {[$net capacitance $scene max] * 1e15}]
+  set start [string first "pin(\"$name\") \{" $text]
+  if {$start < 0 || ![regexp -start $start -indices -- {\Apin\([^)]*\) \{\n(\s+)direction : input;\n\s+capacitance : [0-9.]+;} \
+      $text span indent]} {
+    error "no input pin $name in the model"
+  }
+  set indent [string range $text {*}$indent]
+  set entry [format "pin(\"%s\") \{\n%sdirection : input;\n%scapacitance : %.4f;\n%smax_transition : %.1f;" \
+    $name $indent $indent $total $indent $slice_input_slew_limit]
+  set text [string replace $text {*}$span $entry]
+  incr limited
+}
+puts "limited the slew at $limited inputs to $slice_input_slew_limit ps"
+set model [open $build/rpm_slice_$corner.lib.new w]
+puts -nonewline $model $text
+close $model
 file rename -force $build/rpm_slice_$corner.lib.new $build/rpm_slice_$corner.lib
 
 # Report the slowest edge at a register or macro clock pin

@@ -76,12 +76,21 @@ set clock_buffer_reach 20
 
 # Repair after the clock tree. The link clocks' 100 ps of hold
 # uncertainty needs about 100 ps on every link path, so the kit's delay
-# cells are freed for hold repair alone. A margin of 20 ps would need
-# 9,500 delay cells and more than the planned utilization, so 10 ps is
-# kept (2 ps of hold left at FF after extraction).
-set hold_margin 10
+# cells are freed for hold repair alone. The margin is 15 ps, because hold
+# inside the slice read up to 4.2 ps worse timed flat in the top than
+# alone, and 10 ps left only 0.7 ps at FF after extraction.
+set hold_margin 15
+# Slew and capacitance repair aims this far (%) inside the limits, since
+# the routed wires came out longer than the estimates and left slew misses
+set slew_margin 20
+set cap_margin 10
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Views. The top's repair holds the slew at each slice input to this
+# limit (ps), about three times the edge of the SDC's driving cell, at
+# which the model's arcs were taken.
+set slice_input_slew_limit 50
 
 # Routing
 set route_adjustment 0.25

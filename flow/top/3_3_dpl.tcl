@@ -6,7 +6,6 @@ read_db $build/3_2_spares.odb
 
 # Legalize with the spares in place, then check
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $build/3_3_dpl.odb

@@ -221,6 +221,11 @@ puts [format "axil_clk delayed by %d buffers, %.1f ps from core_clk's mean inser
 detailed_placement
 check_placement -verbose
 
+# Order the chains by clock leaf, so that shift paths stay on one leaf
+source $::env(TOP_FLOW)/clocks.tcl
+source [file dirname $::env(TOP_FLOW)]/common/scan_order.tcl
+order_chains_by_leaf $sync_first_stage_pattern
+
 # Report the trees with propagated clocks
 estimate_parasitics -placement
 report_clock_trees

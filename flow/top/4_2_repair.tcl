@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/reports.tcl
+source [file dirname $::env(TOP_FLOW)]/common/hold_report.tcl
 set build $::env(TOP_BUILD)
 read_db $build/4_1_cts.odb
 
@@ -18,7 +19,7 @@ report_checks -path_delay min -scenes FF -digits 1
 report_checks -path_delay min -scenes SS -digits 1
 
 # Repair slew and capacitance, then setup at SS and hold at both corners
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
@@ -26,13 +27,13 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_util
 
 # Legalize the new cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_corners repair
 report_clock_trees
 report_cells repair
+report_hold_buffers repair
 report_grant_loop repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 

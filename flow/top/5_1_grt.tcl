@@ -2,6 +2,7 @@
 
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/reports.tcl
+source [file dirname $::env(TOP_FLOW)]/common/hold_report.tcl
 set build $::env(TOP_BUILD)
 read_db $build/4_3_clock.odb
 set ::clock_tree_built 1
@@ -24,7 +25,7 @@ if {$congested} {
 # Repair with global-route parasitics, rerouting what moved
 estimate_parasitics -global_routing
 report_corners grt
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
@@ -38,6 +39,9 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
     -max_buffer_percent $hold_buffer_percent
+
+# Buffer the nets that the hold buffers left over the slew limit
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
@@ -53,6 +57,7 @@ if {$antennas > 0} {
 estimate_parasitics -global_routing
 report_corners repair
 report_cells grt
+report_hold_buffers grt
 report_grant_loop grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 

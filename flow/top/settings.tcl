@@ -93,6 +93,10 @@ set clock_delay_limit 60
 # themselves take about a quarter of the strip and the band.
 set tree_repair_utilization 90
 set hold_margin 10
+# Slew and capacitance repair aims this far (%) inside the limits, since
+# the routed wires came out longer than the estimates and left slew misses
+set slew_margin 20
+set cap_margin 10
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
