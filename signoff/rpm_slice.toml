@@ -33,6 +33,15 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The slice bench drives the slice at its own pins, where the top-level bench
+# cannot see idle upstream outputs or time a link reset against one port's
+# answer closely enough
+[[extra_bench]]
+top = "rpm_slice_tb"
+files = ["tb/slice/rpm_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=timeouts", "+test=link_race"]
+timescale = "1ns/1ps"
+
 # Port budgets, split from the top's in the constraints guide, alike in
 # both modes
 [[timing.port]]

@@ -1,14 +1,19 @@
-# Top-level bench and four-state reset check
+# Top-level and slice benches, and the four-state reset check
 
 BENCH_OUT := build/bench
 BENCH_JOBS := 4
+SLICE_BENCH_OUT := build/slice_bench
 FOURSTATE_OUT := build/fourstate
 
-.PHONY: bench fourstate
+.PHONY: bench bench-slice fourstate
 
 # Build with Verilator and run every plusargs entry of design.json
 bench:
 	python3 tb/run_bench.py --design design.json --out $(BENCH_OUT) --jobs $(BENCH_JOBS)
+
+# Build the slice bench of signoff/rpm_slice.toml and run each of its runs
+bench-slice:
+	python3 tb/slice/run_slice_bench.py --out $(SLICE_BENCH_OUT) --jobs $(BENCH_JOBS)
 
 # Reset the Yosys-converted RTL in Icarus and look for unknown control outputs
 fourstate:
