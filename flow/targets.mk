@@ -73,3 +73,21 @@ check-targets-negative: $(foreach fault,$(TARGETS_SLICE_FAULTS),$(TARGETS_NEGATI
 	$(call expect_fail,grant_loop,--level top --only 'grant loop slack' $(TARGETS_TOP_TIMING) --sdc $(TARGETS_NEGATIVE)/short_period.sdc $(TARGETS_TOP_DB),grant loop slack: -?[0-9.]+ ps .*arbiter registers)
 	$(call expect_fail,missing_database,--level slice $(TARGETS_NEGATIVE)/absent.odb,run: .*FileNotFoundError)
 	@echo "every bad input failed its own check"
+
+# Placed instances by class at each level, and in the whole block with its
+# four slices, against the estimate of 104,000 placed instances and 38 SRAMs
+.PHONY: instance-classes
+instance-classes: $(TARGETS_SLICE_DB) $(TARGETS_TOP_DB) flow/common/instance_classes.tcl
+	@mkdir -p $(TARGETS_BUILD)
+	@for level in slice:$(TARGETS_SLICE_DB) top:$(TARGETS_TOP_DB); do \
+	  CLASSES_DB=$${level#*:} openroad -exit -no_init -threads 1 flow/common/instance_classes.tcl \
+	    > $(TARGETS_BUILD)/classes_$${level%%:*}.log 2>&1 || { echo "FAIL: no classes of $${level#*:}"; exit 1; }; \
+	  grep -q '^  placed' $(TARGETS_BUILD)/classes_$${level%%:*}.log || { echo "FAIL: no count of $${level#*:}"; exit 1; }; \
+	done
+	@awk 'FNR == 1 {level++} /^  / {name = $$0; sub(/^  /, "", name); sub(/ +[0-9]+$$/, "", name); \
+	  count[name, level] = $$NF; if (!(name in seen)) {seen[name] = 1; order[++n] = name}} \
+	  END {printf "%-13s %8s %8s %8s\n", "class", "slice", "top", "block"; \
+	    for (i = 1; i <= n; i++) {name = order[i]; block = 4 * count[name, 1] + count[name, 2]; \
+	      if (name == "slices") block = 0; if (name == "placed") block -= count["slices", 2]; \
+	      printf "%-13s %8d %8d %8d\n", name, count[name, 1], count[name, 2], block}}' \
+	  $(TARGETS_BUILD)/classes_slice.log $(TARGETS_BUILD)/classes_top.log | tee $(TARGETS_BUILD)/instance_classes.txt
