@@ -12,6 +12,7 @@ SHELL := /bin/bash
 -include flow/targets.mk
 -include flow/timing.mk
 -include flow/release.mk
+-include flow/b0.mk
 
 .PHONY: all
 all: ci-flow-slice

@@ -657,3 +657,80 @@ Test ports
      - chains: 8 for each slice (chains ``8k`` to ``8k + 7`` of ``u_slice<k>``,
        six on ``core_clk`` and one on each link clock), then 7 of the top on
        ``core_clk`` and one on ``axil_clk``
+
+Stepping B0
+-----------
+
+Stepping B0 behaves as A0 in every respect described above, except for the
+two rules in this section. They replace the arbiter's round-robin rule under
+Requests that meet and the beat threshold under Rx link credit.
+
+Transaction arbiter
+~~~~~~~~~~~~~~~~~~~
+
+A request is eligible in a cycle when its header beat is in its partition,
+its port is enabled, its port's credit covers it and a tag is free. A request
+of class interrupt or isochronous (transfer class 2 or 3) is periodic, and
+one of class control or bulk is not. In each cycle the arbiter grants one
+request as follows:
+
+- If any periodic request is eligible, it grants the eligible periodic
+  request of the first port after the last port granted, in round-robin
+  order.
+- Otherwise it grants the eligible request of the first port after the last
+  port granted, in round-robin order, as A0 does.
+
+The last port granted is the same for both kinds, whatever the class of its
+request. A periodic request that is not eligible, because its port lacks
+credit or is disabled, holds no other request back, and it competes as
+periodic from the first cycle in which it is eligible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - periodic and other requests eligible in the same cycle
+     - every eligible periodic request is granted before any other, one a
+       cycle; the others follow in round-robin order from the port after
+       the last periodic grant
+   * - several periodic requests eligible together
+     - round-robin order among them, from the port after the last grant
+   * - a periodic request without credit and other requests eligible
+     - the other requests are granted as if it were absent
+   * - a periodic request that becomes eligible while others wait
+     - it is granted ahead of every waiting request that is not periodic,
+       in round-robin order among the periodic requests
+   * - requests that become eligible in different cycles
+     - each cycle's grant follows the rules above among the requests
+       eligible in that cycle, so a request granted before another became
+       eligible stays ahead of it
+
+For example, after a grant to port 4, eligible requests of class bulk on
+ports 1, 5 and 7, control on port 3, interrupt on port 2 and isochronous on
+port 6 are granted in the order 6, 2, 3, 5, 7, 1 in successive cycles. A
+continuous supply of eligible periodic requests can hold back control and
+bulk requests without limit, so the engine must keep periodic traffic
+within its share of the schedule.
+
+Granted requests leave the downstream switch in grant order, one beat a
+cycle. The grant order therefore shows on the Tx links: when requests of 12
+beats each are granted together, each packet starts on its link about 12
+core cycles after the one granted before it.
+
+Rx link credit
+~~~~~~~~~~~~~~
+
+The beat threshold is 132 beats, two maximum-size packets, in place of 66.
+``pN_rx_credit`` is high in a cycle when, at the end of the cycle before,
+counting a packet started in that cycle, at least 132 beats and at least 2
+descriptors are free. A packet in progress still counts as 66 beats, the
+words of a packet count as used from the cycle in which they are taken at
+the pins, and space comes back as under Rx link credit.
+
+For example, with ``m_axis`` stalled and the port's Rx buffer empty, packets
+of 264 and 232 words leave 132 beats free, and ``pN_rx_credit`` is high in
+the link cycle after the last word of the second. A further packet of 4
+words leaves 131 beats free, and ``pN_rx_credit`` is low from the link cycle
+after its last word, while that packet is still in the Rx FIFO, until the
+switch reads packets out of the Rx buffer.

@@ -144,6 +144,7 @@ the floorplan and scan check.
 | `make scan-shift` | the scan shift of both routed levels, and of a broken chain |
 | `make check-targets-slice`, `check-targets-top`, `check-targets-negative` | the targets that `signoff` does not measure, and their bad inputs |
 | `make flat-timing`, `clock-report`, and their `-negative` targets | flat timing across the hierarchy and the clock-tree report |
+| `make b0-rtl`, `bench-b0`, `b0-directed`, `b0-gates` | stepping B0: its patched sources, its bench, its directed cases on A0 and B0, and a gate estimate of each change |
 
 `build/` holds every generated file and can be a link to a cache folder.
 
