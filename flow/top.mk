@@ -187,10 +187,14 @@ $(eval $(call top_image,routed,6_final))
 .PHONY: images-top
 images-top: runs/img/rpm_top_placed.png runs/img/rpm_top_routed.png runs/img/rpm_top_congestion.png
 
-# Early sign-off: the slice on its placed database, the top on its netlist
+# Early sign-off: the slice on its placed database, the top on its netlist.
+# CI sets EARLY_JOBS to cap the cores of each run.
+EARLY_JOBS ?=
+EARLY_CORES = $(if $(EARLY_JOBS),-j $(EARLY_JOBS))
+
 .PHONY: early-slice early-top
 early-slice: build/rpm_slice/3_4_stitch.odb
-	signoff run signoff/rpm_slice.toml --early $< --out build/signoff_early_rpm_slice
+	signoff run signoff/rpm_slice.toml --early $< $(EARLY_CORES) --out build/signoff_early_rpm_slice
 
 early-top: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/rpm_top.toml --early $< --out build/signoff_early_rpm_top
+	signoff run signoff/rpm_top.toml --early $< $(EARLY_CORES) --out build/signoff_early_rpm_top
