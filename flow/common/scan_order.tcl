@@ -115,30 +115,38 @@ proc nearest_walk {items x y} {
     return $ordered
 }
 
-# Order the flops of one domain by leaf: a nearest-neighbour walk over the
-# leaves' centres from the domain's first flop, then over each leaf's flops
-proc order_by_leaf {flops} {
-    set members [dict create]
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        dict lappend members [[$inst findITerm CLK] getNet] [list $x $y $inst]
+# Order the flops of one domain by leaf within windows of the present
+# order: each window's leaves by a nearest-neighbour walk over their
+# centres, then each leaf's flops the same way. Windows keep the chains'
+# placement order, so the scan wire grows only within a window. A window
+# of 0 takes the whole domain.
+proc order_by_leaf {flops window} {
+    if {$window <= 0} {
+        set window [llength $flops]
     }
-    set leaves {}
-    dict for {leaf items} $members {
-        set sum_x 0
-        set sum_y 0
-        foreach item $items {
-            incr sum_x [lindex $item 0]
-            incr sum_y [lindex $item 1]
-        }
-        lappend leaves [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}] $leaf]
-    }
-    lassign [[lindex $flops 0] getLocation] x y
     set ordered {}
-    foreach entry [nearest_walk $leaves $x $y] {
-        foreach item [nearest_walk [dict get $members [lindex $entry 2]] $x $y] {
-            lappend ordered [lindex $item 2]
-            lassign $item x y
+    lassign [[lindex $flops 0] getLocation] x y
+    for {set first 0} {$first < [llength $flops]} {incr first $window} {
+        set members [dict create]
+        foreach inst [lrange $flops $first [expr {$first + $window - 1}]] {
+            lassign [$inst getLocation] flop_x flop_y
+            dict lappend members [[$inst findITerm CLK] getNet] [list $flop_x $flop_y $inst]
+        }
+        set leaves {}
+        dict for {leaf items} $members {
+            set sum_x 0
+            set sum_y 0
+            foreach item $items {
+                incr sum_x [lindex $item 0]
+                incr sum_y [lindex $item 1]
+            }
+            lappend leaves [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}] $leaf]
+        }
+        foreach entry [nearest_walk $leaves $x $y] {
+            foreach item [nearest_walk [dict get $members [lindex $entry 2]] $x $y] {
+                lappend ordered [lindex $item 2]
+                lassign $item x y
+            }
         }
     }
     return $ordered
@@ -190,7 +198,7 @@ proc remove_dangling_buffers {} {
 }
 
 # Order every chain of the level by clock leaf and stitch it again
-proc order_chains_by_leaf {sync_pattern} {
+proc order_chains_by_leaf {sync_pattern window} {
     set block [ord::get_db_block]
     set bits {}
     foreach bterm [$block getBTerms] {
@@ -220,7 +228,7 @@ proc order_chains_by_leaf {sync_pattern} {
     set total_before 0
     set total_after 0
     dict for {root chain_bits} $domains {
-        set ordered [order_by_leaf [dict get $pooled $root]]
+        set ordered [order_by_leaf [dict get $pooled $root] $window]
         set first 0
         foreach bit $chain_bits {
             lassign $chains($bit) sink start count

@@ -63,6 +63,8 @@ set spare_dense_clusters 2
 set core_chains 6
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+# Order each domain's chains by clock leaf as a whole after the tree
+set scan_order_window 0
 
 # Clock tree
 set min_clock_layer M4

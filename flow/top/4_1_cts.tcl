@@ -224,7 +224,7 @@ check_placement -verbose
 # Order the chains by clock leaf, so that shift paths stay on one leaf
 source $::env(TOP_FLOW)/clocks.tcl
 source [file dirname $::env(TOP_FLOW)]/common/scan_order.tcl
-order_chains_by_leaf $sync_first_stage_pattern
+order_chains_by_leaf $sync_first_stage_pattern $scan_order_window
 
 # Report the trees with propagated clocks
 estimate_parasitics -placement

@@ -43,6 +43,11 @@ set first_top_chain 32
 set core_chains 7
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+# Order the chains by clock leaf within windows of 64 flops of their
+# placement order. Ordering whole domains cut the leaf changes from 4,526
+# to 990 but added 11 mm of scan wire in the strip, and global routing
+# then did not converge; windows of 64 leave 1,947 changes for 3.6 mm.
+set scan_order_window 64
 
 # Placement and reports
 set place_density 0.60
