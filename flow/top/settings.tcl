@@ -105,8 +105,11 @@ set cap_margin 10
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Routing
-set route_adjustment 0.25
+# Routing. With the chains ordered by leaf, global routing at an
+# adjustment of 0.25 no longer converged (over 50 extra iterations, clock
+# rules dropped), while 0.20 converged in 11. M7 carries under 1% of the
+# demand, so the overflow lies in the channels, not in the layer budget.
+set route_adjustment 0.20
 set route_iterations 64
 
 # Fill in each Vt flavour, since a filler must match the implant of its
