@@ -179,3 +179,23 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0 (router)
      - 6,274.3 um2
+   * - 017
+     - slice, chains ordered by leaf, hold margin 15 ps
+     - ``4d52b64``
+     - GDS, ``signoff run`` (fails port skew, 61.5 ps)
+     - +96.7
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 (router)
+     - 5,354 um2
+   * - 018
+     - top trial, chains ordered by leaf, on run 011's slice views
+     - ``4d52b64``
+     - global route (did not converge at 0.25)
+     -
+     -
+     -
+     - not converged
+     -
+     - 5,920.1 um2 (repair)

@@ -4,19 +4,19 @@ rpm_slice,bench_down_gbps,79.78
 rpm_slice,bench_switch_down_gbps,108.84
 rpm_slice,bench_switch_up_gbps,108.84
 rpm_slice,bench_up_gbps,79.37
-rpm_slice,cell_area_um2,5475.08
+rpm_slice,cell_area_um2,5353.95
 rpm_slice,core_area_um2,21030.7
 rpm_slice,die_area_um2,21701.1
 rpm_slice,excepted_endpoints,496
 rpm_slice,exceptions,20
-rpm_slice,hold_slack_ns,0.000719
+rpm_slice,hold_slack_ns,0.005934
 rpm_slice,max_delays_ns,1.176
 rpm_slice,period_ns,1.176
-rpm_slice,power_mw,46.6926
-rpm_slice,setup_slack_ns,0.169321
+rpm_slice,power_mw,46.7213
+rpm_slice,setup_slack_ns,0.096726
 rpm_slice,synth_cells,25492
 rpm_slice,timed_endpoints,29752
-rpm_slice,wire_length_um,220994
+rpm_slice,wire_length_um,228353
 rpm_top,bench_completion_to_ready_cycles,4
 rpm_top,bench_down_gbps,79.78
 rpm_top,bench_switch_down_gbps,108.84
