@@ -52,3 +52,120 @@ b0-directed-negative: $(B0_DIR)/src/applied
 # Synthesize each changed module alone from both sources, whole and as the change's own cells
 b0-gates: $(B0_DIR)/src/applied
 	python3 scripts/b0_gates.py --a0 . --b0 $(B0_DIR)/src --libraries $(ASAP7_LIB_DIR) --out $(B0_DIR)/gates
+
+# Synthesis of B0's RTL at both levels, with the flow's Yosys settings
+B0_THREADS := 2
+B0_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)' \
+  NUM_CORES=$(B0_THREADS) RTL_ROOT=$(abspath $(B0_DIR)/src/rtl)
+
+$(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/src/applied flow/common/orfs.mk
+	rm -rf $(@D)/orfs
+	mkdir -p $(@D)
+	@echo "b0: synthesizing $* from B0's RTL"
+	$(B0_ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/$(if $(filter rpm_slice,$*),slice,top)/config.mk) \
+	  WORK_HOME=$(abspath $(@D)/orfs) $(abspath $(@D)/orfs/results/asap7/$*/base/1_2_yosys.v) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp $(@D)/orfs/results/asap7/$*/base/1_2_yosys.v $@
+
+# Keep every step's files, since later steps and the checks read them
+.PRECIOUS: $(B0_DIR)/synth/%/1_synth.v $(B0_DIR)/compare/%/compare.json $(B0_DIR)/%/sources.tcl \
+  $(B0_DIR)/%/6_1_patch.odb $(B0_DIR)/%/6_1_patch.v $(B0_DIR)/%/6_1_patch.def $(B0_DIR)/%/klayout.lyt \
+  $(B0_DIR)/%/6_1_patch.gds
+
+.PHONY: b0-synth
+b0-synth: $(B0_DIR)/synth/rpm_slice/1_synth.v $(B0_DIR)/synth/rpm_top/1_synth.v
+
+# A0's routed levels, which the patches start from
+B0_A0_SLICE ?= $(SLICE_BUILD)
+B0_A0_TOP ?= $(TOP_BUILD)
+B0_A0_rpm_slice = $(B0_A0_SLICE)
+B0_A0_rpm_top = $(B0_A0_TOP)
+B0_CHANGE_rpm_slice = b0_rx_credit
+B0_CHANGE_rpm_top = b0_arbiter
+B0_LIBERTY_rpm_slice = --extra-lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib --extra-lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+B0_LIBERTY_rpm_top = --extra-lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib --extra-lib $(B0_A0_SLICE)/rpm_slice_SS.lib
+B0_NETLIST_SCRIPTS = scripts/b0_netlist.py scripts/b0_compare.py
+B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
+
+# Compare the changed registers' cones of A0's netlist with B0's
+$(B0_DIR)/compare/%/compare.json: $(B0_DIR)/synth/%/1_synth.v $(B0_NETLIST_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/b0_compare.py --a0 $(B0_A0_$*)/6_final.v --b0 $< --top $* \
+	  --libraries $(ASAP7_LIB_DIR) $(B0_LIBERTY_$*) --out $(@D) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	grep -E '^(compare:|A0 cones|B0 cones)' $(@D).log
+
+# Find the A0 nets each patch reads by their function
+$(B0_DIR)/%/sources.tcl: $(B0_DIR)/synth/%/1_synth.v scripts/b0_sources.py $(B0_NETLIST_SCRIPTS)
+	python3 scripts/b0_sources.py $(B0_CHANGE_$*) --a0 $(B0_A0_$*)/6_final.v --b0 $< --top $* \
+	  --libraries $(ASAP7_LIB_DIR) $(B0_LIBERTY_$*) --out $@
+
+# Patch A0's routed database from its spares, unrouted
+$(B0_DIR)/%/6_1_patch.odb: $(B0_DIR)/%/sources.tcl flow/b0/patch.tcl flow/b0/b0_rx_credit.tcl flow/b0/b0_arbiter.tcl
+	@echo "b0: patching $* with $(B0_CHANGE_$*)"
+	set -o pipefail; B0_A0_DB=$(B0_A0_$*)/6_final.odb B0_SOURCES=$< B0_OUT=$(@D) \
+	  $(B0_OPENROAD) flow/b0/$(B0_CHANGE_$*).tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(@D)/patch.log
+
+$(B0_DIR)/%/6_1_patch.v $(B0_DIR)/%/6_1_patch.def: $(B0_DIR)/%/6_1_patch.odb
+	@test -f $@
+
+.PHONY: b0-patch
+b0-patch: $(B0_DIR)/rpm_slice/6_1_patch.odb $(B0_DIR)/rpm_top/6_1_patch.odb
+
+# Prove the patched netlist equal to B0's synthesized netlist on every cone
+# that the change or the patch touches
+b0_prove = python3 scripts/b0_prove.py --patched $(1) --b0 $(B0_DIR)/synth/$(2)/1_synth.v \
+  --compare $(B0_DIR)/compare/$(2)/compare.json --rewired $(B0_DIR)/$(2)/$(B0_CHANGE_$(2)).rewired --top $(2) \
+  --libraries $(ASAP7_LIB_DIR) $(B0_LIBERTY_$(2)) --out $(3)
+
+$(B0_DIR)/prove/%/proven: $(B0_DIR)/%/6_1_patch.v $(B0_DIR)/compare/%/compare.json scripts/b0_prove.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(call b0_prove,$<,$*,$(@D)) | grep -v '^  paired' | tee $(@D).log
+	touch $@
+
+# Give the proof A0's unpatched netlist, which must fail
+$(B0_DIR)/prove/%/a0_fails: $(B0_DIR)/prove/%/proven
+	@echo "b0: proving A0's own $* netlist against B0, which must fail"
+	@if $(call b0_prove,$(B0_A0_$*)/6_final.v,$*,$(B0_DIR)/prove/$*_a0) > $(B0_DIR)/prove/$*_a0.log 2>&1; then \
+	  echo "b0: FAIL, the proof passed A0's unpatched netlist"; exit 1; fi
+	grep -E 'differs|model found' $(B0_DIR)/prove/$*_a0.log | head -5
+	touch $@
+
+.PHONY: b0-prove
+b0-prove: $(foreach level,rpm_slice rpm_top,$(B0_DIR)/prove/$(level)/proven $(B0_DIR)/prove/$(level)/a0_fails)
+
+# Incremental routing of the patches is the next step. The shared ECO route
+# procedures (flow/common/eco_route.tcl) are not in the tree yet, so the
+# patched databases stay unrouted and this hook stops with a message.
+B0_ECO_ROUTE := flow/common/eco_route.tcl
+
+.PHONY: b0-route
+b0-route: b0-patch
+	@test -f $(B0_ECO_ROUTE) || { echo "b0: $(B0_ECO_ROUTE) is missing, so the patches stay unrouted"; exit 1; }
+	@echo "b0: $(B0_ECO_ROUTE) is present; route the nets listed in $(B0_DIR)/*/b0_*.nets with it"; exit 1
+
+# Stream each patched level to GDS as the flow does. The layer map finds its
+# LEF files relative to the DEF, so the technology file is written beside it.
+B0_GDS_LEFS_rpm_slice = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(SLICE_SRAM_LEFS)
+B0_GDS_LEFS_rpm_top = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(STDCELL_LEFS) $(TOP_SRAM_LEFS) \
+  $(B0_A0_SLICE)/rpm_slice.lef
+B0_GDS_IN_rpm_slice = $(STDCELL_GDS)
+B0_GDS_IN_rpm_top = $(STDCELL_GDS) $(B0_DIR)/rpm_slice/6_1_patch.gds
+
+$(B0_DIR)/%/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(B0_GDS_LEFS_$*) --reference-dir $(@D)
+
+$(B0_DIR)/rpm_top/6_1_patch.gds: $(B0_DIR)/rpm_slice/6_1_patch.gds
+
+$(B0_DIR)/%/6_1_patch.gds: $(B0_DIR)/%/6_1_patch.def $(B0_DIR)/%/klayout.lyt
+	@echo "b0: streaming $*"
+	@set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$* \
+	  -rd in_def=$< -rd in_files="$(B0_GDS_IN_$*)" -rd seal_file= \
+	  -rd out_file=$(@D)/6_1_patch.new.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
+	@if grep -iE 'warning.*via|not found|unknown' $(@D)/gds.log; then \
+	  echo "b0: FAIL, the stream lost shapes"; exit 1; fi
+	mv $(@D)/6_1_patch.new.gds $@
+
+.PHONY: b0-gds
+b0-gds: $(B0_DIR)/rpm_slice/6_1_patch.gds $(B0_DIR)/rpm_top/6_1_patch.gds
