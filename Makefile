@@ -13,6 +13,7 @@ SHELL := /bin/bash
 -include flow/timing.mk
 -include flow/release.mk
 -include flow/b0.mk
+-include flow/b0_checks.mk
 
 .PHONY: all
 all: ci-flow-slice

@@ -58,7 +58,9 @@ B0_THREADS := 2
 B0_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)' \
   NUM_CORES=$(B0_THREADS) RTL_ROOT=$(abspath $(B0_DIR)/src/rtl)
 
-$(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/src/applied flow/common/orfs.mk
+# The copy is remade whenever a bench or test file changes, so synthesis
+# follows the RTL and the patches alone
+$(B0_DIR)/synth/%/1_synth.v: $(shell find rtl -type f) $(B0_PATCHES) flow/common/orfs.mk | $(B0_DIR)/src/applied
 	rm -rf $(@D)/orfs
 	mkdir -p $(@D)
 	@echo "b0: synthesizing $* from B0's RTL"
@@ -86,6 +88,12 @@ B0_LIBERTY_rpm_slice = --extra-lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib --extra-
 B0_LIBERTY_rpm_top = --extra-lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib --extra-lib $(B0_A0_SLICE)/rpm_slice_SS.lib
 B0_NETLIST_SCRIPTS = scripts/b0_netlist.py scripts/b0_compare.py
 B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
+
+# Each level's steps follow A0's own files as well
+$(B0_DIR)/compare/rpm_slice/compare.json $(B0_DIR)/rpm_slice/sources.tcl: $(B0_A0_SLICE)/6_final.v
+$(B0_DIR)/compare/rpm_top/compare.json $(B0_DIR)/rpm_top/sources.tcl: $(B0_A0_TOP)/6_final.v $(B0_A0_SLICE)/rpm_slice_SS.lib
+$(B0_DIR)/rpm_slice/6_1_patch.odb: $(B0_A0_SLICE)/6_final.odb
+$(B0_DIR)/rpm_top/6_1_patch.odb: $(B0_A0_TOP)/6_final.odb
 
 # Compare the changed registers' cones of A0's netlist with B0's
 $(B0_DIR)/compare/%/compare.json: $(B0_DIR)/synth/%/1_synth.v $(B0_NETLIST_SCRIPTS)
@@ -169,3 +177,19 @@ $(B0_DIR)/%/6_1_patch.gds: $(B0_DIR)/%/6_1_patch.def $(B0_DIR)/%/klayout.lyt
 
 .PHONY: b0-gds
 b0-gds: $(B0_DIR)/rpm_slice/6_1_patch.gds $(B0_DIR)/rpm_top/6_1_patch.gds
+
+# Grant loop of A0 and of the patched top at SS, both from placement
+# parasitics, since the patch is not routed yet
+B0_LOOP_ENV = TOP_FLOW=flow/top TOP_SDC=flow/sdc/rpm_top.func.sdc ASAP7_DIR=$(ASAP7_DIR) \
+  TOP_SS_LIBS='$(STDCELL_SS_LIBS) $(TOP_SRAM_LIBS) $(B0_A0_SLICE)/rpm_slice_SS.lib' \
+  TOP_FF_LIBS='$(STDCELL_FF_LIBS) $(TOP_SRAM_LIBS) $(B0_A0_SLICE)/rpm_slice_FF.lib'
+
+.PHONY: b0-grant-loop
+b0-grant-loop: $(B0_DIR)/rpm_top/6_1_patch.odb
+	set -o pipefail; $(B0_LOOP_ENV) B0_LOOP_DB=$(B0_A0_TOP)/6_final.odb B0_LOOP_LABEL=A0 \
+	  $(B0_OPENROAD) flow/b0/grant_loop.tcl > $(B0_DIR)/rpm_top/grant_loop_a0.log 2>&1
+	set -o pipefail; $(B0_LOOP_ENV) B0_LOOP_DB=$< B0_LOOP_LABEL=B0 \
+	  $(B0_OPENROAD) flow/b0/grant_loop.tcl > $(B0_DIR)/rpm_top/grant_loop_b0.log 2>&1
+	@grep -h -A12 '^ *slack ps' $(B0_DIR)/rpm_top/grant_loop_a0.log | head -4
+	@grep -h -A12 '^ *slack ps' $(B0_DIR)/rpm_top/grant_loop_b0.log | head -4
+	@grep -h 'grant loop slack' $(B0_DIR)/rpm_top/grant_loop_a0.log $(B0_DIR)/rpm_top/grant_loop_b0.log

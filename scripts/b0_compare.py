@@ -102,21 +102,6 @@ def describe(design, net):
     return f"port {net}" if net in design.netlist.ports or "[" in net else net
 
 
-def variables(design, cells):
-    """Registers, macros and ports that a set of cells reads"""
-    leaves = set()
-    for instance in cells:
-        master, pins = design.netlist.cells[instance]
-        for name in design.library.cells[master]["inputs"]:
-            net = design.resolve(pins.get(name, ""))
-            if not net:
-                continue
-            driver = design.driver.get(net)
-            if driver is None or driver[2] != "logic":
-                leaves.add(describe(design, net))
-    return leaves
-
-
 def boundary(design, cells, matched):
     """Nets read by the cells and driven outside them"""
     nets = set()
@@ -155,7 +140,7 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    library, a0, b0 = load(arguments, out)
+    _, a0, b0 = load(arguments, out)
 
     # Simulate both from the same random register states and inputs
     print(f"compare: simulating {arguments.width} random patterns", flush=True)

@@ -9,8 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from b0_compare import (CONSTANTS, FAMILIES, SUFFIX, library_files, matched_points,  # noqa: E402
-                        pair_registers)
+from b0_compare import CONSTANTS, FAMILIES, SUFFIX, library_files, pair_registers  # noqa: E402
 from b0_netlist import Design, Library, Netlist  # noqa: E402
 
 TOOL_SECONDS = 1800

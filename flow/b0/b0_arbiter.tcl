@@ -47,18 +47,31 @@ proc logic_loads {net} {
   return $loads
 }
 
-# Sort the ports by what A0 offers for head_class[port][1]. A port whose
-# class bit is a net gets eligible = INV(QN); the others need the bit low,
-# from a NOR2 of its two parts where A0 splits it.
+# Reserve each port's contending gate first, next to the pins it drives
 set loads [dict create]
+set anchors [dict create]
+set contending [dict create]
+set eligible_low [dict create]
+set eligible_high [dict create]
+set periodic [dict create]
+set not_periodic [dict create]
 set positives {}
 set pairs {}
 foreach port $ports {
   set register [dict get $eligible $port]
   set low [[$register findITerm QN] getNet]
   dict set loads $port [logic_loads $low]
-  set anchor [b0_centre [concat [list $register] [lmap iterm [dict get $loads $port] {$iterm getInst}]]]
-  dict set anchors $port $anchor
+  dict set anchors $port [b0_centre [concat [list $register] [lmap iterm [dict get $loads $port] {$iterm getInst}]]]
+  set function [expr {[lindex $b0_source($port,periodic) 0] eq "net" ? "OAI21" : "AO21"}]
+  dict set contending $port [b0_take $function [dict get $anchors $port] arb${port}_contending_low]
+}
+
+# Sort the ports by what A0 offers for head_class[port][1]. A port whose
+# class bit is a net gets eligible = INV(QN); the others need the bit low,
+# from a NOR2 of its two parts where A0 splits it.
+foreach port $ports {
+  set low [[[dict get $eligible $port] findITerm QN] getNet]
+  set anchor [dict get $anchors $port]
   dict set eligible_low $port $low
   set source $b0_source($port,periodic)
   puts "b0: port $port eligible [$low getName], [llength [dict get $loads $port]] logic pins, class bit $source"
@@ -95,52 +108,56 @@ for {set index 0} {$index < [llength $pairs]} {incr index 2} {
   }
 }
 
-# OR the terms: NOR2 joins two true terms, NAND2 two inverted ones
-set terms [lmap net $positives {list $net 1}]
-set level 0
-while {[llength $terms] > 1} {
-  set high [lsearch -all -inline -index 1 $terms 1]
-  set low_terms [lsearch -all -inline -index 1 $terms 0]
-  set next {}
-  set count 0
-  foreach group [list $high $low_terms] function {NOR2 NAND2} polarity {0 1} {
-    while {[llength $group] >= 2} {
-      set inputs [list [lindex $group 0 0] [lindex $group 1 0]]
-      lappend next [list [b0_gate $function $inputs $centre arb_or${level}_$count] $polarity]
-      set group [lrange $group 2 end]
-      incr count
+# OR of true terms. Two terms take a NOR2 and an inverter, which are many
+# near the arbiter, and leave its few AO22 cells to the contending gates.
+proc positive_or {terms label} {
+  global centre
+  switch -- [llength $terms] {
+    1 { return [lindex $terms 0] }
+    2 {
+      set none [b0_gate NOR2 $terms $centre ${label}_none]
+      return [b0_gate INV [list $none] $centre $label]
     }
-    lappend next {*}$group
+    3 {
+      set pair [positive_or [lrange $terms 0 1] ${label}_a]
+      return [positive_or [list $pair [lindex $terms 2]] $label]
+    }
+    4 {
+      set first [b0_gate NOR2 [lrange $terms 0 1] $centre ${label}_a]
+      set second [b0_gate NOR2 [lrange $terms 2 3] $centre ${label}_b]
+      return [b0_gate NAND2 [list $first $second] $centre $label]
+    }
   }
-  # A true and an inverted term left alone: invert the true one
-  if {[llength $next] == [llength $terms]} {
-    set single [lsearch -inline -index 1 $next 1]
-    set next [lsearch -all -inline -not -exact $next $single]
-    lappend next [list [b0_gate INV [list [lindex $single 0]] $centre arb_or${level}_inverted] 0]
-  }
-  set terms $next
-  incr level
+  error "b0: no OR of [llength $terms] terms"
 }
-lassign [lindex $terms 0] result polarity
-if {$polarity} {
-  set periodic_any $result
-  set periodic_none [b0_gate INV [list $result] $centre arb_periodic_none]
+
+# Any periodic eligible port, and none
+set count [llength $positives]
+if {$count == 1} {
+  set periodic_any [lindex $positives 0]
+  set periodic_none [b0_gate INV $positives $centre arb_periodic_none]
+} elseif {$count == 4} {
+  set first [b0_gate NOR2 [lrange $positives 0 1] $centre arb_periodic_none_a]
+  set second [b0_gate NOR2 [lrange $positives 2 3] $centre arb_periodic_none_b]
+  set periodic_any [b0_gate NAND2 [list $first $second] $centre arb_periodic_any]
+  set periodic_none [b0_gate AND2 [list $first $second] $centre arb_periodic_none]
 } else {
-  set periodic_none $result
-  set periodic_any [b0_gate INV [list $result] $centre arb_periodic_any]
+  set split [expr {$count >= 5 ? 4 : $count - 1}]
+  set first [positive_or [lrange $positives 0 [expr {$split - 1}]] arb_periodic_or_a]
+  set second [positive_or [lrange $positives $split end] arb_periodic_or_b]
+  set periodic_none [b0_gate NOR2 [list $first $second] $centre arb_periodic_none]
+  set periodic_any [b0_gate INV [list $periodic_none] $centre arb_periodic_any]
 }
 
 # Contending, inverted like the register output:
 # NOT(eligible AND (periodic OR none periodic))
 foreach port $ports {
-  set anchor [dict get $anchors $port]
   if {[dict exists $periodic $port]} {
-    set contending_low [b0_gate OAI21 [list [dict get $periodic $port] $periodic_none \
-      [dict get $eligible_high $port]] $anchor arb${port}_contending_low]
+    set inputs [list [dict get $periodic $port] $periodic_none [dict get $eligible_high $port]]
   } else {
-    set contending_low [b0_gate AO21 [list [dict get $not_periodic $port] $periodic_any \
-      [dict get $eligible_low $port]] $anchor arb${port}_contending_low]
+    set inputs [list [dict get $not_periodic $port] $periodic_any [dict get $eligible_low $port]]
   }
+  set contending_low [b0_wire [dict get $contending $port] $inputs]
   foreach iterm [dict get $loads $port] {
     b0_rewire $iterm $contending_low
   }

@@ -68,9 +68,9 @@ proc b0_touch {net} {
   dict set ::b0_touched [$net getName] 1
 }
 
-# Build one function from the nearest free spare that can take it, and
-# return the new net on its output
-proc b0_gate {function inputs anchor label} {
+# Reserve the nearest free spare that can take a function. Gates that must
+# stand closest to their loads are reserved first.
+proc b0_take {function anchor label} {
   global b0_functions b0_free
   lassign $anchor anchor_x anchor_y
   set best {}
@@ -93,8 +93,16 @@ proc b0_gate {function inputs anchor label} {
     error "b0: no free spare can take $function for $label"
   }
   lassign $best cost index option
-  lassign [lindex $b0_free $index] inst master x y
+  set spare [lindex $b0_free $index]
   set b0_free [lreplace $b0_free $index $index]
+  return [list $spare $option $function $anchor $label]
+}
+
+# Wire a reserved spare to its inputs, and return the new net on its output
+proc b0_wire {reserved inputs} {
+  lassign $reserved spare option function anchor label
+  lassign $spare inst master x y
+  lassign $anchor anchor_x anchor_y
 
   # Take the inputs off the tie net and onto the patch nets. The spare
   # keeps its dont_touch afterwards, so that no later repair resizes it and
@@ -117,6 +125,11 @@ proc b0_gate {function inputs anchor label} {
   b0_touch $net
   lappend ::b0_used [list $inst $master $function $label $x $y [expr {hypot($x - $anchor_x, $y - $anchor_y)}]]
   return $net
+}
+
+# Build one function from the nearest free spare that can take it
+proc b0_gate {function inputs anchor label} {
+  return [b0_wire [b0_take $function $anchor $label] $inputs]
 }
 
 # Move one pin of an existing cell onto another net

@@ -1,0 +1,64 @@
+# Stepping B0 checks against A0: layout XOR, spare use and clock trees
+
+B0_LEVELS := rpm_slice rpm_top
+B0_TESTS := $(B0_DIR)/tests
+PYTHON_EXE ?= python3
+B0_CHECK_FILES = --a0-netlist $(B0_A0_$(1))/6_final.v --a0-def $(B0_A0_$(1))/6_final.def \
+  --b0-netlist $(B0_DIR)/$(1)/6_1_patch.v --b0-def $(B0_DIR)/$(1)/6_1_patch.def
+
+.PHONY: b0-checks b0-xor b0-xor-negative b0-spares b0-spares-negative b0-clocks b0-clocks-negative
+b0-checks: b0-xor b0-xor-negative b0-spares b0-spares-negative b0-clocks b0-clocks-negative
+
+# XOR each level's GDS against A0's, layer by layer
+b0-xor: b0-gds
+	@set -e; for level in $(B0_LEVELS); do \
+	  echo "b0: XOR of $$level"; \
+	  a0=$$(if [ $$level = rpm_slice ]; then echo $(B0_A0_SLICE); else echo $(B0_A0_TOP); fi); \
+	  set -o pipefail; $(PYTHON_EXE) scripts/b0_xor.py $$a0/6_final.gds $(B0_DIR)/$$level/6_1_patch.gds --top $$level \
+	    --threads $(B0_THREADS) | tee $(B0_DIR)/$$level/xor.log; \
+	done
+
+# A slice GDS with one cell moved must fail
+b0-xor-negative: $(B0_DIR)/rpm_slice/6_1_patch.gds
+	@mkdir -p $(B0_TESTS)
+	$(PYTHON_EXE) tests/cases/b0_moved_cell.py $< rpm_slice $(B0_TESTS)/moved_cell.gds
+	@echo "b0: XOR of a slice with one cell moved, which must fail"
+	@if $(PYTHON_EXE) scripts/b0_xor.py $(B0_A0_SLICE)/6_final.gds $(B0_TESTS)/moved_cell.gds --top rpm_slice \
+	  --threads $(B0_THREADS) > $(B0_TESTS)/moved_cell_xor.log 2>&1; then \
+	  echo "b0: FAIL, the XOR passed a moved cell"; exit 1; fi
+	@grep -E 'FAIL' $(B0_TESTS)/moved_cell_xor.log
+
+# Spares used by each change, where they stand, and its gate count
+b0-spares: b0-patch
+	python3 scripts/b0_spare_use.py --change b0_rx_credit --top rpm_slice $(call B0_CHECK_FILES,rpm_slice)
+	python3 scripts/b0_spare_use.py --change b0_arbiter --top rpm_top $(call B0_CHECK_FILES,rpm_top)
+
+# The slice patch with spare gates added up to 31 must fail
+b0-spares-negative: $(B0_DIR)/rpm_slice/6_1_patch.odb
+	@mkdir -p $(B0_TESTS)
+	set -o pipefail; B0_BAD_IN=$< B0_BAD_OUT=$(B0_TESTS)/extra_gate $(B0_OPENROAD) tests/cases/b0_extra_gate.tcl \
+	  2>&1 | grep '^b0:'
+	@echo "b0: spare use of a slice patch with 31 gates, which must fail"
+	@if python3 scripts/b0_spare_use.py --change b0_rx_credit --top rpm_slice \
+	  --a0-netlist $(B0_A0_SLICE)/6_final.v --a0-def $(B0_A0_SLICE)/6_final.def \
+	  --b0-netlist $(B0_TESTS)/extra_gate.v --b0-def $(B0_TESTS)/extra_gate.def > $(B0_TESTS)/extra_gate.log 2>&1; then \
+	  echo "b0: FAIL, the spare check passed 31 gates"; exit 1; fi
+	@grep -E 'spares: FAIL, 31 gates, over 30' $(B0_TESTS)/extra_gate.log
+
+# Clock trees of both levels against A0's
+b0-clocks: b0-patch
+	python3 scripts/b0_clock_tree.py --top rpm_slice $(call B0_CHECK_FILES,rpm_slice)
+	python3 scripts/b0_clock_tree.py --top rpm_top $(call B0_CHECK_FILES,rpm_top)
+
+# The slice patch with one clock buffer moved must fail
+b0-clocks-negative: $(B0_DIR)/rpm_slice/6_1_patch.odb
+	@mkdir -p $(B0_TESTS)
+	set -o pipefail; B0_BAD_IN=$< B0_BAD_OUT=$(B0_TESTS)/moved_clock_buffer \
+	  $(B0_OPENROAD) tests/cases/b0_moved_clock_buffer.tcl 2>&1 | grep '^b0:'
+	@echo "b0: clock tree of a slice patch with one clock buffer moved, which must fail"
+	@if python3 scripts/b0_clock_tree.py --top rpm_slice \
+	  --a0-netlist $(B0_A0_SLICE)/6_final.v --a0-def $(B0_A0_SLICE)/6_final.def \
+	  --b0-netlist $(B0_TESTS)/moved_clock_buffer.v --b0-def $(B0_TESTS)/moved_clock_buffer.def \
+	  > $(B0_TESTS)/moved_clock_buffer.log 2>&1; then \
+	  echo "b0: FAIL, the clock check passed a moved clock buffer"; exit 1; fi
+	@grep -E 'clocks: FAIL' $(B0_TESTS)/moved_clock_buffer.log

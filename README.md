@@ -145,6 +145,9 @@ the floorplan and scan check.
 | `make check-targets-slice`, `check-targets-top`, `check-targets-negative` | the targets that `signoff` does not measure, and their bad inputs |
 | `make flat-timing`, `clock-report`, and their `-negative` targets | flat timing across the hierarchy and the clock-tree report |
 | `make b0-rtl`, `bench-b0`, `b0-directed`, `b0-gates` | stepping B0: its patched sources, its bench, its directed cases on A0 and B0, and a gate estimate of each change |
+| `make b0-prove` | stepping B0: each change patched into A0's routed database from its spares, and proved equal to B0's synthesized netlist |
+| `make b0-checks` | B0 against A0: the layer XOR of both levels, the spare use of each change and the clock trees, with a bad input for each |
+| `make b0-grant-loop` | the grant loop of A0 and of the patched top from placement parasitics |
 
 `build/` holds every generated file and can be a link to a cache folder.
 
@@ -161,4 +164,5 @@ pytest, and rumur for the protocol models.
 - `doc/interface.rst`: ports, formats and registers, to verify from.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/constraints.rst`: the constraints by mode and the split of the port budgets.
+- `doc/b0_patch.rst`: how stepping B0 is patched from A0's spares, proved and checked.
 - `model/findings.rst`: what the protocol models found.
