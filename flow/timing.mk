@@ -3,12 +3,13 @@
 TIMING_OUT ?= build/timing
 TIMING_TOP ?= build/flow_top
 TIMING_SLICE ?= build/rpm_slice
+TIMING_JOBS ?= 4
 CLOCK_SLICE_SDC ?= flow/sdc/rpm_slice.func.sdc
 TIMING_LIBS_ENV = TIMING_LIBS_SS='$(STDCELL_SS_LIBS) $(SLICE_SRAM_LIBS) $(TOP_SRAM_LIBS)' \
   TIMING_LIBS_FF='$(STDCELL_FF_LIBS) $(SLICE_SRAM_LIBS) $(TOP_SRAM_LIBS)'
 TIMING_FLAT = python3 scripts/flat_timing.py --top-netlist $(TIMING_TOP)/6_final.v --top-spef $(TIMING_TOP)/6_final.spef \
   --slice-netlist $(TIMING_SLICE)/6_final.v --slice-spef $(TIMING_SLICE)/6_final.spef \
-  --slice-model $(TIMING_SLICE)/rpm_slice_CORNER.lib --jobs 4
+  --slice-model $(TIMING_SLICE)/rpm_slice_CORNER.lib --jobs $(TIMING_JOBS)
 
 .PHONY: flat-timing flat-timing-negative clock-report clock-report-slice clock-report-top clock-report-negative
 

@@ -64,8 +64,11 @@ def run(name, settings, out):
     environment = dict(os.environ, **settings)
     environment["TIMING_FIGURES"] = os.path.join(out, f"{name}.figures")
     environment["TIMING_REPORT"] = os.path.join(out, f"{name}.rpt")
-    if os.path.exists(environment["TIMING_FIGURES"]):
-        os.remove(environment["TIMING_FIGURES"])
+    if not name.startswith("slice"):
+        environment["TIMING_REFERENCES"] = os.path.join(out, f"{name}.references")
+    for key in ("TIMING_FIGURES", "TIMING_REFERENCES"):
+        if key in environment and os.path.exists(environment[key]):
+            os.remove(environment[key])
     log = os.path.join(out, f"{name}.log")
     started = time.time()
     with open(log, "w") as channel:
@@ -81,8 +84,20 @@ def run(name, settings, out):
         for line in channel:
             key, value = line.rstrip("\n").split(" ", 1)
             figures[key] = value.strip("{}")
+    if "TIMING_REFERENCES" in environment:
+        figures["references"] = read_references(environment["TIMING_REFERENCES"])
     print(f"{name}: done in {minutes:.1f} min", flush=True)
     return name, figures, None
+
+
+def read_references(path):
+    """Return {clock: [pins]} as a session recorded it, with no pin where it used none"""
+    references = {}
+    with open(path) as channel:
+        for line in channel:
+            clock, *pins = line.split()
+            references[clock] = [] if pins == ["none"] else pins
+    return references
 
 
 def number(figures, key):
@@ -111,6 +126,29 @@ def summary(results, modes, views):
                 failures.append(f"{mode} {labels[prefix]} setup WNS {row[0]:.1f} ps at SS")
             if prefix != "model" and row[2] < 0:
                 failures.append(f"{mode} {labels[prefix]} hold WNS {row[2]:.1f} ps at FF")
+    port_views = [prefix for prefix in ("model", "flat") if prefix in views]
+    if port_views:
+        lines.append("")
+        lines.append("Worst slack of the port paths (ps), setup at SS and hold at FF")
+        lines.append(f"{'mode':6} {'view':28} {'clock':9} {'in setup':>9} {'out setup':>10} {'in hold':>8} "
+                     f"{'out hold':>9}")
+        for mode in modes:
+            for prefix in port_views:
+                setup = results[f"{prefix}_{mode}_SS"]
+                hold = results[f"{prefix}_{mode}_FF"]
+                for group in ("", "_core_clk", "_axil_clk", "_link_clk"):
+                    cells = [setup.get(f"port_in_setup{group}", "none"), setup.get(f"port_out_setup{group}", "none"),
+                             hold.get(f"port_in_hold{group}", "none"), hold.get(f"port_out_hold{group}", "none")]
+                    clock = group.strip("_") or "all"
+                    lines.append(f"{mode:6} {labels[prefix]:28} {clock:9} {cells[0]:>9} {cells[1]:>10} {cells[2]:>8} "
+                                 f"{cells[3]:>9}")
+        lines.append("")
+        lines.append("Port reference of each clock, the register clock pin that the port delays count from")
+        for mode in modes:
+            for corner in CORNERS:
+                for prefix in port_views:
+                    for clock, pins in results[f"{prefix}_{mode}_{corner}"]["references"].items():
+                        lines.append(f"{mode:6} {corner:3} {prefix:6} {clock:10} {' '.join(pins) or 'none'}")
     if not {"model", "flat", "slice"} <= set(views):
         return lines, failures
     lines.append("")

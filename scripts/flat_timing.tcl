@@ -175,6 +175,36 @@ read_sdc $sdc
 read_parasitics
 stamp "constraints read"
 
+# Record the register clock pin that at_mean_arrival chose for each clock,
+# or ask it for a clock that the SDC left out. A clock that reaches no
+# register of the level gets no reference pin, and is recorded as none.
+set reference_file [setting TIMING_REFERENCES]
+if {$reference_file ne ""} {
+  set channel [open $reference_file.new w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins {}
+    foreach key [lsort [array names ::clock_arrival::chosen "$name,*"]] {
+      lappend pins [string range $key [string length "$name,"] end]
+    }
+    if {![llength $pins]} {
+      set words [at_mean_arrival $name]
+      if {[llength $words] == 4} {
+        lappend pins [get_full_name [lindex $words 3]]
+      }
+    }
+    if {[llength $pins]} {
+      puts $channel "$name [join $pins]"
+      puts "reference of $name: [join $pins]"
+    } else {
+      puts $channel "$name none"
+      puts "reference of $name: none, no register of $level is on it"
+    }
+  }
+  close $channel
+  file rename -force $reference_file.new $reference_file
+}
+
 # Give each block netlist the constraints that its own SDC sets inside it,
 # since the level's patterns do not reach into the hierarchy
 if {$view eq "netlist" && $block eq "rpm_slice"} {
@@ -237,6 +267,24 @@ foreach side {max min} check {setup hold} {
 }
 stamp "slack"
 
+# Split off the port paths
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+foreach side {max min} check {setup hold} {
+  dict set figures port_in_$check [worst $side -from $data_inputs]
+  dict set figures port_out_$check [worst $side -to $data_outputs]
+  foreach group {core_clk axil_clk link_clk*} {
+    set clocks [get_clocks -quiet $group]
+    if {![llength $clocks]} {
+      continue
+    }
+    set label [string trimright $group *]
+    dict set figures port_in_${check}_$label [worst $side -from $data_inputs -to $clocks]
+    dict set figures port_out_${check}_$label [worst $side -from $clocks -to $data_outputs]
+  }
+}
+stamp "port paths"
+
 # Split the worst slack by block instance: paths ending inside it, and
 # paths into and out of it across its pins
 foreach instance $instances {
@@ -289,6 +337,11 @@ if {$report ne ""} {
   }
   foreach side {max min} {
     report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -digits 1
+  }
+  foreach side {max min} {
+    puts "\n==== ports: worst $side paths in and out"
+    report_checks -path_delay $side -from $data_inputs -group_path_count 2 -format full_clock_expanded -digits 1
+    report_checks -path_delay $side -to $data_outputs -group_path_count 2 -format full_clock_expanded -digits 1
   }
   foreach instance $instances {
     set inputs [get_pins -filter "direction == input" $instance/*]
