@@ -172,6 +172,14 @@ if {![file readable $sdc]} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Propagate every clock and update the timing before the parasitics are read
+# again, as at_mean_arrival does inside the SDC. The flat copy of the top's SDC
+# does not call it, and without the update the slices' nets read more load
+# after the second read (1.7 fF for 1.4 on one net), which moved flat hold by
+# up to 25 ps.
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
 read_parasitics
 stamp "constraints read"
 
