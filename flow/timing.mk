@@ -94,4 +94,5 @@ clock-report-negative: $(TIMING_OUT)/negative/sdc/rpm_slice.slew.sdc
 	@if $(MAKE) --no-print-directory clock-report-slice CLOCK_SLICE_SDC=$< TIMING_OUT=$(TIMING_OUT)/negative \
 	  > $(TIMING_OUT)/clock_negative.log 2>&1; then \
 	  echo "FAIL: the clock report passed a 50 ps slew limit"; exit 1; fi
-	@grep -E '^FAIL: core_clk slew [0-9.]+ ps at .* is over 50.0 ps' $(TIMING_OUT)/clock_negative.log | head -1
+	@grep -m 1 -E '^FAIL: core_clk slew [0-9.]+ ps at .* is over 50.0 ps' $(TIMING_OUT)/clock_negative.log \
+	  || { echo "FAIL: the clock report failed without its slew line"; exit 1; }
