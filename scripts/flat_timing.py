@@ -246,7 +246,6 @@ def summary(results, modes, views, port_references):
                     model = results[f"model_{mode}_{corner}"].get(f"{instance}_{direction}_{check}", "none")
                     flat = results[f"flat_{mode}_{corner}"].get(f"{instance}_{direction}_{check}", "none")
                     cells.append(f"{model:>8} {flat:>8}")
-            cells[1], cells[2] = cells[2], cells[1]
             alone = results[f"slice_{mode}_FF"].get("hold_wns", "none")
             internal = results[f"flat_{mode}_FF"].get(f"{instance}_internal_hold", "none")
             cells.append(f"{alone:>8} {internal:>8}")
