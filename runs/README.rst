@@ -199,3 +199,13 @@ estimates. A record of each run stands beside this table.
      - not converged
      -
      - 5,920.1 um2 (repair)
+   * - 019
+     - top on run 017's slice views, chains ordered by leaf in windows, Vt-swap ECO
+     - ``032c336``
+     - GDS, ``signoff run`` (fails hold, slew, one clock pin, drop)
+     - +14.7
+     - 0
+     - -24.8 (TT), -23.5 (FF)
+     - 0
+     - 0 (router)
+     - 6,393.5 um2
