@@ -13,112 +13,129 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen at `cfe9197` (see the plan,
-Outlines at RTL freeze). Both levels are routed to GDS. The slice's full
-`signoff` run passes (SIGNOFF PASS, 27 checks; run 011, repeated at
-`d288369` by `make signoff` from a clean checkout). The top's latest
-routed layout (run 015, flow at `7c99d43`) gives each SRAM a clock buffer
-of its own. Its full `signoff` run in both modes passes 26 checks, drc,
-lvs, ir, routing, levels and mutants among them, with setup +11.1 ps at
-SS, hold +6.9 ps at FF, clock pin slew 43.0 ps at TT and port skew
-30.2 ps. It leaves one real miss, slew on 25 pins at SS (worst 466.6 ps),
-which stands in `signoff/pending`. The run also failed slack and clocks,
-but only on the pending rows of run 014's misses, which are now taken out;
-the full run has not been repeated since.
+Outlines at RTL freeze). Both levels are routed to GDS with 0 router
+violations. The slice (run 017) orders its scan chains by clock leaf and
+its models bound the slew into each input to 50 ps. Its `signoff` run
+passes 27 checks and fails port skew by 2.7 ps on two registers. The top
+was rebuilt on those views (run 019). Its `signoff` run passes 24 checks,
+drc, lvs, equiv and mutants among them, with setup +14.7 ps at SS, and
+fails hold on input port paths (-24.8 ps at TT, -23.5 ps at FF), slew on
+17 pins of the `scan_en` tree at SS, one register clock pin's slew at TT
+and the VSS drop (1.84%). Flat timing now agrees with the slice models
+on setup (+14.7 ps, against -312.0 ps in run 015). Every miss stands in
+`signoff/pending` with its cause. Figures come from commit `032c336`
+(runs 017 and 019) unless a row names another.
 
 What is done:
 
 - the specification and its design review, the Murphi models of the tag
   and credit protocol, and the reference model
 - the RTL of both levels (`DESC_DEPTH` 8) with the completion-to-grant
-  assertion, the self-checking bench (eleven runs, 23 items in sign-off), mutants and coverage of
-  both levels, and the four-state reset check
+  assertion, the self-checking top-level bench (eleven runs), a slice
+  bench at the slice's own pins (`[[extra_bench]]`), mutants and coverage
+  of both levels, and the four-state reset check
 - constraints of both levels in both modes
-- scan stitching by placement at both levels, and the scan shift
-  simulation, which passes on both routed levels (the top's 40 chains of
-  119 to 943 flops, through the four slices) and fails on a broken chain
-- the slice routed to GDS (0 router violations), with its slew ECO applied
-  apart from extraction, and its abstract and SS, TT and FF models
-- the top routed to GDS (0 router violations, run 015) on the slice's
-  views, with each SRAM on a clock buffer of its own (stage `4_3_clock`),
-  its SRAM pins on the M4 tracks (run 013, checked by `make
-  check-sram-tracks-top` and its bad input) and a scripted Vt-swap ECO on
-  the routed database (`5_3_eco`) for setup, the grant loop's reserve and
-  slew
-- the hand-off targets of both levels (`make handoff`: GDS, LEF, Liberty
-  at SS, TT and FF, each corner in a session of its own, netlist, SPEF and
-  SDC of both modes, with their checksums); the top's views were written
-  from run 014's layout and not yet again from run 015's
-- the target checks of both levels, each seen failing on a bad input
-  (`make check-targets-negative`), the clock-tree report and flat timing
-  with their bad inputs, the hand-off targets and `make signoff`
-- the review findings R7 (routed grant loop +289.6 ps, run 015), R9 (the
-  top's congestion map, run 014) and R10 (the top's drop, read against the
-  slice's power, runs 014 and 015)
+- scan stitching by placement, then ordering by clock leaf once the trees
+  stand (`flow/common/scan_order.tcl`), and the scan shift simulation,
+  which passes on both routed levels (run 017: 8 chains of 592 to 943
+  flops; run 019: 40 chains of 120 to 943 flops) and fails on a broken
+  chain
+- both levels routed to GDS, each with a scripted Vt-swap ECO on the
+  routed database (`5_3_eco`); the top with each SRAM on a clock buffer of
+  its own (`4_3_clock`) and its SRAM pins on the M4 tracks
+- the slice's timing models with a 50 ps slew limit and the whole net
+  capacitance on each data input, which the top's repair and sign-off
+  read
+- hold buffers reported by the class of pin they delay
+  (`report_hold_buffers`), and placed instances by class
+  (`make instance-classes`)
+- `make repeat-top`, which builds the top twice to global route and
+  compares every stage, and its bad input; `optimize_mirroring` is out of
+  the flow, because it was the first step at which two builds of one
+  commit differed (run 017)
+- the hand-off targets of both levels (`make handoff`), the target checks,
+  the clock-tree report and flat timing (with the top's own port reference
+  pins in the flat view), each with its bad inputs, and `make signoff`
+- CI's independent steps side by side (12:55 to 6:52 from an empty build)
+- stepping B0 in RTL and bench: both changes as patches in `eco/` with
+  their directed cases, each failing on A0 and passing on B0 (`make
+  b0-directed`); the patches from A0's spares, 14 gates in the slice and
+  29 in the top, proved against B0's netlist on the changed cones but not
+  yet routed; and B0's own checks (layer XOR, spare use, clock trees),
+  each failing on a bad input (`make b0-checks`), run on run 015's and
+  run 011's layouts
+- the integration notes (`doc/integration.rst`)
 
 What is open:
 
-- the top's slew: 25 pins over 320 ps at SS (worst 466.6 ps at
-  `_47312_/B`), whose drivers are all SLVT after the Vt-swap ECO. They
-  need sizing or buffers, and the router's ECO pass on the routed database
-  stopped on a pin without access points (DRT-1231, run 015), so the fix
-  has to come before detailed routing (`signoff/pending`)
-- flat timing across the hierarchy (`signoff/pending`). Broadcast nets
-  from the top into several slices (such as `cfg_timeout[0]`, 70 fF
-  driven by a BUFx3) reach up to 867 ps of slew at a slice's pin, which
-  the top's sign-off does not see because the slice models set no slew
-  limit on their inputs. This is the main part of the flat setup miss,
-  and a slew limit on the slice pins in the top's SDC rebuilds the top
-  from its floorplan. The flat hold misses are on port paths, whose
-  budgets count from the mean arrival of every register in the flat
-  netlist, the slices' included
-- the slice's utilization, 57.7% against 56% (`signoff/pending`)
-- `make signoff` from a clean checkout at `d288369` (run 014's flow, run
-  016) rebuilt the slice to the same sign-off pass, but the top came out
-  different from run 014 (setup +5.5 ps, hold -2.8 ps at FF on one
-  endpoint, 12 slew misses), so the top's rebuild does not yet repeat
-  exactly, for a cause not yet found. `make signoff` has not been run at
-  the current commit
-- one surviving mutant at the top (rpm_tx_unpack.sv line 42), a reset
-  term that no input sequence can reach, as the testbench guide explains;
-  the one at rpm_port.sv line 158 is caught by a new `link_cases` case
-- stepping B0
+- the top's hold on input port paths (-24.8 ps at TT, 7 endpoints at FF)
+  and slew on the `scan_en` tree (17 pins at SS, worst 345.7 ps) and at
+  four slice inputs (up to 55.0 ps against 50 ps). Both need buffers on
+  the routed top by an ECO round with rerouting, whose way past the
+  router's DRT-1231 stop is being proven on run 015's database and has
+  not been applied
+- one register clock pin at 117.1 ps against 60 ps at TT, and the top's
+  VSS drop at 1.84% against 1.5% (run 019)
+- the slice's port skew, 61.5 ps against 58.8 ps (run 017). A Vt swap on
+  that clock path changes the slice's views, so it waits for the next
+  rebuild of both levels
+- the slice's utilization, 57.1% against 56%. The link clocks' 100 ps of
+  shift hold uncertainty needs about 3,400 hold buffers on their scan
+  paths, about 340 um2, and neither the leaf order nor power recovery
+  freed enough
+- one spare flop of the top off a clock leaf (`make check-targets-top`,
+  run 019)
+- flat hold: -26.4 ps (func) and -13.1 ps (shift) at FF on the top's input
+  port paths, and link inputs into the slices at -6.7 ps flat against
+  +23.7 ps on the models
+- the spread of the top's registers, 605.7 to 750.0 ps at SS (run 019),
+  has no target in the plan yet
+- the top's views and hand-off files are still those of run 014's layout;
+  `make signoff` from a clean checkout has not been run at this commit,
+  and two complete top builds of one commit have not been compared
+- B0's grant loop: from placement parasitics the arbiter patch leaves
+  +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve; B0 is
+  not routed, extracted or signed off
+- one surviving mutant at the top (rpm_tx_unpack.sv line 42) and two in
+  the slice (a final answer's timer hold and a FIFO macro's write clock),
+  which no input can reach, as the testbench guide explains
 
 ## Targets
 
-Figures are from the runs named beside them, whose records are in `runs/`.
-The README's figures come from commit `5120ffe`, where the top's sign-off
-run 015 was made (flow at `7c99d43`), unless a row names another. Slack is at SS with 5% OCV
-and the SRAMs' 10% derate, and every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Figures are from the runs named beside them, whose records are in `runs/`:
+the slice of run 017 (flow at `4d52b64`) and the top of run 019 (flow at
+`032c336`). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
+every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +169.3 ps, TNS 0 (`signoff`) | 011 |
-| core clock, top | 850 MHz | routed WNS +11.1 ps, TNS 0 (`signoff`) | 015 |
-| hold | no negative slack at FF | slice +0.7 ps, top +6.9 ps (`signoff`); flat -4.8 ps (miss) | 011, 015 |
-| flat timing | the top's own figures | func setup -312.0 ps at SS into `u_slice3` (+20.4 ps on the slice models), hold -4.8 ps; shift setup +493.0 ps, hold -3.3 ps (`make flat-timing`; miss) | 015 |
-| slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8 | 011 |
-| top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,311 routed, 6,414 of them hold buffers | 015 |
+| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +96.7 ps, TNS 0 (`signoff`) | 017 |
+| core clock, top | 850 MHz | routed WNS +14.7 ps, TNS 0 (`signoff`) | 019 |
+| hold | no negative slack at FF | slice +5.9 ps; top -23.5 ps at FF and -24.8 ps at TT on 7 input port paths (miss) | 017, 019 |
+| flat timing | the top's own figures | func setup +14.7 ps flat and on the slice models; func hold -26.4 ps, shift hold -13.1 ps at FF (`make flat-timing`; miss) | 019 |
+| slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
+| top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,689 placed, 4,844 of them hold buffers | 019 |
+| placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
-| upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 011, 014 |
-| downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 011, 014 |
-| switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 011, 014 |
-| mutants, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% | 015 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 86.7%, 95% | 011 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +289.6 ps after the ECO (213.8 ps before it) | 015 |
-| completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` (runs `tags`, `scenarios`) | 014 |
-| slice utilization | 56% with spares, final | 57.7% (miss, `signoff/pending`) | 011 |
-| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.31%, 11.5 um; top 2.81%, 12.9 um; all spare flops on leaves and in chains | 011, 015 |
-| SLVT share | at most 32% of cells | slice 6.05%, top 8.84% | 011, 015 |
-| channels between slices | at most 10 um | 4.176 um | 014 |
-| layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M2-M6, supply at most M6; top signals M2-M7, mesh on M8 and M9 | 011, 014 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | core_clk port skew 30.2 ps at SS, clock pin slew 43.0 ps at TT (`signoff`); slice 92.4 ps spread, top registers 551.4 to 739.1 ps (187.7 ps) in run 014's clock report | 015, 014 |
-| congestion (R9) | no overflow | global route 16.3% used, no overflow; over the strip and channels median 54.1%, 90th percentile 88.9% | 014 |
-| coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | bench at `cfe9197` |
-| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 011 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, fed at its M6 pins, 46.7 mW); top 1.47% (fed at its 40 M9 pin shapes), its power 231.6 mW against four slices' 186.8 mW | 011, 015 |
-| outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned | 011, 014 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks; top: 26 passed, slew open (25 pins), slack and clocks failed on stale pending rows only | 011, 015 |
+| upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
+| downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 017, 019 |
+| switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
+| mutants, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% | 019 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench | 017 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +300.2 ps after the ECO (220.8 ps before it) | 019 |
+| completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
+| slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 017 |
+| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.76%, 13.2 um; one of the top's 112 spare flops off a leaf (miss) | 017, 019 |
+| SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
+| channels between slices | at most 10 um | 4.176 um | 019 |
+| layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.8 ps, core_clk port skew 61.5 ps at SS (miss, 58.8 ps); top port skew 25.3 ps, one clock pin at 117.1 ps at TT (miss); top registers 605.7 to 750.0 ps (flow's report) | 017, 019 |
+| congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
+| coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
+| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, 46.7 mW); top VDD 1.50%, VSS 1.84% (miss) at a clock delay buffer by the top edge, 232.1 mW | 017, 019 |
+| outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
+| sign-off | SIGNOFF PASS at both levels | slice: 27 passed, port skew failed; top: 24 passed, hold, slew, one clock pin and the drop failed | 017, 019 |
 
 ## Using the repository
 
@@ -144,6 +161,9 @@ the floorplan and scan check.
 | `make scan-shift` | the scan shift of both routed levels, and of a broken chain |
 | `make check-targets-slice`, `check-targets-top`, `check-targets-negative` | the targets that `signoff` does not measure, and their bad inputs |
 | `make flat-timing`, `clock-report`, and their `-negative` targets | flat timing across the hierarchy and the clock-tree report |
+| `make repeat-top`, `repeat-top-negative` | the top built a second time to global route and compared stage by stage, and the comparison's bad input |
+| `make instance-classes` | placed instances by class at each level and in the whole block |
+| `make bench-slice` | the slice bench at the slice's own pins |
 | `make b0-rtl`, `bench-b0`, `b0-directed`, `b0-gates` | stepping B0: its patched sources, its bench, its directed cases on A0 and B0, and a gate estimate of each change |
 | `make b0-prove` | stepping B0: each change patched into A0's routed database from its spares, and proved equal to B0's synthesized netlist |
 | `make b0-checks` | B0 against A0: the layer XOR of both levels, the spare use of each change and the clock trees, with a bad input for each |
@@ -164,5 +184,6 @@ pytest, and rumur for the protocol models.
 - `doc/interface.rst`: ports, formats and registers, to verify from.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/constraints.rst`: the constraints by mode and the split of the port budgets.
+- `doc/integration.rst`: the integration notes for the chip.
 - `doc/b0_patch.rst`: how stepping B0 is patched from A0's spares, proved and checked.
 - `model/findings.rst`: what the protocol models found.
