@@ -357,6 +357,64 @@ Other budgets:
      - 3% a rail for the block, shared as 1.5% in the slice and 1.5% in
        the top, using 3 mW a 256x128 SRAM and 1.5 mW each other SRAM
 
+Placed instances
+~~~~~~~~~~~~~~~~
+
+The requirement's estimate is about 104,000 placed instances and 38 SRAMs
+for the block. The routed layouts of run 017 (slice) and run 019 (top)
+hold the following, counted by ``make instance-classes``. Taps and fill
+are not placed instances and are shown apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``rpm_slice``
+     - ``rpm_top``
+     - block, four slices
+   * - logic
+     - 19,065
+     - 27,667
+     - 103,927
+   * - flops
+     - 6,643
+     - 6,434
+     - 33,006
+   * - clock tree
+     - 1,308
+     - 2,294
+     - 7,526
+   * - hold buffers
+     - 6,992
+     - 4,844
+     - 32,812
+   * - spares
+     - 1,020
+     - 1,440
+     - 5,520
+   * - SRAMs
+     - 8
+     - 6
+     - 38
+   * - placed
+     - 35,036
+     - 42,685
+     - 182,829
+   * - taps
+     - 3,502
+     - 2,881
+     - 16,889
+   * - fill
+     - 269,528
+     - 619,141
+     - 1,697,253
+
+The block holds 38 SRAMs as planned. Its 182,829 placed instances are
+1.8 times the estimate, because synthesis gave the top twice its estimated
+cells and because hold repair adds about 33,000 buffers, of which the
+link clocks' 100 ps of hold uncertainty in shift mode needs about 13,700
+on the slices' scan paths.
+
 Power
 -----
 

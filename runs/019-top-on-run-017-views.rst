@@ -121,7 +121,7 @@ The project's checks
   into the slices -6.7 ps flat against +23.7 ps on the models. Port budgets
   now count from the top's own reference pins in the flat view as well.
 - Placed instances by class (``make instance-classes``): the slice 35,036,
-  the top 42,689, the block with four slices 182,829 against the estimate
+  the top 42,685 besides its four slices, the block with four slices 182,829 against the estimate
   of 104,000, with 38 SRAMs; 32,812 of the block's instances are hold
   buffers.
 

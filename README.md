@@ -114,7 +114,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | hold | no negative slack at FF | slice +5.9 ps; top -23.5 ps at FF and -24.8 ps at TT on 7 input port paths (miss) | 017, 019 |
 | flat timing | the top's own figures | func setup +14.7 ps flat and on the slice models; func hold -26.4 ps, shift hold -13.1 ps at FF (`make flat-timing`; miss) | 019 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
-| top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,689 placed, 4,844 of them hold buffers | 019 |
+| top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
 | placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
 | upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
