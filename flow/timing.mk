@@ -45,20 +45,20 @@ flat-timing-negative: $(TIMING_OUT)/negative/sdc/rpm_slice.func.sdc $(TIMING_OUT
 	@grep -E '^FAIL: .*missing.spef is missing' $(TIMING_OUT)/missing.log
 	@echo "== flat timing from a port reference pin that the netlist lacks, which must fail"
 	@if $(TIMING_LIBS_ENV) $(TIMING_FLAT) --views flat --modes func \
-	  --port-references tests/cases/flat_reference_missing_pin.txt --out $(TIMING_OUT)/missing_pin \
+	  --port-references tests/cases/flat_reference_missing_pin.refs --out $(TIMING_OUT)/missing_pin \
 	  > $(TIMING_OUT)/missing_pin.log 2>&1; then \
 	  echo "FAIL: flat timing passed a reference pin that the netlist lacks"; exit 1; fi
 	@grep -m1 -E '^FAIL: flat_func_(SS|FF) .*reference pin u_up_staging.g_entry.99.\S+ of core_clk is not a register clock pin' \
 	  $(TIMING_OUT)/missing_pin.log
 	@echo "== flat timing with no port reference for link_clk3, which must fail"
 	@if $(TIMING_LIBS_ENV) $(TIMING_FLAT) --views flat --modes func \
-	  --port-references tests/cases/flat_reference_missing_clock.txt --out $(TIMING_OUT)/missing_clock \
+	  --port-references tests/cases/flat_reference_missing_clock.refs --out $(TIMING_OUT)/missing_clock \
 	  > $(TIMING_OUT)/missing_clock.log 2>&1; then \
 	  echo "FAIL: flat timing passed a clock without a port reference"; exit 1; fi
 	@grep -m1 -E '^FAIL: flat_func_(SS|FF) .*no port reference is recorded for link_clk3' $(TIMING_OUT)/missing_clock.log
 	@echo "== flat timing of a top SDC whose at_mean_arrival call can't be replaced, which must fail"
 	@if $(TIMING_LIBS_ENV) $(TIMING_FLAT) --views flat --modes func --sdc $(TIMING_OUT)/negative/sdc/{level}.{mode}.sdc \
-	  --port-references tests/cases/flat_reference_missing_clock.txt --out $(TIMING_OUT)/unmatched \
+	  --port-references tests/cases/flat_reference_missing_clock.refs --out $(TIMING_OUT)/unmatched \
 	  > $(TIMING_OUT)/unmatched.log 2>&1; then \
 	  echo "FAIL: flat timing passed an at_mean_arrival call that it did not replace"; exit 1; fi
 	@grep -m1 -E '^FAIL: .*rpm_top.func.sdc line [0-9]+ is not understood: set core \[at_mean_arrival \[lindex' \
