@@ -34,7 +34,7 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 2.16 1.50}
 set m6_strap {0.288 0.096 4.32 1.504}
 set m7_strap {0.544 0.544 10.8 4.0}
-set m8_strap {1.6 1.6 10.8 2.0}
+set m8_strap {1.6 1.6 10.6 2.0}
 set m9_strap {1.6 1.6 10.8 2.0}
 set slice_grid_halo 0.5
 
