@@ -27,7 +27,7 @@ SLICE_STAGE_ENV = SLICE_BUILD=$(SLICE_BUILD) SLICE_FLOW=$(SLICE_FLOW) QT_QPA_PLA
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE $(SLICE_FLOW)/settings.tcl,$^); echo '$(1)'; \
-	  for name in $$(grep -ohE '\$$(::)?[a-z_]+' $(2) /dev/null | sed 's/^\$$\(::\)\?//' | sort -u); do \
+	  for name in $$(grep -ohE '\$${?(::)?[a-z_][a-z0-9_]*' $(2) /dev/null | sed 's/^\$${\?\(::\)\?//' | sort -u); do \
 	    grep -E "^set $$name " $(SLICE_FLOW)/settings.tcl || true; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef

@@ -42,7 +42,7 @@ TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) T
 define top_hash
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE $(TOP_FLOW)/settings.tcl,$^); echo '$(ORFS_DONT_USE_CELLS)'; \
-	  for name in $$(grep -ohE '\$$(::)?[a-z_]+' $(1) /dev/null | sed 's/^\$$\(::\)\?//' | sort -u); do \
+	  for name in $$(grep -ohE '\$${?(::)?[a-z_][a-z0-9_]*' $(1) /dev/null | sed 's/^\$${\?\(::\)\?//' | sort -u); do \
 	    grep -E "^set $$name " $(TOP_FLOW)/settings.tcl || true; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
