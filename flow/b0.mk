@@ -157,7 +157,7 @@ b0-prove: $(foreach level,rpm_slice rpm_top,$(B0_DIR)/prove/$(level)/proven $(B0
 # The router's thread count is pinned like the flow's, because routing
 # repeats exactly only at a fixed count.
 B0_ECO_ROUTE := flow/common/eco_route.tcl
-B0_ROUTE_THREADS := 4
+B0_ROUTE_THREADS := 3
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
 
