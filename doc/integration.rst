@@ -171,7 +171,8 @@ M1, M2        rails of the top's rows                     0.018, every row
 M5            straps in the strip and the band            0.12, 2.16
 M6            straps in the strip and the band            0.288, 4.32
 M7            sparse straps from M8 to the slices' M6     0.544, 10.8
-M8, M9        the block's mesh, and on M9 its pins        1.6, 10.8
+M8            the block's mesh, last pair at the top      1.6, 10.6
+M9            the block's mesh, and its pins              1.6, 10.8
 slice M6      each slice's straps and pins, 38 a net      0.288, 5.4
 ============  ==========================================  ==================
 

@@ -34,6 +34,7 @@ TOP_STAGE_ENV = TOP_BUILD=$(TOP_BUILD) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) T
   ASAP7_DIR=$(ASAP7_DIR) QT_QPA_PLATFORM=offscreen \
   TOP_SS_LIBS='$(STDCELL_SS_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_SS.lib' \
   TOP_FF_LIBS='$(STDCELL_FF_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_FF.lib' \
+  TOP_TT_LIBS='$(STDCELL_TT_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_TT.lib' \
   DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)'
 
 # Write a stage's input hash, and touch it only when the hash changes, so
@@ -83,6 +84,9 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
 	$$(call top_stage_run,$(1))
 endef
 
+# The repair stages and the routed ECOs also time the typical corner
+TOP_TT_TIMING = $(SLICE_VIEWS)/rpm_slice_TT.lib
+
 TOP_TIMING = $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_SDC) \
   $(SLICE_VIEWS)/rpm_slice_SS.lib $(SLICE_VIEWS)/rpm_slice_FF.lib
 
@@ -118,12 +122,12 @@ place-top: $(TOP_BUILD)/3_4_stitch.odb $(TOP_BUILD)/3_5_report.log
 
 # Clock trees, repair and routing, each from the database before it
 $(eval $(call top_stage,4_1_cts,3_4_stitch,$(TOP_TIMING) $(TOP_FLOW)/clocks.tcl flow/common/scan_order.tcl))
-$(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING) flow/common/hold_report.tcl))
+$(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING) $(TOP_TT_TIMING) flow/common/hold_report.tcl))
 $(eval $(call top_stage,4_3_clock,4_2_repair))
-$(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING) flow/common/hold_report.tcl))
+$(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING) $(TOP_TT_TIMING) flow/common/hold_report.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt))
-$(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
-$(eval $(call top_stage,5_4_eco,5_3_eco,$(TOP_TIMING) $(TOP_BUILD)/5_3_eco.spef flow/common/eco_route.tcl \
+$(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
+$(eval $(call top_stage,5_4_eco,5_3_eco,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_BUILD)/5_3_eco.spef flow/common/eco_route.tcl \
   flow/common/hold_report.tcl))
 # The routed ECO round's detailed route takes about as long as the first
 # one, since the router visits every net again, so it runs on request

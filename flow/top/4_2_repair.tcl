@@ -9,6 +9,10 @@ read_db $build/4_1_cts.odb
 # Read the constraints with the trees built, so that every port delay
 # counts from its clock's mean arrival at the registers
 set ::clock_tree_built 1
+# Repair hold at TT as well as FF, since sign-off checks both and the
+# skew of a late register grows with the corner's cell delay (run 019's
+# input port paths: -24.8 ps at TT, -23.5 ps at FF).
+set ::top_corners {SS TT FF}
 source $::env(TOP_FLOW)/corners.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -6,6 +6,10 @@ source [file dirname $::env(TOP_FLOW)]/common/hold_report.tcl
 set build $::env(TOP_BUILD)
 read_db $build/4_3_clock.odb
 set ::clock_tree_built 1
+# Repair hold at TT as well as FF, since sign-off checks both and the
+# skew of a late register grows with the corner's cell delay (run 019's
+# input port paths: -24.8 ps at TT, -23.5 ps at FF).
+set ::top_corners {SS TT FF}
 source $::env(TOP_FLOW)/corners.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/reports

@@ -5,7 +5,7 @@
 # the grant loop (reserve.tcl), and the driver of each net that breaks the
 # slew limit, to the next faster threshold voltage of the same footprint
 # (RVT to LVT, LVT to SLVT). The flavours share their layout, so the
-# routing stays as it is. A swap that takes a hold path at FF below the
+# routing stays as it is. A swap that takes a hold path at TT or FF below the
 # guard is undone, and that cell is not swapped again. The swaps are
 # written to 5_3_eco.swaps and applied by 5_3_apply.tcl to the routed
 # database as read, since writing the extracted database would drop the
@@ -18,6 +18,11 @@ set build $::env(TOP_BUILD)
 read_db $build/5_2_route.odb
 
 set ::clock_tree_built 1
+# Sign-off checks hold at TT as well as FF. On an input port path the
+# skew to a late register grows with the corner's cell delay, so TT can
+# miss where FF passes (run 019: -24.8 ps at TT, -23.5 ps at FF), and the
+# flow's repair sees only SS and FF.
+set ::top_corners {SS TT FF}
 source $::env(TOP_FLOW)/corners.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ASAP7_DIR)/rcx_patterns.rules
@@ -123,9 +128,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         replace_cell $name $target
         lappend changed $name
     }
-    # Undo swaps on hold paths that fall below the guard at FF
+    # Undo swaps on hold paths that fall below the guard at TT or FF
     set undone 0
-    set holds [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 \
+    set holds [find_timing_paths -path_delay min -scenes {TT FF} -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $eco_hold_guard]
     foreach path_end $holds {
         foreach name [path_drivers $path_end] {
@@ -138,19 +143,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             incr undone
         }
     }
-    puts [format "round %d: %d setup misses at SS, %d slew drivers, %d cells swapped, %d swaps undone for hold at FF" \
+    puts [format "round %d: %d setup misses at SS, %d slew drivers, %d cells swapped, %d swaps undone for hold at TT or FF" \
         $round [llength $misses] [llength [slew_drivers]] [llength $changed] $undone]
     if {![llength $changed]} {
         break
     }
 }
 
-# Slow the data path of each hold miss at FF by one threshold voltage, and
-# undo a swap that takes a setup path at SS below its margin. Run 019
-# missed hold by 23.5 ps at FF on engine input paths after routing.
+# Slow the data path of each hold miss at TT or FF by one threshold
+# voltage, and undo a swap that takes a setup path at SS below its margin.
+# Run 019 missed hold by 24.8 ps at TT and 23.5 ps at FF on engine input
+# paths after routing.
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set holds [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 \
+    set holds [find_timing_paths -path_delay min -scenes {TT FF} -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max 0]
     set changed {}
     foreach path_end $holds {
@@ -185,7 +191,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             incr undone
         }
     }
-    puts [format "hold round %d: %d hold misses at FF, %d cells slowed, %d undone for setup at SS" \
+    puts [format "hold round %d: %d hold misses at TT or FF, %d cells slowed, %d undone for setup at SS" \
         $round [llength $holds] [llength $changed] $undone]
     if {[llength $changed] == $undone} {
         break

@@ -11,6 +11,10 @@ read_db $build/5_3_eco.odb
 # footprint, so they fit the routed database as read.
 set ::clock_tree_built 1
 set spef_file $build/5_3_eco.spef
+# Repair hold at TT as well as FF, since sign-off checks both and the
+# skew of a late register grows with the corner's cell delay (run 019's
+# input port paths: -24.8 ps at TT, -23.5 ps at FF).
+set ::top_corners {SS TT FF}
 source $::env(TOP_FLOW)/corners.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

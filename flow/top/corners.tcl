@@ -1,22 +1,26 @@
 # Slow and fast timing setup
 
-# Load both corners, each slice by its own model of that corner
-define_corners SS FF
-foreach lib $::env(TOP_SS_LIBS) {
-    read_liberty -corner SS $lib
+# Load the slow and fast corners, each slice by its own model of that
+# corner. A stage that also needs the typical corner sets ::top_corners
+# before it sources this file.
+if {![info exists ::top_corners]} {
+    set ::top_corners {SS FF}
 }
-foreach lib $::env(TOP_FF_LIBS) {
-    read_liberty -corner FF $lib
+define_corners {*}$::top_corners
+foreach corner $::top_corners {
+    foreach lib $::env(TOP_${corner}_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 source $::env(ASAP7_DIR)/setRC.tcl
 
 # Read extracted parasitics on both sides of the constraints. A load that
 # the SDC sets after them is timed wrongly until they are read again. The
-# kit has one set of extraction rules, so both corners read one SPEF.
+# kit has one set of extraction rules, so every corner reads one SPEF.
 proc read_parasitics {} {
     if {[info exists ::spef_file]} {
-        foreach corner {SS FF} {
+        foreach corner $::top_corners {
             read_spef -corner $corner $::spef_file
         }
     }
