@@ -184,7 +184,7 @@ $(B0_DIR)/rpm_slice/rpm_slice.lef: $(B0_DIR)/rpm_slice/6_final.odb $(SLICE_FLOW)
 	  > $(@D)/6_abstract.log 2>&1 || { tail -20 $(@D)/6_abstract.log; exit 1; }
 
 $(B0_DIR)/rpm_slice/rpm_slice_%.lib: $(B0_DIR)/rpm_slice/6_final.odb $(B0_DIR)/rpm_slice/6_final.spef \
-  $(SLICE_BUILD)/views.sdc $(SLICE_FLOW)/6_timing_model.tcl $(SLICE_FLOW)/settings.tcl
+  $(SLICE_BUILD)/views.sdc $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl
 	@echo "b0: timing model of the slice at $*"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_BUILD=$(@D) SLICE_CORNER=$* \
 	  SLICE_CORNER_LIBS='$(STDCELL_$*_LIBS) $(SLICE_SRAM_LIBS)' SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc \

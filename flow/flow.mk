@@ -218,11 +218,22 @@ $(SLICE_BUILD)/views.sdc: $(SLICE_SDC)
 	mv $@.new $@
 
 $(SLICE_BUILD)/rpm_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/views.sdc \
-  $(SLICE_FLOW)/6_timing_model.tcl $(SLICE_FLOW)/settings.tcl
+  $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl
 	@echo "== 6_timing_model $*"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_CORNER=$* SLICE_CORNER_LIBS='$(STDCELL_$*_LIBS) $(SLICE_SRAM_LIBS)' \
 	  SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc $(OPENROAD_STAGE) $(SLICE_FLOW)/6_timing_model.tcl \
 	  2>&1 | tee $(SLICE_BUILD)/logs/6_timing_model_$*.log
+
+# The derate step of the models on a model with one wrong figure, which
+# must stop it
+.PHONY: model-derate-negative
+model-derate-negative: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/views.sdc
+	@echo "== derate step on a wrong model, which must stop"
+	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_CORNER_LIBS='$(STDCELL_FF_LIBS) $(SLICE_SRAM_LIBS)' \
+	  SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc NEGATIVE_OUT=$(SLICE_BUILD)/tests/model_derate \
+	  $(OPENROAD_STAGE) $(SLICE_FLOW)/model_derate_negative.tcl 2>&1 | grep -v '^\[WARNING' \
+	  | tee $(SLICE_BUILD)/logs/model_derate_negative.log
+	@grep -q "stopped as it must" $(SLICE_BUILD)/logs/model_derate_negative.log
 
 .PHONY: views-slice
 views-slice: $(SLICE_BUILD)/rpm_slice.lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/rpm_slice_$(corner).lib)

@@ -13,7 +13,7 @@ $(TOP_BUILD)/views.sdc: $(TOP_SDC)
 	mv $@.new $@
 
 $(TOP_BUILD)/rpm_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views.sdc \
-  $(TOP_FLOW)/6_timing_model.tcl $(SLICE_VIEWS)/rpm_slice_%.lib
+  $(TOP_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_VIEWS)/rpm_slice_%.lib
 	@echo "== rpm_top 6_timing_model $*"
 	@set -o pipefail; $(TOP_STAGE_ENV) TOP_CORNER=$* TOP_VIEWS_SDC=$(TOP_BUILD)/views.sdc \
 	  TOP_CORNER_LIBS='$(STDCELL_$*_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_$*.lib' \

@@ -18,6 +18,7 @@ read_sdc $::env(SLICE_VIEWS_SDC)
 read_spef $build/6_final.spef
 
 write_timing_model -library_name rpm_slice_$corner -cell_name rpm_slice $build/rpm_slice_$corner.lib.new
+source [file dirname $::env(SLICE_FLOW)]/common/model_derate.tcl
 
 # Bound the slew that the top may drive into each data input, and give
 # each input the capacitance of its whole net inside the slice. The
@@ -27,6 +28,10 @@ source $::env(SLICE_FLOW)/settings.tcl
 set model [open $build/rpm_slice_$corner.lib.new]
 set text [read $model]
 close $model
+
+# Put the SDC's derates into the setup and hold arcs, which
+# write_timing_model leaves out
+set text [model_derate_arcs $text]
 set scene [sta::cmd_scene]
 set limited 0
 foreach port [get_ports -quiet [all_inputs -no_clocks]] {
