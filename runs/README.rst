@@ -239,3 +239,23 @@ estimates. A record of each run stands beside this table.
      - 0
      - not finished
      - 6,365.9 um2 (global route)
+   * - 023
+     - top on run 020's views, M8 pair on the top edge, hold repaired at TT
+     - ``2bfeeef``, ``b091998``
+     - detailed route (35 violations after six iterations; not finished at landing)
+     - -0.5 (global route)
+     - -0.9 (global route)
+     - +12.1 (TT), +10.0 (FF), global route
+     - 0
+     - not finished
+     - 6,384.1 um2 (global route)
+   * - 024
+     - slice timing models against the slice timed with and without derates (run 020's layout)
+     - ``e4a8629``
+     - FF model
+     -
+     -
+     - model 11.2 ps easier on ``p0_rx_data[0]``
+     -
+     -
+     -

@@ -1,0 +1,77 @@
+Run 023: the top with an M8 pair on its top edge and hold repaired at TT
+=========================================================================
+
+The top was built again on run 020's slice views (``make route-top``, 12
+threads), from the power grid on at ``2bfeeef`` and from the repair after
+the tree on at ``b091998``. Run 021 was stopped in its detailed route for
+it. Beside it, B0's slice patch was routed at three threads.
+
+What changed
+------------
+
+- **M8 straps at a 10.6 um pitch** (``m8_strap``). At 10.8 um the last of
+  25 pairs ended at y = 266.3 um, 6.4 um below the core's top edge, and run
+  019's VSS drop peaked in the rows above it (1.84% at
+  ``delaybuf_115_core_clk``, y = 272.7 um), which reached M8 only over the
+  sparse M7 straps. At 10.6 um there are 26 pairs and the last lies at
+  267.3 to 272.1 um. A separate pair along the edge was tried first:
+  pdngen dropped its ground strap 0.72 um from the regular pair's power
+  strap, and placed the power strap only.
+- **Stage hashes.** The stage hash took a setting's name up to its first
+  digit, so ``$m8_strap`` hashed as ``m`` and a new pitch reran nothing:
+  the first start of this run went straight to detailed routing and was
+  stopped. The pattern now takes digits and braces. Of the slice's stage
+  hashes, only ``2_4_pdn`` changed under the new pattern; run 020's build
+  had the same settings, so its hash files were brought up to date with
+  their dates kept.
+- **Hold at TT.** Sign-off checks hold at TT and FF; the flow repaired at
+  SS and FF. On this run's tree the worst hold before repair was -152.1
+  ps at TT against -140.1 ps at FF, and run 019 missed hold by 24.8 ps at
+  TT. The repair stages (``4_2``, ``5_1``) and the routed ECOs (``5_3``,
+  ``5_4``) now load SS, TT and FF, and the routed ECO's hold step slows
+  the data path of a miss at TT or FF.
+
+Before routing
+--------------
+
+::
+
+    core_clk    6427 flops, insertion 571.7 to 719.8 ps, mean 658.5, spread 148.1
+    axil_clk     120 flops, insertion 668.6 to 681.5 ps, mean 673.1, spread 12.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 021
+     - run 023
+   * - setup WNS at SS after global route's repair
+     - -6.5 ps (TNS -16.0)
+     - -0.5 ps (TNS -0.9)
+   * - hold WNS after global route's repair
+     - +10.0 ps at FF (TT not timed)
+     - +10.2 ps SS, +12.1 ps TT, +10.0 ps FF
+   * - hold buffers at global route
+     - 4,735
+     - 4,925 (scan 1,661, functional 2,758, SRAM 222, slice pin 284)
+   * - cells at global route
+     - 42,368
+     - 42,548, 6,384.1 um2
+   * - global route overflow
+     - 0
+     - 0 (510,318 um)
+   * - grant loop at global route
+     - +198.5 ps
+     - +198.5 ps
+
+Detailed route
+--------------
+
+::
+
+    iteration 0: 21,288 violations
+    iteration 1:  4,107
+    iteration 2:  3,229
+    iteration 3:    275
+    iteration 4:     30
+    iteration 5:     35

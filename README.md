@@ -16,14 +16,18 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 Outlines at RTL freeze). The slice was rebuilt from an empty build folder
 (run 020, flow at `7ad7375`); its routed ECO swaps the clock buffers above
 late port registers to SLVT, which closed the port skew (41.7 ps against
-58.8 ps), and its `signoff` run gives SIGNOFF PASS. Its utilization stays at 57.1% against
-56%, listed in `signoff/pending`. The top is being rebuilt on run 020's
-views with its repair stages now mending the `scan_en` and `test_mode`
-nets and the input ports' hold (run 021, at global route setup -6.5 ps at
-SS and hold +10.0 ps at FF); its detailed route had not ended when this
-commit landed, so the top's routed and sign-off figures below still come
-from run 019 (flow at `032c336`), whose layout the current flow no longer
-reproduces. Every miss stands in `signoff/pending`
+58.8 ps), and its `signoff` run gives SIGNOFF PASS. Its utilization stays
+at 57.1% against 56%, listed in `signoff/pending`. The top is being built
+again on run 020's views (run 023) with an M8 strap pair on the core's top
+edge, where run 019's VSS drop peaked, and with hold repaired at TT as
+well as FF (at global route setup -0.5 ps at SS, hold +12.1 ps at TT and
++10.0 ps at FF). Its detailed route stood at 35 violations after six
+iterations when this commit landed, so the top's routed and sign-off
+figures below still come from run 019 (flow at `032c336`), whose layout
+the current flow no longer reproduces. The slice's timing models were
+found to leave out the on-chip-variation derates on every setup and hold
+arc (run 024, up to 32.1 ps); the flow now puts them in, and neither level
+has been built with that step yet. Every miss stands in `signoff/pending`
 with its cause.
 
 What is done:
@@ -81,19 +85,28 @@ What is done:
 - the slice bench's `link_resets` and `rx_credit` runs, and a bounded and
   unbounded proof of the Rx buffer's match-result queue (`make
   formal-rx-results`)
+- the top's M8 straps at a 10.6 um pitch, whose last pair lies along the
+  core's top edge (run 023)
+- hold repaired and checked at TT as well as FF in the top's repair stages
+  and routed ECOs (run 023)
+- stage hashes that take in every setting a stage's scripts read, digits
+  and braces in the name included
+- the OCV derates in each setup and hold arc of both levels' timing models
+  (`flow/common/model_derate.tcl`), which checks each arc against the
+  tool's own figure without derates, and its bad input (`make
+  model-derate-negative`, run 024)
 
 What is open:
 
 - the top's hold on input port paths (-24.8 ps at TT, 7 endpoints at FF)
   and slew on the `scan_en` tree (17 pins at SS, worst 345.7 ps) and at
   four slice inputs (up to 55.0 ps against 50 ps), all from run 019. The
-  slew misses are nets that repair skipped under case analysis, which the
-  repair stages now lift; the input ports get 15 ps more hold margin in
-  repair, and the routed ECO slows the data path of any hold miss left at
-  FF. Run 021 has not reached the routed ECO yet
-- the top's VSS drop: the grid's topmost M8 straps end 6 to 10 um below
-  the core's top edge (run 021), where run 019's drop peaked; an M8 strap
-  pair along that edge is the planned fix and needs a new top run
+  repair stages now lift the case analysis of the test inputs, give the
+  input ports 15 ps more hold margin and repair at TT as well; run 023
+  has +12.1 ps at TT and +10.0 ps at FF at global route, and has not been
+  signed off
+- the top's VSS drop (1.84% in run 019): run 023 carries an M8 pair along
+  the core's top edge, and its drop has not been measured yet
 - one register clock pin at 117.1 ps against 60 ps at TT, and the top's
   VSS drop at 1.84% against 1.5% (run 019)
 - the ECO round with rerouting has not run to the end on either level's
@@ -113,7 +126,10 @@ What is open:
   run 019)
 - flat hold: -26.4 ps (func) and -13.1 ps (shift) at FF on the top's input
   port paths, and link inputs into the slices at -6.7 ps flat against
-  +23.7 ps on the models
+  +23.7 ps on the models (run 019). Run 024 found part of the cause: the
+  models left out the slice's OCV derates, 12 ps on that hold arc and up
+  to 32.1 ps on others. The step that puts them in has not yet been built
+  into the slice's views or the top
 - the spread of the top's registers: the plan now sets 150 ps at SS, and
   run 021 has 148.1 ps after the tree (run 019: 144.3 ps routed); the
   routed figure of the current flow is not known yet
@@ -124,10 +140,11 @@ What is open:
 - B0's grant loop: from placement parasitics the arbiter patch leaves
   +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve
 - B0 is not routed, extracted or signed off. The slice's patch (14 spare
-  gates, proved) was routed by the ECO round on run 020's final slice: the
-  router stood at 667 violations after two iterations (1 h 31 min at four
-  threads) and then stopped with DRT-1231 on a pin of a net the patch does
-  not touch; the retry was stopped unfinished
+  gates, proved) is being routed by the ECO round on run 020's final slice
+  at three threads: its first two attempts stopped with DRT-1231 on pins of
+  nets that the patch does not touch (the second after 5,521 s), and the
+  third, with those nets' wires removed too, had not ended when this
+  commit landed
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
