@@ -67,11 +67,52 @@ Before routing
 Detailed route
 --------------
 
+Ten iterations at 12 threads, 4 h 22 min (the slice's B0 route ran beside
+it at three), ending clean:
+
 ::
 
-    iteration 0: 21,288 violations
-    iteration 1:  4,107
-    iteration 2:  3,229
-    iteration 3:    275
-    iteration 4:     30
-    iteration 5:     35
+    iteration 0: 21,288 violations      iteration 5: 35
+    iteration 1:  4,107                 iteration 6: 35
+    iteration 2:  3,229                 iteration 7: 1
+    iteration 3:    275                 iteration 8: 1
+    iteration 4:     30                 iteration 9: 0
+
+Iterations 5 and 6 ran nearly on one thread (cpu time about equal to
+elapsed, 15 and 39 minutes) on 35 violations, spacing and shorts on M2 to
+M5.
+
+Routed ECO (``5_3_eco``, extracted, SS, TT and FF)
+--------------------------------------------------
+
+::
+
+    routed     SS   setup  -2.2 (TNS -2.2)  hold 19.1
+    routed     TT   setup 187.1             hold 12.9
+    routed     FF   setup 266.2             hold  3.7
+    round 1: 18 setup misses at SS, 11 slew drivers, 105 cells swapped, 0 swaps undone for hold at TT or FF
+    hold round 1: 0 hold misses at TT or FF, 0 cells slowed, 0 undone for setup at SS
+    eco        SS   setup  13.2             hold 19.1
+    eco        TT   setup 187.0             hold 12.9
+    eco        FF   setup 266.1             hold  3.7
+    grant loop slack 198.2 ps at SS at routed, 265.6 ps after the swaps, against the 250 ps reserve
+
+No hold miss was left at TT or FF after routing, against run 019's -24.8 ps
+at TT and -23.5 ps at FF in sign-off. Eleven slew misses at SS remain, which
+a threshold-voltage swap cannot mend:
+
+::
+
+    u_dn_switch.g_slice[0].u_slice_gate.u_icg/SE  320.0  340.2  -20.2
+    u_slice2/sw_p0_dn_data[21]                     50.0   53.6   -3.6
+    ... nine more slice inputs from 50.5 to 53.3 ps against 50 ps
+
+They need buffers on the routed top, that is the ECO round with rerouting
+(``5_4_eco``), which costs about a first detailed route.
+
+Not run yet
+-----------
+
+The figures above are the flow's own, on its extraction. ``signoff``, flat
+timing and the project's checks had not run on this layout when this
+record was written.

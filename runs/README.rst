@@ -242,12 +242,12 @@ estimates. A record of each run stands beside this table.
    * - 023
      - top on run 020's views, M8 pair on the top edge, hold repaired at TT
      - ``2bfeeef``, ``b091998``
-     - detailed route (35 violations after six iterations; not finished at landing)
-     - -0.5 (global route)
-     - -0.9 (global route)
-     - +12.1 (TT), +10.0 (FF), global route
+     - routed ECO (flow's extraction); sign-off not run
+     - +13.2
      - 0
-     - not finished
+     - +12.9 (TT), +3.7 (FF)
+     - 0
+     - 0 (router, ten iterations)
      - 6,384.1 um2 (global route)
    * - 024
      - slice timing models against the slice timed with and without derates (run 020's layout)
