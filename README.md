@@ -20,11 +20,14 @@ late port registers to SLVT, which closed the port skew (41.7 ps against
 at 57.1% against 56%, listed in `signoff/pending`. The top is being built
 again on run 020's views (run 023) with an M8 strap pair on the core's top
 edge, where run 019's VSS drop peaked, and with hold repaired at TT as
-well as FF (at global route setup -0.5 ps at SS, hold +12.1 ps at TT and
-+10.0 ps at FF). Its detailed route stood at 35 violations after six
-iterations when this commit landed, so the top's routed and sign-off
-figures below still come from run 019 (flow at `032c336`), whose layout
-the current flow no longer reproduces. The slice's timing models were
+well as FF. It routed clean in ten router iterations, and after its
+routed ECO the flow's own extraction reads setup +13.2 ps at SS, hold
++12.9 ps at TT and +3.7 ps at FF, and the grant loop +265.6 ps; eleven
+slew misses at SS remain (one clock gate's `SE` on the `scan_en` tree and
+ten slice inputs up to 53.6 ps against 50 ps). Sign-off had not run on it
+when this commit landed, so the top's figures in the table below still
+come from run 019 (flow at `032c336`), whose layout the current flow no
+longer reproduces. The slice's timing models were
 found to leave out the on-chip-variation derates on every setup and hold
 arc (run 024, up to 32.1 ps); the flow now puts them in, and neither level
 has been built with that step yet. Every miss stands in `signoff/pending`
