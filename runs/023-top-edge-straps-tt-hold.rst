@@ -110,6 +110,21 @@ a threshold-voltage swap cannot mend:
 They need buffers on the routed top, that is the ECO round with rerouting
 (``5_4_eco``), which costs about a first detailed route.
 
+Final report (``6_report``, SS and FF)
+--------------------------------------
+
+::
+
+    final      SS   setup   9.9 (TNS 0)  hold 19.1
+    final      FF   setup 262.0           hold  3.7
+    core_clk    6427 flops, insertion 564.0 to 720.5 ps, mean 652.1, spread 156.4
+    axil_clk     120 flops, insertion 640.8 to 653.6 ps, mean 644.0, spread 12.8
+    final: 42548 cells (1942 clock tree, 4925 hold buffers, 4551 other buffers, 1267 spares), 10 macros, 6384.1 um2 of cells
+    grant loop slack 265.6 ps at SS at final, against the 250 ps reserve
+
+The core clock's spread is 156.4 ps routed, 6.4 ps over the plan's 150 ps
+target (148.1 ps after the tree).
+
 Not run yet
 -----------
 
