@@ -125,6 +125,31 @@ Final report (``6_report``, SS and FF)
 The core clock's spread is 156.4 ps routed, 6.4 ps over the plan's 150 ps
 target (148.1 ps after the tree).
 
+Flat timing (``make flat-timing``, fails)
+----------------------------------------
+
+::
+
+    mode   view                          setup WNS  setup TNS  hold WNS   hold TNS
+    func   rpm_top, slice models               9.9        0.0       3.7        0.0
+    shift  rpm_top, slice models            1058.9        0.0       3.7        0.0
+    Worst slack across each slice boundary, model then flat (ps)
+    mode   instance         into setup         into hold
+    func   u_slice0     121.8    107.5     22.6     -9.3
+    func   u_slice1     171.0    150.8     33.6      2.0
+    func   u_slice2     113.2     88.0     37.7      7.5
+    func   u_slice3      20.7     -4.0     23.0     -9.9
+    FAIL: func rpm_top flat setup WNS -4.0 ps at SS
+    FAIL: func rpm_top flat hold WNS -9.9 ps at FF
+    FAIL: shift rpm_top flat hold WNS -9.9 ps at FF
+
+The input port paths now pass flat as well (func hold into the ports
++12.6 ps, against -26.4 ps flat in run 019). What fails are paths into the
+slices, where the models read 14 to 32 ps better than flat, in setup as in
+hold. That is the gap that run 024 traced to the models leaving out the
+slice's derates (up to 32.1 ps an arc); this run was built on models
+without them.
+
 Not run yet
 -----------
 
