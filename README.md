@@ -127,12 +127,12 @@ What is open:
   freed enough
 - one spare flop of the top off a clock leaf (`make check-targets-top`,
   run 019)
-- flat hold: -26.4 ps (func) and -13.1 ps (shift) at FF on the top's input
-  port paths, and link inputs into the slices at -6.7 ps flat against
-  +23.7 ps on the models (run 019). Run 024 found part of the cause: the
-  models left out the slice's OCV derates, 12 ps on that hold arc and up
-  to 32.1 ps on others. The step that puts them in has not yet been built
-  into the slice's views or the top
+- flat timing (run 023): setup -4.0 ps at SS and hold -9.9 ps at FF on
+  paths into the slices, where the models read 14 to 32 ps better. Run 024
+  traced that to the models leaving out the slice's OCV derates; the step
+  that puts them in has not yet been built into the slice's views or the
+  top. The top's port paths now pass flat (hold +12.6 ps, against -26.4 ps
+  in run 019)
 - the spread of the top's registers: the plan now sets 150 ps at SS, and
   run 021 has 148.1 ps after the tree (run 019: 144.3 ps routed); the
   routed figure of the current flow is not known yet
