@@ -150,6 +150,25 @@ hold. That is the gap that run 024 traced to the models leaving out the
 slice's derates (up to 32.1 ps an arc); this run was built on models
 without them.
 
+Static drop (from sign-off's ``ir`` logs of this layout)
+-------------------------------------------------------
+
+::
+
+    VSS  Percentage drop  : 1.52 %   (run 019: 1.84 %)
+    VDD  Percentage drop  : 1.43 %   (run 019: 1.50 %)
+    worst VSS points: delaybuf_100_core_clk  (219.078, 272.700)  9.6 mV
+                      spare_c172_sdfhx1_3    (217.809, 272.700)  9.5 mV
+                      delaybuf_101_core_clk  (220.266, 272.700)  9.4 mV
+                      delaybuf_102_core_clk  (216.540, 272.700)  9.3 mV
+
+The M8 pair on the top edge took the VSS drop from 1.84% to 1.52%, still
+0.02 points over the 1.5% share. The six points above 8.5 mV all lie in
+the top row between x = 216 and 221 um, where the tree builder stacked the
+core clock's BUFx16f delay buffers by the clock's entry; their current, not
+the grid's reach, now sets the peak. Spreading those buffers along the edge
+is the next step.
+
 Not run yet
 -----------
 
