@@ -24,10 +24,13 @@ well as FF. It routed clean in ten router iterations, and after its
 routed ECO the flow's own extraction reads setup +13.2 ps at SS, hold
 +12.9 ps at TT and +3.7 ps at FF, and the grant loop +265.6 ps; eleven
 slew misses at SS remain (one clock gate's `SE` on the `scan_en` tree and
-ten slice inputs up to 53.6 ps against 50 ps). Sign-off had not run on it
-when this commit landed, so the top's figures in the table below still
-come from run 019 (flow at `032c336`), whose layout the current flow no
-longer reproduces. The slice's timing models were
+ten slice inputs up to 53.6 ps against 50 ps). Its `signoff` run had
+passed hold at TT and FF, LVS, routing, power and the function checks and
+had not ended when this commit landed; its static drop is 1.52% on VSS
+(1.84% in run 019) and 1.43% on VDD, `make check-targets-top` passes all
+ten targets, and flat timing misses by -4.0 ps setup and -9.9 ps hold
+into the slices. The top's figures in the table below still come from run
+019 (flow at `032c336`) unless run 023 is named. The slice's timing models were
 found to leave out the on-chip-variation derates on every setup and hold
 arc (run 024, up to 32.1 ps); the flow now puts them in, and neither level
 has been built with that step yet. Every miss stands in `signoff/pending`
@@ -101,15 +104,12 @@ What is done:
 
 What is open:
 
-- the top's hold on input port paths (-24.8 ps at TT, 7 endpoints at FF)
-  and slew on the `scan_en` tree (17 pins at SS, worst 345.7 ps) and at
-  four slice inputs (up to 55.0 ps against 50 ps), all from run 019. The
-  repair stages now lift the case analysis of the test inputs, give the
-  input ports 15 ps more hold margin and repair at TT as well; run 023
-  has +12.1 ps at TT and +10.0 ps at FF at global route, and has not been
-  signed off
-- the top's VSS drop (1.84% in run 019): run 023 carries an M8 pair along
-  the core's top edge, and its drop has not been measured yet
+- slew at SS on the top (run 023, flow's report): one clock gate's `SE`
+  on the `scan_en` tree at 340.2 ps against 320 ps and ten slice inputs up
+  to 53.6 ps against 50 ps, which need buffers on the routed top, that is
+  the ECO round with rerouting
+- the top's VSS drop, 1.52% against 1.5% (run 023): the peak sits on the
+  core clock's delay buffers stacked in the top row's centre
 - one register clock pin at 117.1 ps against 60 ps at TT, and the top's
   VSS drop at 1.84% against 1.5% (run 019)
 - the ECO round with rerouting has not run to the end on either level's
@@ -125,8 +125,6 @@ What is open:
   shift hold uncertainty needs about 3,400 hold buffers on their scan
   paths, about 340 um2, and neither the leaf order nor power recovery
   freed enough
-- one spare flop of the top off a clock leaf (`make check-targets-top`,
-  run 019)
 - flat timing (run 023): setup -4.0 ps at SS and hold -9.9 ps at FF on
   paths into the slices, where the models read 14 to 32 ps better. Run 024
   traced that to the models leaving out the slice's OCV derates; the step
