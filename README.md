@@ -165,7 +165,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +97.3 ps, TNS 0 (`signoff`) | 020 |
 | core clock, top | 850 MHz | routed WNS +14.7 ps, TNS 0 (`signoff`) | 019 |
-| hold | no negative slack at FF | slice +7.0 ps; top -23.5 ps at FF and -24.8 ps at TT on 7 input port paths (miss) | 020, 019 |
+| hold | no negative slack at FF | slice +7.0 ps; top +3.7 ps at FF and +12.9 ps at TT, sign-off's hold passes (run 019: -24.8 ps at TT) | 020, 023 |
 | flat timing | the top's own figures | func setup +14.7 ps flat and on the slice models; func hold -26.4 ps, shift hold -13.1 ps at FF (`make flat-timing`; miss) | 019 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
 | top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
@@ -176,10 +176,10 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% | 019 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 020 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +300.2 ps after the ECO (220.8 ps before it) | 019 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +265.6 ps after the ECO (198.2 ps before it), `make check-targets-top` | 023 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 020 |
-| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.76%, 13.2 um; one of the top's 112 spare flops off a leaf (miss) | 017, 019 |
+| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains | 017, 023 |
 | SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
@@ -187,7 +187,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, 46.7 mW, run 020); top VDD 1.50%, VSS 1.84% (miss) at a clock delay buffer by the top edge, 232.1 mW | 017, 019 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, 46.7 mW, run 020); top VDD 1.43%, VSS 1.52% (miss) at the core clock's delay buffers in the top row (sign-off's `ir` logs) | 020, 023 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed (`signoff run --record -j 3` on run 020's layout, flow at `7ad7375`, config at `93fc97a`); top: 24 passed, hold, slew, one clock pin and the drop failed | 020, 019 |
 
