@@ -169,9 +169,20 @@ core clock's BUFx16f delay buffers by the clock's entry; their current, not
 the grid's reach, now sets the peak. Spreading those buffers along the edge
 is the next step.
 
+Project checks
+--------------
+
+- ``make check-targets-top``: 10 passed, 0 failed (spares 2.78% within
+  12.9 um, all 113 spare flops on leaves and in whole chains, grant loop
+  +265.6 ps, completion to grant 5 cycles, SLVT 9.12%).
+- ``make clock-report-top``: PASS, every clock reaches its sinks within
+  the slew limit.
+
 Not run yet
 -----------
 
-The figures above are the flow's own, on its extraction. ``signoff``, flat
-timing and the project's checks had not run on this layout when this
-record was written.
+``signoff run signoff/rpm_top.toml --record -j 10`` had passed hold,
+LVS, routing, power, gate simulation, equivalence, mutants, SDC and the
+function checks, and had not yet reported electrical, clocks and DRC when
+this record was last written. The scan shift simulation, the top's views
+and hand-off were not run on this layout.
