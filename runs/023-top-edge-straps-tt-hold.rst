@@ -177,6 +177,9 @@ Project checks
   +265.6 ps, completion to grant 5 cycles, SLVT 9.12%).
 - ``make clock-report-top``: PASS, every clock reaches its sinks within
   the slew limit.
+- ``make scan-shift-top``: passes on this layout.
+- ``make images-top``: the placed and routed pictures in ``runs/img`` are
+  this run's.
 
 Not run yet
 -----------
@@ -184,5 +187,5 @@ Not run yet
 ``signoff run signoff/rpm_top.toml --record -j 10`` had passed hold,
 LVS, routing, power, gate simulation, equivalence, mutants, SDC and the
 function checks, and had not yet reported electrical, clocks and DRC when
-this record was last written. The scan shift simulation, the top's views
-and hand-off were not run on this layout.
+this record was last written. The top's views and hand-off were not
+written from this layout.
