@@ -169,6 +169,22 @@ core clock's BUFx16f delay buffers by the clock's entry; their current, not
 the grid's reach, now sets the peak. Spreading those buffers along the edge
 is the next step.
 
+Sign-off
+--------
+
+``signoff run signoff/rpm_top.toml --record -j 10`` (1 h 5 min): 25
+passed, DRC, LVS, routing, hold, setup, equivalence, gate simulation and
+mutants among them. ``slack`` failed only on the pending hold row, which
+nothing failed any more and which was then removed. Open, on their
+pending rows:
+
+::
+
+    fail slew/func/SS: 11 pins over; worst u_slice2/sw_p0_dn_data[21] 0.0536 ns (at most 0.05)
+    fail slew/func/FF: worst u_dn_switch.g_slice[0].u_slice_gate.u_icg/SE 0.3402 ns (at most 0.32)
+    fail drop/VSS: 1.5246 % (at most 1.5), 9.61 mV at delaybuf_100_core_clk (219.078, 272.7)
+    fail slew/func/TT: 87.387 ps (at most 60), u_dn_switch.header_tag[5]$_DFF_P_/CLK; 1 of 6547 pins over
+
 Project checks
 --------------
 
@@ -184,8 +200,5 @@ Project checks
 Not run yet
 -----------
 
-``signoff run signoff/rpm_top.toml --record -j 10`` had passed hold,
-LVS, routing, power, gate simulation, equivalence, mutants, SDC and the
-function checks, and had not yet reported electrical, clocks and DRC when
-this record was last written. The top's views and hand-off were not
+The top's views and hand-off were not
 written from this layout.

@@ -24,9 +24,9 @@ well as FF. It routed clean in ten router iterations, and after its
 routed ECO the flow's own extraction reads setup +13.2 ps at SS, hold
 +12.9 ps at TT and +3.7 ps at FF, and the grant loop +265.6 ps; eleven
 slew misses at SS remain (one clock gate's `SE` on the `scan_en` tree and
-ten slice inputs up to 53.6 ps against 50 ps). Its `signoff` run had
-passed hold at TT and FF, LVS, routing, power and the function checks and
-had not ended when this commit landed; its static drop is 1.52% on VSS
+ten slice inputs up to 53.6 ps against 50 ps). Its `signoff` run passed 25 checks, DRC, LVS,
+setup and hold at TT and FF among them, and left slew (11 pins), one clock
+pin (87.4 ps at TT) and the VSS drop open; its static drop is 1.52% on VSS
 (1.84% in run 019) and 1.43% on VDD, `make check-targets-top` passes all
 ten targets, and flat timing misses by -4.0 ps setup and -9.9 ps hold
 into the slices. The top's figures in the table below still come from run
@@ -189,7 +189,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
 | static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, 46.7 mW, run 020); top VDD 1.43%, VSS 1.52% (miss) at the core clock's delay buffers in the top row (sign-off's `ir` logs) | 020, 023 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed (`signoff run --record -j 3` on run 020's layout, flow at `7ad7375`, config at `93fc97a`); top: 24 passed, hold, slew, one clock pin and the drop failed | 020, 019 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed (`signoff run --record -j 3` on run 020's layout, flow at `7ad7375`, config at `93fc97a`); top (run 023): 25 passed, DRC, LVS, setup and hold among them; open: slew (11 pins), one clock pin at 87.4 ps at TT, VSS drop 1.52% | 020, 023 |
 
 ## Using the repository
 
