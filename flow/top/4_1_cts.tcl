@@ -245,6 +245,82 @@ foreach entry $trunk_registers {
 }
 puts "moved [llength $trunk_registers] registers from trunks to leaves"
 
+# Hang each register or clock gate that stands farther than
+# clock_sink_reach from its leaf buffer on the nearest leaf of the same
+# tree, when that leaf is at most half as far. The tree builder clustered
+# one register 110 um from its leaf (run 023), whose clock pin saw 87.4 ps
+# of slew at TT. A tree's root is the first driver up the net that is not a
+# tree buffer, so that a register stays behind its own clock gate.
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set tree_leaves [dict create]
+set far_sinks {}
+set sink_reach [expr {round($clock_sink_reach * $dbu)}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^(SDF|DFF|ICG|DLL)} [$master getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set root [tree_root $net]
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    dict lappend tree_leaves $root [list $net $x $y]
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance > $sink_reach} {
+            lappend far_sinks [list $iterm $root $distance]
+        }
+    }
+}
+set far_moved 0
+foreach entry $far_sinks {
+    lassign $entry iterm root distance
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best {}
+    foreach leaf [dict get $tree_leaves $root] {
+        lassign $leaf net x y
+        set near [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $near < [lindex $best 1]} {
+            set best [list $net $near]
+        }
+    }
+    lassign $best net near
+    if {$near * 2 > $distance} {
+        continue
+    }
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    incr far_moved
+    puts [format "%-44s from leaf %-40s %6.1f um to %-40s %6.1f um" [[$iterm getInst] getName] \
+        $old [expr {$distance / double($dbu)}] [$net getName] [expr {$near / double($dbu)}]]
+}
+puts "moved $far_moved of [llength $far_sinks] sinks farther than $clock_sink_reach um from their leaf"
+
 # Delay the register clock to the core clock's insertion. Both arrive
 # edge-aligned at their ports, but the core tree is balanced to the slices'
 # own insertion and is about 600 ps longer than the small register tree,
@@ -278,6 +354,32 @@ while {[set gap [expr {$core_mean - [flop_insertion axil_clk]}]] > $clock_delay_
 }
 puts [format "axil_clk delayed by %d buffers, %.1f ps from core_clk's mean insertion of %.1f ps" \
     $added $gap $core_mean]
+
+# Move the core clock's delay buffers off the core's top edge and keep
+# them apart, since they switch every cycle: run 023 stacked seven BUFx16f
+# in the top row, where the VSS drop peaked at 1.52% against 1.5%. The
+# legalizer puts some back into the top row (five of seven on run 023's
+# tree), but the padding spreads them about three times as far apart.
+set core [$block getCoreArea]
+set edge_y [expr {[$core yMax] - round($delay_buffer_edge * $dbu)}]
+set delay_buffers {}
+set lowered 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    lappend delay_buffers [$inst getName]
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] > $edge_y} {
+        $inst setLocation $x [expr {$edge_y - [[$inst getMaster] getHeight]}]
+        incr lowered
+    }
+}
+if {[llength $delay_buffers]} {
+    set_placement_padding -instances [get_cells $delay_buffers] \
+        -left $delay_buffer_padding -right $delay_buffer_padding
+}
+puts "delay buffers: [llength $delay_buffers], $lowered moved below $delay_buffer_edge um from the top edge, padded by $delay_buffer_padding sites"
 
 # Legalize the tree buffers
 detailed_placement

@@ -52,11 +52,14 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_util
     -max_buffer_percent $hold_buffer_percent
 set_port_hold_margin 0
 
-# Buffer the nets that the hold buffers left over the slew limit
+# Buffer the nets that the hold buffers left over the slew limit, and
+# the slice inputs and test-tree loads over their tighter limits.
 # Repair skips a constant net, and sign-off checks the slew of the test
 # inputs' nets in every mode, so their case analysis is lifted here
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+estimate_parasitics -global_routing
+buffer_slow_loads $slice_pin_buffer_slew $slice_pin_buffer $scan_enable_buffer_slew $scan_enable_buffer
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement

@@ -43,3 +43,81 @@ proc set_port_hold_margin {margin} {
         set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
     }
 }
+
+# Buffer the loads whose slew at the global route's estimate exceeds a
+# tighter limit, on the slice inputs and on the scan-enable and test-mode
+# trees. Their routed wires came out slower than global routing estimated
+# by far more than repair's slew margin (run 023), and OpenSTA takes no
+# slew limit on a pin, so repair_design can't be aimed at them alone. The
+# loads over the limit on one net share one buffer at their centre. Call
+# it with the test inputs' case analysis lifted, on current parasitics.
+proc buffer_slow_loads {slice_limit slice_buffer enable_limit enable_buffer} {
+    set block [ord::get_db_block]
+    set slice_pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rpm_slice" *] -filter "direction == input"] {
+        if {![string match *clk [get_property $pin lib_pin_name]]} {
+            lappend slice_pins $pin
+        }
+    }
+    if {[llength $slice_pins] == 0} {
+        error "no slice input pins found"
+    }
+
+    # Walk the buffer trees from the two test ports
+    set nets {}
+    foreach name {scan_en test_mode} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "no net on port $name"
+        }
+        lappend nets [$bterm getNet]
+    }
+    set enable_pins {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            lappend enable_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $enable_pins] < 2} {
+        error "no test trees found"
+    }
+
+    set added 0
+    foreach {kind pins limit cell} [list slice $slice_pins $slice_limit $slice_buffer \
+                                        test $enable_pins $enable_limit $enable_buffer] {
+        set over [dict create]
+        foreach pin $pins {
+            if {[get_property $pin slew_max] > $limit} {
+                dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        dict for {net loads} $over {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach pin $loads {
+                set iterm [sta::sta_to_db_pin $pin]
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set n [llength $loads]
+            set location [list [ord::dbu_to_microns [expr {round($sum_x / $n)}]] \
+                [ord::dbu_to_microns [expr {round($sum_y / $n)}]]]
+            set net_arg [expr {$n > 1 ? [list -net $net] : {}}]
+            insert_buffer {*}$net_arg -load_pins $loads -buffer_cell $cell -location $location \
+                -buffer_name slowload_$added -net_name slowload_net_$added
+            incr added
+        }
+        puts [format "slow loads: %d %s nets with loads over %.0f ps buffered by %s" [dict size $over] $kind $limit $cell]
+    }
+    return $added
+}

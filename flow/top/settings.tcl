@@ -83,6 +83,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 16
 set clock_cluster_diameter 12
 set clock_buffer_reach 20
+# A register farther than this (um) from its leaf buffer goes to the
+# nearest leaf of its own tree. The tree builder left one register 110 um
+# from its leaf, whose clock pin then saw 87.4 ps of slew at TT against
+# 60 ps (run 023).
+set clock_sink_reach 60
+# The core clock's delay buffers, which switch every cycle, are kept this
+# far (um) below the core's top edge and padded by this many sites on each
+# side. Run 023 stacked seven BUFx16f in the top row, where its VSS drop
+# peaked at 1.52% against 1.5%.
+set delay_buffer_edge 6
+set delay_buffer_padding 20
 # Each SRAM's own clock buffer, added before detailed routing
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 # Mean core_clk insertion inside the routed slice at SS, which its models
@@ -109,6 +120,17 @@ set port_hold_margin 15
 # the routed wires came out longer than the estimates and left slew misses
 set slew_margin 20
 set cap_margin 10
+# Loads buffered at global route when their estimated slew exceeds these
+# (ps), on two kinds of net whose routed slew exceeded the estimate by far
+# more than the margin (run 023): the slice inputs (50 ps in the slice's
+# views; 53.6 ps routed) and the scan-enable tree (320 ps at the cells;
+# 340.2 ps at a clock gate's SE, whose driver's own slew was 33 ps). Both
+# came out up to about 1.34 times the estimate, so these times 1.34 stay
+# inside 50 and 320 ps.
+set slice_pin_buffer_slew 36
+set slice_pin_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_buffer_slew 230
+set scan_enable_buffer BUFx8_ASAP7_75t_R
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
