@@ -121,6 +121,7 @@ $(B0_DIR)/%/sources.tcl: $(B0_DIR)/synth/%/1_synth.v scripts/b0_sources.py $(B0_
 # Patch A0's routed database from its spares, unrouted
 $(B0_DIR)/%/6_1_patch.odb: $(B0_DIR)/%/sources.tcl flow/b0/patch.tcl flow/b0/b0_rx_credit.tcl flow/b0/b0_arbiter.tcl
 	@echo "b0: patching $* with $(B0_CHANGE_$*)"
+	rm -f $(@D)/reports/eco_blocked_pins
 	set -o pipefail; B0_A0_DB=$(B0_A0_$*)/6_final.odb B0_SOURCES=$< B0_OUT=$(@D) \
 	  $(B0_OPENROAD) flow/b0/$(B0_CHANGE_$*).tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(@D)/patch.log
 
@@ -161,11 +162,21 @@ B0_ROUTE_THREADS := 3
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
 
+# A run that stops on pins without access point (DRT-1231) lists them in
+# reports/eco_blocked_pins, and the next run, from the patched database
+# again, removes their nets' wires too: at most B0_ROUTE_RUNS runs.
+B0_ROUTE_RUNS := 3
+
 $(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb flow/b0/route.tcl $(B0_ECO_ROUTE)
 	@echo "b0: routing the patch of $*"
-	@set -o pipefail; B0_FLOW=$(B0_FLOW_$*) B0_ECO_ROUTE=$(B0_ECO_ROUTE) B0_OUT=$(@D) B0_CHANGE=$(B0_CHANGE_$*) \
-	  ASAP7_DIR=$(ASAP7_DIR) openroad -exit -no_init -threads $(B0_ROUTE_THREADS) flow/b0/route.tcl 2>&1 \
-	  | grep -v '^\[INFO ODB' > $(@D)/route.log || { tail -30 $(@D)/route.log; exit 1; }
+	@for run in $$(seq $(B0_ROUTE_RUNS)); do \
+	  if (set -o pipefail; B0_FLOW=$(B0_FLOW_$*) B0_ECO_ROUTE=$(B0_ECO_ROUTE) B0_OUT=$(@D) B0_CHANGE=$(B0_CHANGE_$*) \
+	    ASAP7_DIR=$(ASAP7_DIR) openroad -exit -no_init -threads $(B0_ROUTE_THREADS) flow/b0/route.tcl 2>&1 \
+	    | grep -v '^\[INFO ODB' > $(@D)/route_$$run.log); then \
+	    cp $(@D)/route_$$run.log $(@D)/route.log; break; fi; \
+	  tail -5 $(@D)/route_$$run.log; \
+	  grep -q 'run the round again' $(@D)/route_$$run.log && [ $$run -lt $(B0_ROUTE_RUNS) ] || exit 1; \
+	done
 	@grep -E '^(b0|ECO round):' $(@D)/route.log
 
 $(B0_DIR)/%/6_final.def $(B0_DIR)/%/6_final.v $(B0_DIR)/%/6_final.spef: $(B0_DIR)/%/6_final.odb

@@ -41,6 +41,7 @@ foreach name $names {
   incr unrouted [eco_unroute $net]
 }
 puts "b0: [llength $names] nets of the patch, $unrouted wires removed"
+eco_unroute_blocked $out_dir/reports
 
 # Hold the pins that the patch connected open while the round starts, and
 # connect them again once it has. The incremental global router reroutes
@@ -88,7 +89,7 @@ dict for {inst flag} $dont_touch {
   $inst setDoNotTouch $flag
 }
 
-eco_finish $out_dir/reports $route_iterations $eco_route_attempts
+eco_finish $out_dir/reports $route_iterations
 
 # Fill again. Every cell must stand where the patch had it, and every
 # filler must come back on its own sites with its own master and name.

@@ -44,14 +44,48 @@ proc eco_unroute {net} {
   return 1
 }
 
+# Remove the wires of the nets on the pins that an earlier run's router
+# found without access point (DRT-1231), listed one a line in
+# report_dir/eco_blocked_pins. Returns the number of wires removed.
+proc eco_unroute_blocked {report_dir} {
+  set block [ord::get_db_block]
+  set file $report_dir/eco_blocked_pins
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  set unrouted 0
+  foreach pin_name $pins {
+    set split [string last / $pin_name]
+    set owner [string range $pin_name 0 [expr {$split - 1}]]
+    set term [string range $pin_name [expr {$split + 1}] end]
+    if {$owner eq "PIN"} {
+      set pin [$block findBTerm $term]
+    } else {
+      set inst [$block findInst $owner]
+      set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+    }
+    if {$pin eq "NULL"} {
+      error "ECO round: $file names an unknown pin $pin_name"
+    }
+    incr unrouted [eco_unroute [$pin getNet]]
+  }
+  puts "ECO round: [llength $pins] pins blocked in earlier runs, $unrouted more wires removed"
+  return $unrouted
+}
+
 # Legalize the edits, reroute what they touched and stop unless the router
 # ends with no violation. A detailed route on an edited block can stop on a
 # pin without access point (DRT-1231), also on a net that no edit touched.
-# The wires of the nets on the named pins are then removed and the route is
-# run again, at most attempts times. The router reads every net's wires
-# from the database anew on each run, so a second run in the session sees
-# the removed wires.
-proc eco_finish {report_dir route_iterations attempts} {
+# The named pins are then added to report_dir/eco_blocked_pins and the
+# round stops; the next run starts again from the edited database and
+# removes those nets' wires too (eco_unroute_blocked). A second route in
+# the same session is not tried: on the B0 slice each one inherited about
+# 670 violations from the run that had stopped, which the router then left
+# alone (1,340 after 65 iterations). The caller caps the number of runs.
+proc eco_finish {report_dir route_iterations} {
   global eco_cells
   set block [ord::get_db_block]
   file mkdir $report_dir
@@ -147,21 +181,18 @@ proc eco_finish {report_dir route_iterations attempts} {
 
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-  # Route, and on DRT-1231 unroute the named pins' nets and route again
-  for {set attempt 1} {1} {incr attempt} {
-    set start [clock seconds]
-    set route [list detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-      -output_maze $report_dir/eco_maze.log -droute_end_iter $route_iterations -verbose 1]
-    set failed [catch {tee -variable route_log $route} message]
-    set iterations [regexp -all {DRT-0195\]} $route_log]
-    set seconds [expr {[clock seconds] - $start}]
-    dict incr counts iterations $iterations
-    dict incr counts seconds $seconds
-    dict set counts attempts $attempt
-    puts "ECO round: detailed route attempt $attempt, $iterations iterations, $seconds s"
-    if {!$failed} {
-      break
-    }
+  # Route once. On DRT-1231 list the named pins for the next run and stop.
+  set start [clock seconds]
+  set route [list detailed_route -output_drc $report_dir/eco_route_drc.rpt \
+    -output_maze $report_dir/eco_maze.log -droute_end_iter $route_iterations -verbose 1]
+  set failed [catch {tee -variable route_log $route} message]
+  set iterations [regexp -all {DRT-0195\]} $route_log]
+  set seconds [expr {[clock seconds] - $start}]
+  dict set counts iterations $iterations
+  dict set counts seconds $seconds
+  dict set counts attempts 1
+  puts "ECO round: detailed route, $iterations iterations, $seconds s"
+  if {$failed} {
     if {![string match *DRT-1231* $message]} {
       error "ECO round: detailed route stopped: $message"
     }
@@ -169,27 +200,21 @@ proc eco_finish {report_dir route_iterations attempts} {
     foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
       lappend pins $pin_name
     }
-    set pins [lsort -unique $pins]
-    if {$attempt >= $attempts} {
-      error "ECO round: detailed route still stops on pins without access point after $attempts attempts: $pins"
+    set file $report_dir/eco_blocked_pins
+    set known {}
+    if {[file exists $file]} {
+      set channel [open $file]
+      set known [split [string trim [read $channel]] "\n"]
+      close $channel
     }
-    set unrouted 0
-    foreach pin_name $pins {
-      set split [string last / $pin_name]
-      set owner [string range $pin_name 0 [expr {$split - 1}]]
-      set term [string range $pin_name [expr {$split + 1}] end]
-      if {$owner eq "PIN"} {
-        set pin [$block findBTerm $term]
-      } else {
-        set inst [$block findInst $owner]
-        set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
-      }
-      if {$pin eq "NULL"} {
-        error "ECO round: DRT-1231 names an unknown pin $pin_name"
-      }
-      incr unrouted [eco_unroute [$pin getNet]]
+    set all [lsort -unique [concat $known $pins]]
+    set channel [open $file w]
+    puts $channel [join $all "\n"]
+    close $channel
+    if {[llength $all] == [llength $known]} {
+      error "ECO round: DRT-1231 again on pins whose nets were already unrouted: $pins"
     }
-    puts "ECO round: DRT-1231 on [llength $pins] pins, $unrouted more wires removed"
+    error "ECO round: DRT-1231 on [llength $pins] pins ([llength $all] listed in $file); run the round again"
   }
 
   # Stop on any violation, open net or antenna

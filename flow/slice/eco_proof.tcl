@@ -69,7 +69,7 @@ set iterations $route_iterations
 if {[info exists ::env(ECO_PROOF_ITERATIONS)]} {
   set iterations $::env(ECO_PROOF_ITERATIONS)
 }
-set round [eco_finish $proof/reports $iterations $eco_route_attempts]
+set round [eco_finish $proof/reports $iterations]
 set proof_min_cells 20
 if {[dict get $round added] < $proof_min_cells} {
   error "eco proof: only [dict get $round added] cells added, fewer than $proof_min_cells"

@@ -106,7 +106,3 @@ set route_iterations 64
 # Fill in each Vt flavour, since a filler must match the implant of its
 # neighbours
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# ECO round with rerouting: detailed-route attempts when the router stops
-# on a pin without access point (DRT-1231)
-set eco_route_attempts 3

@@ -52,7 +52,8 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_util
 set_port_hold_margin 0
 
 # Legalize, reroute and check the route
-eco_finish $build/reports $route_iterations $eco_route_attempts
+eco_unroute_blocked $build/reports
+eco_finish $build/reports $route_iterations
 write_db $build/5_4_eco.odb
 
 # Extract the new wires and report again. Extraction drops the router's

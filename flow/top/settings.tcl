@@ -152,7 +152,3 @@ set image_width 1200
 # setup at SS, and the hold slack at FF below which a swap is undone (ps)
 set eco_rounds 6
 set eco_hold_guard 5
-
-# ECO round with rerouting: detailed-route attempts when the router stops
-# on a pin without access point (DRT-1231)
-set eco_route_attempts 3
