@@ -117,30 +117,34 @@ Routing the patch
 
 The patch is made on A0's ``6_final.odb``, which is filled, and leaves the
 wires of the nets it changed as A0 had them. ``make b0-route`` routes it
-in one OpenROAD session per level with the flow's ECO round
-(``flow/common/eco_route.tcl``), in these steps:
+with every other net held, in three OpenROAD sessions per level
+(``flow/b0/held_*.tcl``, with ``flow/b0/wire_copy.tcl``):
 
-#. The fill is removed, and the wires of every net that the patch lists
-   are removed, since they still end on the pins that A0 connected.
-#. The pins that the patch connected (every signal pin of a used spare and
-   every moved pin) are held open while the round starts, and are
-   connected again right after. The incremental global router reroutes
-   only the nets whose pins differ from those it saw at the start, and the
-   patch was made before that. A net that only lost pins keeps A0's
-   guides, which still cover the pins that are left.
-#. The round locks every cell, so nothing moves, routes the changed nets
-   globally, and runs the detailed router on the whole block. If the
-   router stops on a pin without an access point (DRT-1231), the round
-   removes the wires of that pin's net and routes again. The stage fails
-   unless the router ends with no violation, no antenna violation and no
-   unrouted net.
-#. The fill is placed again. Every cell and filler must stand where the
-   patch had it, with its own master, orientation and name, or the stage
-   fails.
-#. The database, DEF and netlist are written, and the parasitics are
-   extracted with the flow's rules.
+#. On the patched database, the wires of every net that the patch lists
+   are removed, and every other routed net becomes special wiring of its
+   own shapes, which the router routes around and never moves. A net
+   outside the patch that has pins but no wire stops the step. The result
+   is written as DEF.
+#. A session reads that DEF with the level's LEF files, routes globally
+   and in detail only the nets that are still regular, which are the
+   patch's, and stops unless the detailed router ends with no violation.
+   It writes each new wire opcode by opcode (``wire_dump``).
+#. A session reads the patched database again, removes A0's wires from
+   the patch's nets and builds their new wires from that file
+   (``wire_load``), checks antennas, and writes the database, DEF and
+   netlist, then extracts the parasitics with the flow's rules. No cell
+   or filler is touched, and every other wire stays A0's.
 
-The router uses four threads (``B0_ROUTE_THREADS``), and every other B0
+The ECO round with rerouting (``flow/common/eco_route.tcl``) was used here
+first. Its detailed router visits every net of the block again: on the
+slice it took about 50 minutes an iteration at three threads, stopped
+twice on pins without access point (DRT-1231) on nets that the patch does
+not touch, and a second route in one session inherited about 670
+violations from the route that had stopped before it (1,340 left after 65
+iterations). The held route of the same patch took 3 minutes 20 seconds
+and ended with no violation after four iterations (14, 5, 4, 0).
+
+The router uses three threads (``B0_ROUTE_THREADS``), and every other B0
 session two. The slice's abstract and timing models are then written by
 the slice's own scripts from the routed B0 level and A0's views SDC, one
 corner a session, as for A0. The top's GDS takes B0's slice GDS and LEF.

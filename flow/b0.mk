@@ -121,7 +121,6 @@ $(B0_DIR)/%/sources.tcl: $(B0_DIR)/synth/%/1_synth.v scripts/b0_sources.py $(B0_
 # Patch A0's routed database from its spares, unrouted
 $(B0_DIR)/%/6_1_patch.odb: $(B0_DIR)/%/sources.tcl flow/b0/patch.tcl flow/b0/b0_rx_credit.tcl flow/b0/b0_arbiter.tcl
 	@echo "b0: patching $* with $(B0_CHANGE_$*)"
-	rm -f $(@D)/reports/eco_blocked_pins
 	set -o pipefail; B0_A0_DB=$(B0_A0_$*)/6_final.odb B0_SOURCES=$< B0_OUT=$(@D) \
 	  $(B0_OPENROAD) flow/b0/$(B0_CHANGE_$*).tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(@D)/patch.log
 
@@ -153,31 +152,29 @@ $(B0_DIR)/prove/%/a0_fails: $(B0_DIR)/prove/%/proven
 .PHONY: b0-prove
 b0-prove: $(foreach level,rpm_slice rpm_top,$(B0_DIR)/prove/$(level)/proven $(B0_DIR)/prove/$(level)/a0_fails)
 
-# Route each patch by the ECO round: fill out, the patch's nets rerouted,
-# fill back on its own sites, then the database, DEF, netlist and SPEF.
-# The router's thread count is pinned like the flow's, because routing
-# repeats exactly only at a fixed count.
-B0_ECO_ROUTE := flow/common/eco_route.tcl
+# Route each patch with every other net held: step 1 turns every routed
+# net that the patch does not list into special wiring of its own shapes,
+# step 2 routes the patch's nets alone among them in a session read from
+# DEF, and step 3 copies those wires into the patched database, which keeps
+# every other wire, cell and filler as A0 had them, and writes the DEF,
+# netlist and SPEF. The ECO round (flow/common/eco_route.tcl), which was
+# used here first, reroutes every net of the block. The router's thread
+# count is pinned like the flow's, because routing repeats exactly only at
+# a fixed count.
 B0_ROUTE_THREADS := 3
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
+B0_HELD = flow/b0/wire_copy.tcl flow/b0/held_1_special.tcl flow/b0/held_2_route.tcl flow/b0/held_3_splice.tcl
 
-# A run that stops on pins without access point (DRT-1231) lists them in
-# reports/eco_blocked_pins, and the next run, from the patched database
-# again, removes their nets' wires too: at most B0_ROUTE_RUNS runs.
-B0_ROUTE_RUNS := 3
-
-$(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb flow/b0/route.tcl $(B0_ECO_ROUTE)
+$(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb $(B0_HELD)
 	@echo "b0: routing the patch of $*"
-	@for run in $$(seq $(B0_ROUTE_RUNS)); do \
-	  if (set -o pipefail; B0_FLOW=$(B0_FLOW_$*) B0_ECO_ROUTE=$(B0_ECO_ROUTE) B0_OUT=$(@D) B0_CHANGE=$(B0_CHANGE_$*) \
-	    ASAP7_DIR=$(ASAP7_DIR) openroad -exit -no_init -threads $(B0_ROUTE_THREADS) flow/b0/route.tcl 2>&1 \
-	    | grep -v '^\[INFO ODB' > $(@D)/route_$$run.log); then \
-	    cp $(@D)/route_$$run.log $(@D)/route.log; break; fi; \
-	  tail -5 $(@D)/route_$$run.log; \
-	  grep -q 'run the round again' $(@D)/route_$$run.log && [ $$run -lt $(B0_ROUTE_RUNS) ] || exit 1; \
+	@mkdir -p $(@D)/held
+	@set -o pipefail; for step in held_1_special held_2_route held_3_splice; do \
+	  B0_FLOW=$(B0_FLOW_$*) B0_OUT=$(@D) B0_CHANGE=$(B0_CHANGE_$*) B0_LEFS='$(B0_GDS_LEFS_$*)' ASAP7_DIR=$(ASAP7_DIR) \
+	    openroad -exit -no_init -threads $(B0_ROUTE_THREADS) flow/b0/$$step.tcl 2>&1 \
+	    | grep -v '^\[INFO ODB' > $(@D)/held/$$step.log || { tail -30 $(@D)/held/$$step.log; exit 1; }; \
 	done
-	@grep -E '^(b0|ECO round):' $(@D)/route.log
+	@grep -hE '^b0:|DRT-0199' $(@D)/held/held_*.log
 
 $(B0_DIR)/%/6_final.def $(B0_DIR)/%/6_final.v $(B0_DIR)/%/6_final.spef: $(B0_DIR)/%/6_final.odb
 	@test -f $@

@@ -1,0 +1,48 @@
+# B0 held route, step 2: route the patch's nets alone, among the held
+# nets' fixed shapes, and write their wires for step 3
+
+source $::env(B0_FLOW)/settings.tcl
+source flow/b0/wire_copy.tcl
+set out_dir $::env(B0_OUT)
+set change $::env(B0_CHANGE)
+foreach lef $::env(B0_LEFS) {
+  read_lef $lef
+}
+read_def $out_dir/held/held.def
+set block [ord::get_db_block]
+
+set channel [open $out_dir/$change.nets]
+set names [split [string trim [read $channel]] "\n"]
+close $channel
+set regular 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr regular
+    if {[$net getName] ni $names && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "b0: net [$net getName] is neither held nor in the patch"
+    }
+  }
+}
+puts "b0: $regular regular nets to route, [llength $names] listed by the patch"
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -congestion_report_file $out_dir/held/congestion.rpt
+detailed_route -output_drc $out_dir/held/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "b0: held route violations: $violations"
+if {$violations > 0} {
+  error "b0: the held route left $violations violations"
+}
+set routed {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    error "b0: the held route left net $name without a wire"
+  }
+  lappend routed $name
+}
+wire_dump $routed $out_dir/held/wires.txt
+puts "b0: [llength $routed] wires written"
