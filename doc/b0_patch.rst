@@ -42,10 +42,10 @@ from the flow's own A0 results in ``build/rpm_slice`` and
    * - equivalence of the patched netlist with B0's synthesized netlist
      - ``b0-prove``
      - ``prove/LEVEL.log``
-   * - the patch routed by the ECO round, with the fill put back
+   * - the patch routed with every other net held
      - ``b0-route``
      - ``LEVEL/6_final.odb``, ``.def``, ``.v``, ``.spef``, and
-       ``LEVEL/route.log``
+       ``LEVEL/held/*.log``
    * - GDS of each routed level, the top with B0's slice
      - ``b0-gds``
      - ``LEVEL/6_final.gds``
