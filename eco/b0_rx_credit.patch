@@ -129,3 +129,35 @@ index 7f9cf9f..2c85f15 100644
      model.rx_start(1, 4)
      assert not model.rx_credit(1)
      model.rx_end(1)
+diff --git a/tb/slice/rpm_slice_tb.sv b/tb/slice/rpm_slice_tb.sv
+--- a/tb/slice/rpm_slice_tb.sv
++++ b/tb/slice/rpm_slice_tb.sv
+@@ -16,7 +16,8 @@
+   localparam real LINK_PERIOD_NS = 3.2;
+   localparam int LINK_RESET_CYCLES = 5;
+   localparam int BUFFER_BEATS = 256;
+-  localparam int RX_CREDIT_BEATS = 66;
++  // B0: rx_credit is withheld below two maximum-size packets of Rx space
++  localparam int RX_CREDIT_BEATS = 2 * RX_MAX_BEATS;
+   localparam int RX_CREDIT_DESCS = 2;
+ 
+   localparam logic [4:0] TYPE_TP = 5'h04;
+@@ -1549,14 +1550,14 @@
+     quiet_port(port, 20000.0);
+     grant_paused[port] = 1'b1;
+ 
+-    // Leave exactly 66 beats free, then 65
+-    fill_rx(port, '{264, 264, 232});
++    // Leave exactly 132 beats free, then 131
++    fill_rx(port, '{264, 232});
+     repeat (2) @(negedge link_clk[port]);
+-    expect_credit(port, 1'b1, 60, "with 66 beats free");
++    expect_credit(port, 1'b1, 60, "with 132 beats free");
+     last = new_rx(port, 4, TYPE_DP, 4'd0, 7'(UNKNOWN_DEVICE + 4), 4'd0, 1'b0, $realtime);
+     while (rx_state[last] != RX_SENT) @(negedge link_clk[port]);
+     repeat (2) @(negedge link_clk[port]);
+-    expect_credit(port, 1'b0, 120, "with 65 beats free");
++    expect_credit(port, 1'b0, 120, "with 131 beats free");
+     grant_paused[port] = 1'b0;
+     wait_credit(port, 1000.0, "after the buffer was read");
+     quiet_port(port, 20000.0);

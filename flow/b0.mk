@@ -68,9 +68,14 @@ B0_THREADS := 2
 B0_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)' \
   NUM_CORES=$(B0_THREADS) RTL_ROOT=$(abspath $(B0_DIR)/src/rtl)
 
-# The copy is remade whenever a bench or test file changes, so synthesis
-# follows the RTL and the patches alone
-$(B0_DIR)/synth/%/1_synth.v: $(shell find rtl -type f) $(B0_PATCHES) flow/common/orfs.mk | $(B0_DIR)/src/applied
+# Synthesis follows the content of B0's RTL, so that a patch hunk in the
+# bench or the model, or a new copy of the same sources, does not
+# synthesize B0 again
+$(B0_DIR)/rtl.hash: $(B0_DIR)/src/applied
+	@cd $(B0_DIR)/src && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > ../rtl.hash.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "b0: RTL changed"; fi
+
+$(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/rtl.hash flow/common/orfs.mk
 	rm -rf $(@D)/orfs
 	mkdir -p $(@D)
 	@echo "b0: synthesizing $* from B0's RTL"

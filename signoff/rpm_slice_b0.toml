@@ -45,7 +45,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "rpm_slice_tb"
 files = ["build/b0/src/tb/slice/rpm_slice_tb.sv"]
-plusargs = ["+test=traffic", "+test=timeouts", "+test=link_race"]
+plusargs = ["+test=traffic", "+test=timeouts", "+test=link_race", "+test=link_resets", "+test=rx_credit"]
 timescale = "1ns/1ps"
 
 # Port budgets, split from the top's in the constraints guide, alike in
