@@ -139,9 +139,9 @@ The ECO round with rerouting (``flow/common/eco_route.tcl``) was used here
 first. Its detailed router visits every net of the block again: on the
 slice it took about 50 minutes an iteration at three threads, stopped
 twice on pins without access point (DRT-1231) on nets that the patch does
-not touch, and a second route in one session inherited about 670
-violations from the route that had stopped before it (1,340 left after 65
-iterations). The held route of the same patch took 3 minutes 20 seconds
+not touch, and each retry in the same session started about 670
+violations higher than the one before (713, 1,383, 2,053; 1,340 left after
+65 iterations of the third). The held route of the same patch took 3 minutes 20 seconds
 and ended with no violation after four iterations (14, 5, 4, 0).
 
 The router uses three threads (``B0_ROUTE_THREADS``), and every other B0

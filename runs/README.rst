@@ -242,7 +242,7 @@ estimates. A record of each run stands beside this table.
    * - 023
      - top on run 020's views, M8 pair on the top edge, hold repaired at TT
      - ``2bfeeef``, ``b091998``
-     - routed ECO (flow's extraction); sign-off not run
+     - routed ECO (flow's extraction); sign-off 25 passed, slew, one clock pin and VSS drop open
      - +13.2
      - 0
      - +12.9 (TT), +3.7 (FF)
@@ -259,3 +259,23 @@ estimates. A record of each run stands beside this table.
      -
      -
      -
+   * - 025
+     - top on the slice's derated views, far clock sink moved, delay buffers padded, slow loads buffered
+     - ``afb77e9``
+     - global route (detailed route running at landing)
+     - -7.4 (global route)
+     - -16.4
+     - +10.2 (SS), +13.4 (TT), +3.9 (FF)
+     - 0
+     - not routed yet
+     - 6,443.9 um2 (global route)
+   * - 026
+     - B0 slice, Rx credit patch routed with every other net held
+     - ``1504818``, ``7e03661``
+     - routed, B0 checks against A0, sign-off
+     -
+     -
+     -
+     -
+     - 0 (router, four iterations)
+     - 14 spare gates

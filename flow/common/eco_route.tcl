@@ -82,9 +82,10 @@ proc eco_unroute_blocked {report_dir} {
 # The named pins are then added to report_dir/eco_blocked_pins and the
 # round stops; the next run starts again from the edited database and
 # removes those nets' wires too (eco_unroute_blocked). A second route in
-# the same session is not tried: on the B0 slice each one inherited about
-# 670 violations from the run that had stopped, which the router then left
-# alone (1,340 after 65 iterations). The caller caps the number of runs.
+# the same session is not tried: on the B0 slice the violations at each
+# attempt's start rose by about 670 (713, 1,383, 2,053), and the third
+# attempt left 1,340 that the router no longer changed. The caller caps
+# the number of runs.
 proc eco_finish {report_dir route_iterations} {
   global eco_cells
   set block [ord::get_db_block]

@@ -1,0 +1,141 @@
+Run 025: the top on derated slice views, with slow loads buffered at global route
+===================================================================================
+
+The slice's timing views were written again from run 020's layout with the
+derate step of run 024 (``make views-slice``, one corner a session), and
+the top was built on them from global placement on (``make route-top``, 12
+threads, flow at ``afb77e9``). The slice's layout and its sign-off (run
+020) are unchanged. Beside it, B0's slice patch was routed at three threads
+(see the B0 section below).
+
+Slice views with the derates
+----------------------------
+
+Each corner's ``6_timing_model`` log::
+
+    SS: model derates: 798 setup and hold arcs, 1596 figures moved, at most 60.1 ps; 8 under set_max_delay moved by the difference alone
+    TT: model derates: 798 setup and hold arcs, 1596 figures moved, at most 41.9 ps; 8 under set_max_delay moved by the difference alone
+    FF: model derates: 798 setup and hold arcs, 1596 figures moved, at most 32.1 ps; 8 under set_max_delay moved by the difference alone
+
+The top's global placement reads the SS view, so the top ran again from
+``3_1_gpl``.
+
+What changed in the top's flow, and why
+---------------------------------------
+
+Each change answers a miss of run 023's sign-off, read on run 023's
+database before this run:
+
+- **Far clock sinks** (``4_1_cts``, ``clock_sink_reach`` 60 um). The
+  register ``u_dn_switch.header_tag[5]`` at (295.4, 233.3) um hung on a
+  leaf of ``u_dn_switch.center_clk`` whose buffer stood at (189.6, 238.4)
+  um, 110 um away, as the tree builder left it (the same in ``4_1_cts``,
+  ``4_2_repair`` and ``4_3_clock``); its clock pin saw 87.4 ps of slew at
+  TT against 60 ps. A sink farther than 60 um from its leaf buffer now
+  goes to the nearest leaf of the same tree (the first driver up the net
+  that is not a tree buffer, so a register stays behind its own clock
+  gate) when that leaf is at most half as far. On run 023's tree this
+  moved that one register; on this run's tree no sink was that far.
+- **The core clock's delay buffers** (``4_1_cts``, ``delay_buffer_edge``
+  6 um, ``delay_buffer_padding`` 20 sites). Run 023's VSS drop peaked at
+  ``delaybuf_100_core_clk`` (219.1, 272.7) um, where seven BUFx16f delay
+  buffers, which switch every cycle, stood side by side in the top row
+  (213.6 to 222.1 um). They are now moved 6 um below the core's top edge
+  and padded before legalization. On run 023's tree the legalizer put five
+  of seven back into the top row, but 3.4 to 4.7 um apart instead of
+  1.2 um.
+- **Slow loads** (``5_1_grt``, ``buffer_slow_loads`` in ``corners.tcl``).
+  Ten slice inputs (up to 53.6 ps against the views' 50 ps) and the
+  ``SE`` pin of ``u_dn_switch.g_slice[0].u_slice_gate.u_icg`` (340.2 ps
+  against 320 ps at FF, 50 um from a BUFx24 whose own output slew was
+  33 ps) routed over their limits at about 1.34 times what global
+  routing's repair had allowed them (20% margin). OpenSTA takes no slew
+  limit on a pin (``set_max_transition`` on a pin stops with STA-0100),
+  so repair cannot aim at these nets alone. After global route's last
+  repair, each slice input whose estimated slew exceeds 36 ps, and each
+  load on the ``scan_en`` and ``test_mode`` buffer trees over 230 ps, gets
+  a buffer at its loads' centre (the loads over the limit on one net share
+  one). On run 023's extracted parasitics, with the sign-off limits (50
+  and 320 ps), the step finds exactly sign-off's eleven pins.
+
+Before routing
+--------------
+
+::
+
+    core_clk    6427 flops, insertion 570.9 to 759.4 ps, mean 658.3, spread 188.5
+    axil_clk     119 flops, insertion 671.1 to 686.0 ps, mean 674.3, spread 14.9
+
+The core clock's spread is 188.5 ps after the tree (run 023: 148.1 ps,
+plan 150 ps). Four registers lie after 725 ps, three on
+``clknet_leaf_44_core_clk_regs`` and one on ``clknet_leaf_25_core_clk_regs``,
+all within 25 um of their leaf buffer; the latest is the spare flop
+``spare_c178_sdfhx1_3``, whose leaf buffer (BUFx8) takes 99.2 ps. That
+leaf also carries the read and write clock pins of two SRAMs
+(``u_tag_table.u_header`` and ``u_up_staging.u_buffer_hi``, 25 fF each,
+105 of its 112 fF), which ``4_1_cts`` hangs on the nearest register leaf;
+``4_3_clock`` later gives each SRAM a clock buffer of its own, so this is
+not yet the routed spread. The tree builder gave this run 123 delay
+buffers (run 023: 118), before any of the steps above acted, so the tree
+itself differs from run 023's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 023
+     - run 025
+   * - after the tree, SS setup / hold WNS
+     - -44.5 / -174.8 ps
+     - -31.8 / -230.8 ps
+   * - after repair (``4_2``), setup WNS at SS
+     - -43.4 ps
+     - -72.0 ps (TNS -439.7)
+   * - after repair (``4_2``), hold WNS SS / TT / FF
+     - -13.8 / -23.3 / -27.7 ps
+     - +10.1 / +12.9 / +9.6 ps
+   * - grant loop after repair (``4_2``)
+     - 221.8 ps
+     - 217.4 ps
+   * - global route, extra iterations to no overflow
+     - 11
+     - 9
+   * - after global route's repair, setup WNS at SS
+     - -0.5 ps (TNS -0.9)
+     - -7.4 ps (TNS -16.4)
+   * - after global route's repair, hold WNS SS / TT / FF
+     - +10.2 / +12.1 / +10.0 ps
+     - +10.2 / +13.4 / +3.9 ps
+   * - slow loads buffered at global route
+     - (no such step)
+     - 332 slice inputs, 11 test-tree nets
+   * - hold buffers at global route
+     - 4,925 (scan 1,661, functional 2,758, SRAM 222, slice pin 284)
+     - 5,018 (scan 1,648, functional 3,013, SRAM 212, slice pin 145)
+   * - cells at global route
+     - 42,548, 6,384.1 um2
+     - 43,048, 6,443.9 um2
+   * - grant loop at global route
+     - 198.5 ps
+     - 228.3 ps
+
+The slow-load step buffered 332 slice inputs, far more than the ten that
+missed in run 023: at global route the estimate of many slice inputs lies
+between 36 and 40 ps, which the 20% margin allowed. FF hold fell from about
++10 to +3.9 ps after it, since it comes after the last hold repair; it
+stays positive.
+
+Routing
+-------
+
+Detailed routing started at 19:33 on 12 threads (run 023 took 4 h 22 min).
+Its result, the routed ECO and the final report are not part of this
+record yet.
+
+B0's slice route beside it
+--------------------------
+
+The slice's patch route ran again from the patched database with the nets
+of the five pins that had stopped the earlier attempts (DRT-1231) unrouted
+from the start (``reports/eco_blocked_pins``), and no second route in one
+session (see ``doc/b0_patch.rst``).

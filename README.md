@@ -17,24 +17,23 @@ Outlines at RTL freeze). The slice was rebuilt from an empty build folder
 (run 020, flow at `7ad7375`); its routed ECO swaps the clock buffers above
 late port registers to SLVT, which closed the port skew (41.7 ps against
 58.8 ps), and its `signoff` run gives SIGNOFF PASS. Its utilization stays
-at 57.1% against 56%, listed in `signoff/pending`. The top is being built
-again on run 020's views (run 023) with an M8 strap pair on the core's top
-edge, where run 019's VSS drop peaked, and with hold repaired at TT as
-well as FF. It routed clean in ten router iterations, and after its
-routed ECO the flow's own extraction reads setup +13.2 ps at SS, hold
-+12.9 ps at TT and +3.7 ps at FF, and the grant loop +265.6 ps; eleven
-slew misses at SS remain (one clock gate's `SE` on the `scan_en` tree and
-ten slice inputs up to 53.6 ps against 50 ps). Its `signoff` run passed 25 checks, DRC, LVS,
-setup and hold at TT and FF among them, and left slew (11 pins), one clock
-pin (87.4 ps at TT) and the VSS drop open; its static drop is 1.52% on VSS
-(1.84% in run 019) and 1.43% on VDD, `make check-targets-top` passes all
-ten targets, and flat timing misses by -4.0 ps setup and -9.9 ps hold
-into the slices. The top's figures in the table below still come from run
-019 (flow at `032c336`) unless run 023 is named. The slice's timing models were
-found to leave out the on-chip-variation derates on every setup and hold
-arc (run 024, up to 32.1 ps); the flow now puts them in, and neither level
-has been built with that step yet. Every miss stands in `signoff/pending`
-with its cause.
+at 57.1% against 56%, listed in `signoff/pending`. Its timing views now
+carry the OCV derates in every setup and hold arc (run 024's step, built
+in run 025: up to 60.1 ps at SS, 32.1 ps at FF). The top's last complete
+layout is run 023 (on run 020's views without the derates): its `signoff`
+run passed 25 checks, DRC, LVS, setup and hold at TT and FF among them,
+and left slew (11 pins), one clock pin at 87.4 ps at TT and the VSS drop
+(1.52% against 1.5%) open; flat timing missed by -4.0 ps setup and -9.9 ps
+hold into the slices. Run 025 builds the top again on the derated views,
+with the far clock sink moved to a near leaf, the core clock's delay
+buffers padded apart, and the slow slice inputs and test-tree loads
+buffered at global route; it had reached detailed routing with no
+overflow, setup -7.4 ps at SS and hold +3.9 ps at FF after global route's
+repair, when this commit landed. B0's slice patch is routed with every
+other net held (run 026, 3 minutes 20 seconds, no violation), passes the
+XOR, spare and clock-tree checks against A0, and is being signed off. The
+top's figures in the table below come from runs 019 and 023 as named.
+Every miss stands in `signoff/pending` with its cause.
 
 What is done:
 
@@ -71,12 +70,14 @@ What is done:
   their directed cases, each failing on A0 and passing on B0 (`make
   b0-directed`); the patches from A0's spares, 14 gates in the slice and
   29 in the top, proved against B0's netlist on the changed cones; the
-  route of each patch by the ECO round (`make b0-route`), which has not
-  yet ended clean on the slice (see `doc/b0_patch.rst`); B0's sign-off
+  route of each patch with every other net held as special wiring (`make
+  b0-route`, `flow/b0/held_*.tcl`), clean on the slice in 3 minutes 20
+  seconds (run 026); B0's sign-off
   configurations (`signoff/rpm_slice_b0.toml`, `rpm_top_b0.toml`); and
   B0's own checks (layer XOR, spare use, clock trees),
-  each failing on a bad input (`make b0-checks`), run on run 015's and
-  run 011's layouts
+  each failing on a bad input (`make b0-checks`), which the routed B0
+  slice passes (run 026: no base layer differs, 14 spare gates, 979 clock
+  cells and 7,838 clock pins unchanged)
 - the integration notes (`doc/integration.rst`)
 - the routed ECO's port-skew step in the slice (run 020): port registers
   more than 4% of the period after their clock's mean get SLVT clock
@@ -85,7 +86,8 @@ What is done:
   and `test_mode` around `repair_design`, which skips a constant net
 - the ECO round with rerouting (`flow/common/eco_route.tcl`): only new and
   resized cells are legalized, touched nets are unrouted, and a detailed
-  route with a retry on DRT-1231 must end at 0 violations. It runs as the
+  route must end at 0 violations; a route that stops on DRT-1231 lists its
+  pins, and the next run unroutes their nets from the start. It runs as the
   top's stage `5_4_eco` on request (`TOP_ECO_ROUTE=1`) and as `make
   eco-proof-slice`; it routed clean on a 6,248-cell test design
 - the slice bench's `link_resets` and `rx_credit` runs, and a bounded and
@@ -104,19 +106,20 @@ What is done:
 
 What is open:
 
-- slew at SS on the top (run 023, flow's report): one clock gate's `SE`
-  on the `scan_en` tree at 340.2 ps against 320 ps and ten slice inputs up
-  to 53.6 ps against 50 ps, which need buffers on the routed top, that is
-  the ECO round with rerouting
-- the top's VSS drop, 1.52% against 1.5% (run 023): the peak sits on the
-  core clock's delay buffers stacked in the top row's centre
-- one register clock pin at 117.1 ps against 60 ps at TT, and the top's
-  VSS drop at 1.84% against 1.5% (run 019)
+- slew on the top (run 023's sign-off): one clock gate's `SE` on the
+  `scan_en` tree at 340.2 ps against 320 ps at FF and ten slice inputs up
+  to 53.6 ps against 50 ps at SS, and one register clock pin at 87.4 ps
+  against 60 ps at TT, 110 um from its leaf buffer. Run 025 buffers such
+  loads at global route and moves such sinks to a near leaf; its routed
+  figures are not in yet
+- the top's VSS drop, 1.52% against 1.5% (run 023): the peak sat on the
+  core clock's delay buffers stacked in the top row's centre, which run 025
+  pads apart
 - the ECO round with rerouting has not run to the end on either level's
   real layout: its detailed route visits every net again and took as long
   as a first route (34 minutes for the slice's first iteration at four
   threads), so the slice's proof was stopped unfinished and the top's
-  `5_4_eco` was left out of run 021
+  `5_4_eco` was left out of run 021. B0 no longer uses it (run 026)
 - the Rx buffer clears the hold of a non-final matched result written into
   a full result queue in the cycle another is read at the same position
   (`make formal-rx-results` fails on the unit). The port never holds more
@@ -127,25 +130,25 @@ What is open:
   freed enough
 - flat timing (run 023): setup -4.0 ps at SS and hold -9.9 ps at FF on
   paths into the slices, where the models read 14 to 32 ps better. Run 024
-  traced that to the models leaving out the slice's OCV derates; the step
-  that puts them in has not yet been built into the slice's views or the
-  top. The top's port paths now pass flat (hold +12.6 ps, against -26.4 ps
+  traced that to the models leaving out the slice's OCV derates; the
+  slice's views now carry them (run 025), and the top built on them (run
+  025) has not been timed flat yet. The top's port paths now pass flat (hold +12.6 ps, against -26.4 ps
   in run 019)
-- the spread of the top's registers: the plan now sets 150 ps at SS, and
-  run 021 has 148.1 ps after the tree (run 019: 144.3 ps routed); the
-  routed figure of the current flow is not known yet
+- the spread of the top's registers: the plan sets 150 ps at SS. Run 023
+  had 148.1 ps after the tree and 156.4 ps routed; run 025 has 188.5 ps
+  after the tree, from four late registers on two leaves that also carry
+  SRAM clock pins until each SRAM gets its own clock buffer
+  (`4_3_clock`); its routed figure is not known yet
 - the top's views and hand-off files have not been written from a layout
   of the current flow, `make signoff` from a clean checkout has not been
   run at this commit, and two complete top builds of one commit have not
   been compared
 - B0's grant loop: from placement parasitics the arbiter patch leaves
   +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve
-- B0 is not routed, extracted or signed off. The slice's patch (14 spare
-  gates, proved) is being routed by the ECO round on run 020's final slice
-  at three threads: its first two attempts stopped with DRT-1231 on pins of
-  nets that the patch does not touch (the second after 5,521 s), and the
-  third, with those nets' wires removed too, had not ended when this
-  commit landed
+- B0's top is not patched on a current layout, routed or signed off: it
+  waits for A0's routed top of run 025. B0's slice (run 026) is routed,
+  extracted, checked against A0 and given views; its sign-off result is in
+  run 026's record
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
