@@ -201,8 +201,11 @@ b0-slice``::
 Results on the copies of A0
 ---------------------------
 
-These figures come from copies of A0's routed databases taken while A0 was
-being rebuilt. They must be made again on A0's final databases.
+The top's figures come from a copy of A0's routed top taken while A0 was
+being rebuilt, and must be made again on A0's final top. The slice's come
+from run 020's final slice (run 026), except the XOR row, which run 026's
+routed patch replaces: no base layer differs, and M1 (29 XOR shapes), M2
+(181), V1 (126), V2 (261), M3 (154), V3 (76) and M4 (37) do.
 
 .. list-table::
    :header-rows: 1
@@ -235,29 +238,21 @@ being rebuilt. They must be made again on A0's final databases.
      -
      - +11.3 ps against A0's +336.6 ps
 
-The patches are not routed, so every metal layer of the B0 GDS still equals
-A0's, and the XOR shows no difference on any layer.
+On the copy of A0's top, whose patch was not routed, every metal layer of
+B0's GDS still equalled A0's.
 
 What is still open
 ------------------
 
-- The slice's patch has not routed clean yet. On A0's final slice the
-  patch used 14 spare gates and moved 2 pins, its 2 changed points were
-  proved equal to B0 (8,289 points equal in simulation, and A0's own
-  netlist fails), and it lists 38 nets, whose 24
-  wires were removed (the other 14 nets are new). With 49 pins held open
-  at the start, the round found 16 reconnected cells and 32 nets. The
-  detailed router, at four threads on a loaded machine, took 5,454 s for
-  three iterations (713 violations after the first, 667 after the
-  second), then stopped with DRT-1231 on
-  ``u_port1.u_rx_link.fifo_wr_data[3]$_DFFE_PP_/D``, a pin of a net that
-  the patch does not touch. The second attempt was stopped after 35
-  minutes, 40% into its first iteration with 927 violations. The 38 nets are 14 new nets, 15 bits of
-  ``free_beats_next``, six spare-cluster tie nets of 9 to 18 pins and
-  three A0 credit nets. Where the 713 violations lie, and why, has not
-  been found, since the router writes its DRC report only at the end.
-- Because the slice is not routed, its GDS, views, XOR against A0 and
-  sign-off of B0 were not run. The top's B0 waits for A0's routed top.
+- The slice's patch is routed on A0's final slice (run 020's layout) with
+  every other net held (run 026): 14 spare gates, 2 pins of existing cells
+  moved, 38 nets routed with no violation, no base layer changed, and the
+  clock tree unchanged. Its sign-off (run 026) fails routing, with 6
+  corner-spacing violations on M2 and M3 between patch and held nets that
+  the held route's router did not report, and the slice bench's
+  ``link_resets`` run, which does not end on B0's RTL.
+- The top's patch waits for A0's routed top of the current flow (run 025),
+  and has not been routed, streamed or signed off.
 - The arbiter patch puts up to seven gate levels between an eligibility
   register and the pick, and the class multiplexer lies ahead of it. From
   placement parasitics the grant loop keeps 11.3 ps of 336.6 ps, so the

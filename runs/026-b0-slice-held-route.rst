@@ -74,4 +74,27 @@ slice bench's credit check at A0's one-packet threshold (``traffic``:
 rx_credit low for 24 link cycles with 124 beats free). The patch now
 moves the slice bench to two packets, and B0's configuration runs the
 same five slice-bench runs as A0's (``link_resets`` and ``rx_credit``
-were missing). The second run's result follows.
+were missing).
+
+The second run (``signoff run signoff/rpm_slice_b0.toml --record -j 3``)
+had not ended when this record was written; of what it had printed by
+then (2,741 s):
+
+- passed: lock, size, structure, design, frozen (7 of 7: placement, base
+  layers, clock tree, pins and outline kept against A0), equiv, lvs,
+  placement, crossings, parasitics, electrical, slack (36 of 36), corners,
+  grid, power, bench (16 of 16), ir, macros, rtl, exceptions, clocks,
+  constrained, sdc;
+- failed: routing, 6 corner-spacing violations, 5 on M2 and 1 on M3,
+  between the patch's nets and held nets at two places: ``_09859_`` and
+  ``_16500_`` against ``b0_rx1_none_9_8`` near (93.2, 77.9) um, and
+  ``_22391_`` against ``u_port0.u_rx_link.free_beats_next[3]`` near
+  (25.8, 84.3) um. The held route's detailed router reported none, so it
+  does not judge corner spacing between a new wire and a held net's
+  special shapes;
+- errors: coverage and mutants, since the slice bench's ``link_resets``
+  run does not end on B0's RTL (its watchdog stops it at 201,000 ns after
+  the links come up). On A0's RTL it passes. Why the two-packet threshold
+  keeps that run from ending has not been traced yet.
+
+Both are open for B0; neither changes A0.

@@ -272,10 +272,10 @@ estimates. A record of each run stands beside this table.
    * - 026
      - B0 slice, Rx credit patch routed with every other net held
      - ``1504818``, ``7e03661``
-     - routed, B0 checks against A0, sign-off
+     - routed, B0 checks against A0; sign-off: routing and the slice bench's link_resets fail
      -
      -
      -
      -
-     - 0 (router, four iterations)
+     - 0 (router); 6 corner spacing (sign-off)
      - 14 spare gates

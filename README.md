@@ -30,8 +30,12 @@ buffers padded apart, and the slow slice inputs and test-tree loads
 buffered at global route; it had reached detailed routing with no
 overflow, setup -7.4 ps at SS and hold +3.9 ps at FF after global route's
 repair, when this commit landed. B0's slice patch is routed with every
-other net held (run 026, 3 minutes 20 seconds, no violation), passes the
-XOR, spare and clock-tree checks against A0, and is being signed off. The
+other net held (run 026, 3 minutes 20 seconds, no router violation), and
+passes the XOR, spare and clock-tree checks against A0; its sign-off had
+passed frozen, equivalence, LVS, slack and the bench among 23 checks and
+failed routing (6 corner-spacing violations between patch and held nets
+on M2 and M3) and the slice bench's `link_resets` run on B0's RTL (coverage
+and mutants) when this commit landed. The
 top's figures in the table below come from runs 019 and 023 as named.
 Every miss stands in `signoff/pending` with its cause.
 
@@ -147,8 +151,10 @@ What is open:
   +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve
 - B0's top is not patched on a current layout, routed or signed off: it
   waits for A0's routed top of run 025. B0's slice (run 026) is routed,
-  extracted, checked against A0 and given views; its sign-off result is in
-  run 026's record
+  extracted, checked against A0 and given views, and its sign-off fails
+  routing (6 corner-spacing violations that the held route's router did
+  not judge against held shapes) and the slice bench's `link_resets` run,
+  which does not end on B0's RTL
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
