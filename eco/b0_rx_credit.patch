@@ -142,7 +142,17 @@ diff --git a/tb/slice/rpm_slice_tb.sv b/tb/slice/rpm_slice_tb.sv
    localparam int RX_CREDIT_DESCS = 2;
  
    localparam logic [4:0] TYPE_TP = 5'h04;
-@@ -1549,14 +1550,14 @@
+@@ -1431,7 +1432,8 @@
+     while (!txn_sent[id]) @(negedge core_clk);
+ 
+     grant_paused[port] = 1'b1;
+-    fill_rx(port, '{264, 264, 180});
++    // B0: 145 beats free, 13 over the two-packet credit threshold as A0 left 79
++    fill_rx(port, '{264, 180});
+     #(300.0);
+     bulk = new_request(port, 1024, 7'(70 + port), 4'(9), 1'b1, ANSWER_NONE, 0);
+     dn_queue[port].push_back(bulk);
+@@ -1549,14 +1551,14 @@
      quiet_port(port, 20000.0);
      grant_paused[port] = 1'b1;
  
