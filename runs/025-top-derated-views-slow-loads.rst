@@ -125,12 +125,71 @@ between 36 and 40 ps, which the 20% margin allowed. FF hold fell from about
 +10 to +3.9 ps after it, since it comes after the last hold repair; it
 stays positive.
 
-Routing
--------
+Routing and the routed ECO
+--------------------------
 
-Detailed routing started at 19:33 on 12 threads (run 023 took 4 h 22 min).
-Its result, the routed ECO and the final report are not part of this
-record yet.
+Detailed routing ran from 19:33 to 23:59 on 12 threads (4 h 26 min; run
+023: 4 h 22 min), eight iterations, ending with no violation::
+
+    violations by iteration: 20009 4216 3154 254 92 20 20 0
+
+The routed Vt-swap ECO (``5_3_eco``) on the flow's extraction::
+
+    routed     SS           -23.6      -55.3        7.3        0.0
+    routed     TT           174.5        0.0       12.8        0.0
+    routed     FF           264.4        0.0        5.1        0.0
+    round 1: 33 setup misses at SS, 3 slew drivers, 203 cells swapped, 20 swaps undone for hold at TT or FF
+    round 2: 0 setup misses at SS, 3 slew drivers, 1 cells swapped, 0 swaps undone for hold at TT or FF
+    eco        SS            10.2        0.0        7.3        0.0
+    eco        TT           186.3        0.0       12.8        0.0
+    eco        FF           271.7        0.0        5.1        0.0
+
+The final report (``6_report``, SS and FF)::
+
+    final      SS            17.6        0.0        7.3        0.0
+    final      FF           282.5        0.0        5.1        0.0
+    core_clk    6427 flops, insertion 567.4 to 720.0 ps, mean 649.8, spread 152.5
+    axil_clk     119 flops, insertion 638.8 to 658.0 ps, mean 643.0, spread 19.2
+    grant loop into the grant              348.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's report)
+     - run 023
+     - run 025
+   * - setup WNS at SS, final
+     - +9.9 ps
+     - +17.6 ps
+   * - hold WNS after the routed ECO, SS / TT / FF
+     - +12.9 ps at TT, +3.7 ps at FF
+     - +7.3 / +12.8 / +5.1 ps
+   * - grant loop after the routed ECO
+     - 265.6 ps
+     - 348.8 ps
+   * - core clock spread, final (plan 150 ps)
+     - 156.4 ps
+     - 152.5 ps
+   * - slice inputs over 50 ps at SS
+     - 10 (up to 53.6 ps)
+     - 1 (``u_slice3/sw_p1_dn_data[101]``, 50.9 ps)
+   * - scan-enable tree pins over 320 ps
+     - 1 (340.2 ps at FF, sign-off)
+     - 33 (up to 335.4 ps, ``u_dn_staging.g_port[4]`` beats registers' ``SE``)
+   * - cells, area
+     - 42,548, 6,384.1 um2
+     - 43,048, 6,443.9 um2
+
+The slice inputs over their limit fell from ten to one, but the
+scan-enable tree came out worse: its routed slews exceed the global
+route's estimate by more than the 1.34 that the 230 ps threshold assumed.
+The misses sit on the staging buffers' ``beats_q`` registers and on the
+repair buffer ``wire9171`` that feeds some of them. In run 023 that tree
+was a chain of repair buffers each driving 50 to 70 loads over long
+wires (the ``SE`` miss's driver chain); whether this run's tree has the
+same form was not read. Sign-off was not run on this
+layout: it takes over an hour and did not fit before the session ended.
+So the clock pin slew at TT and the VSS drop are not known for this run.
 
 B0's slice route beside it
 --------------------------

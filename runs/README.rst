@@ -262,13 +262,13 @@ estimates. A record of each run stands beside this table.
    * - 025
      - top on the slice's derated views, far clock sink moved, delay buffers padded, slow loads buffered
      - ``afb77e9``
-     - global route (detailed route running at landing)
-     - -7.4 (global route)
-     - -16.4
-     - +10.2 (SS), +13.4 (TT), +3.9 (FF)
+     - routed ECO (flow's extraction); sign-off not run
+     - +17.6
      - 0
-     - not routed yet
-     - 6,443.9 um2 (global route)
+     - +7.3 (SS), +12.8 (TT), +5.1 (FF)
+     - 0
+     - 0 (router, eight iterations)
+     - 6,443.9 um2
    * - 026
      - B0 slice, Rx credit patch routed with every other net held
      - ``1504818``, ``7e03661``

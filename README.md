@@ -27,9 +27,13 @@ and left slew (11 pins), one clock pin at 87.4 ps at TT and the VSS drop
 hold into the slices. Run 025 builds the top again on the derated views,
 with the far clock sink moved to a near leaf, the core clock's delay
 buffers padded apart, and the slow slice inputs and test-tree loads
-buffered at global route; it had reached detailed routing with no
-overflow, setup -7.4 ps at SS and hold +3.9 ps at FF after global route's
-repair, when this commit landed. B0's slice patch is routed with every
+buffered at global route. It routed clean in eight router iterations
+(4 h 26 min), and after its routed ECO the flow's own report reads setup
++17.6 ps at SS, hold +7.3, +12.8 and +5.1 ps at SS, TT and FF, the grant
+loop +348.8 ps and the core clock's spread 152.5 ps (plan 150 ps); one
+slice input (50.9 ps) and 33 pins of the scan-enable tree (up to 335.4 ps
+against 320 ps) miss their slew limits. Its `signoff` run has not been
+made. B0's slice patch is routed with every
 other net held (run 026, 3 minutes 20 seconds, no router violation), and
 passes the XOR, spare and clock-tree checks against A0; its sign-off had
 passed frozen, equivalence, LVS, slack and the bench among 23 checks and
@@ -114,8 +118,10 @@ What is open:
   `scan_en` tree at 340.2 ps against 320 ps at FF and ten slice inputs up
   to 53.6 ps against 50 ps at SS, and one register clock pin at 87.4 ps
   against 60 ps at TT, 110 um from its leaf buffer. Run 025 buffers such
-  loads at global route and moves such sinks to a near leaf; its routed
-  figures are not in yet
+  loads at global route and moves such sinks to a near leaf: its flow
+  report has one slice input at 50.9 ps, but 33 scan-enable pins over
+  320 ps (up to 335.4 ps); the clock pin slew at TT is known only from
+  sign-off, not run on it
 - the top's VSS drop, 1.52% against 1.5% (run 023): the peak sat on the
   core clock's delay buffers stacked in the top row's centre, which run 025
   pads apart
@@ -142,7 +148,7 @@ What is open:
   had 148.1 ps after the tree and 156.4 ps routed; run 025 has 188.5 ps
   after the tree, from four late registers on two leaves that also carry
   SRAM clock pins until each SRAM gets its own clock buffer
-  (`4_3_clock`); its routed figure is not known yet
+  (`4_3_clock`), and 152.5 ps routed (flow's report)
 - the top's views and hand-off files have not been written from a layout
   of the current flow, `make signoff` from a clean checkout has not been
   run at this commit, and two complete top builds of one commit have not
