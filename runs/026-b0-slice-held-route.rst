@@ -98,3 +98,21 @@ then (2,741 s):
   keeps that run from ending has not been traced yet.
 
 Both are open for B0; neither changes A0.
+
+Tried against the corner-spacing misses
+---------------------------------------
+
+The router does not judge corner spacing between a new wire and special
+wiring. A second held route kept every routed net whose wires come within
+2 um of a patch net's pins regular (1,285 nets besides the patch's 38), so
+that the router would judge and move them; it stood at 90, 64, 67, 63 and
+63 violations after its first five iterations at three threads and was
+stopped after about 50 minutes. It is not in the flow. A narrower set, for
+example the nets beside the six places that sign-off names, or one ECO
+round confined to those places, is the next thing to try.
+
+A later sign-off of the bench alone (``--only coverage``) on B0 passed
+5 of 5, after the patch moved the slice bench's link-reset episode to
+145 beats free (``0772362``): on B0's RTL its earlier fill of 177 beats
+held rx_credit low, so its answer packet was never sent.
+
