@@ -191,6 +191,28 @@ same form was not read. Sign-off was not run on this
 layout: it takes over an hour and did not fit before the session ended.
 So the clock pin slew at TT and the VSS drop are not known for this run.
 
+Flat timing
+-----------
+
+``make flat-timing`` on this layout (routed, extracted parasitics, setup at
+SS and hold at FF) passes in both modes::
+
+    mode   view                          setup WNS  setup TNS  hold WNS   hold TNS
+    func   rpm_slice alone                    97.3        0.0       7.0        0.0
+    func   rpm_top, slice models              17.6        0.0       5.2        0.0
+    func   rpm_top flat                       17.6        0.0       0.2        0.0
+    shift  rpm_slice alone                   449.6        0.0       6.3        0.0
+    shift  rpm_top, slice models            1055.6        0.0       6.8        0.0
+    shift  rpm_top flat                      449.6        0.0       0.2        0.0
+    PASS: slice, model, flat timing meets setup at SS and hold at FF in func, shift
+
+Run 023 missed by -4.0 ps setup and -9.9 ps hold. Into the slices the
+derated models now read setup within 10 to 17 ps of flat (pessimistic on
+the model side for ``u_slice0`` to ``u_slice3``: 86.2 against 103.2 ps,
+for example), but hold still 16 to 19 ps better than flat (``u_slice3``:
+19.4 against 0.2 ps), so the models do not yet bound hold, and the flat
+margin is 0.2 ps.
+
 B0's slice route beside it
 --------------------------
 

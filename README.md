@@ -32,8 +32,8 @@ buffered at global route. It routed clean in eight router iterations
 +17.6 ps at SS, hold +7.3, +12.8 and +5.1 ps at SS, TT and FF, the grant
 loop +348.8 ps and the core clock's spread 152.5 ps (plan 150 ps); one
 slice input (50.9 ps) and 33 pins of the scan-enable tree (up to 335.4 ps
-against 320 ps) miss their slew limits. Its `signoff` run has not been
-made. B0's slice patch is routed with every
+against 320 ps) miss their slew limits. It passes flat timing (hold +0.2
+ps at FF). Its `signoff` run has not been made. B0's slice patch is routed with every
 other net held (run 026, 3 minutes 20 seconds, no router violation), and
 passes the XOR, spare and clock-tree checks against A0; its sign-off had
 passed frozen, equivalence, LVS, slack and the bench among 23 checks and
@@ -138,12 +138,11 @@ What is open:
   shift hold uncertainty needs about 3,400 hold buffers on their scan
   paths, about 340 um2, and neither the leaf order nor power recovery
   freed enough
-- flat timing (run 023): setup -4.0 ps at SS and hold -9.9 ps at FF on
-  paths into the slices, where the models read 14 to 32 ps better. Run 024
-  traced that to the models leaving out the slice's OCV derates; the
-  slice's views now carry them (run 025), and the top built on them (run
-  025) has not been timed flat yet. The top's port paths now pass flat (hold +12.6 ps, against -26.4 ps
-  in run 019)
+- flat timing: run 025 passes in both modes (`make flat-timing`: func
+  setup +17.6 ps at SS and hold +0.2 ps at FF flat; run 023 missed by
+  -4.0 and -9.9 ps). The derated slice models read hold into the slices
+  16 to 19 ps better than flat, so they do not bound it yet, and the flat
+  hold margin is 0.2 ps
 - the spread of the top's registers: the plan sets 150 ps at SS. Run 023
   had 148.1 ps after the tree and 156.4 ps routed; run 025 has 188.5 ps
   after the tree, from four late registers on two leaves that also carry
