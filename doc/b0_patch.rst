@@ -117,23 +117,44 @@ Routing the patch
 
 The patch is made on A0's ``6_final.odb``, which is filled, and leaves the
 wires of the nets it changed as A0 had them. ``make b0-route`` routes it
-with every other net held, in three OpenROAD sessions per level
-(``flow/b0/held_*.tcl``, with ``flow/b0/wire_copy.tcl``):
+with every other net held, in rounds of four OpenROAD sessions per level
+(``flow/b0/held_*.tcl``, with ``flow/b0/wire_copy.tcl``; the recipe is
+``held_route`` in ``flow/b0.mk``):
 
 #. On the patched database, the wires of every net that the patch lists
    are removed, and every other routed net becomes special wiring of its
-   own shapes, which the router routes around and never moves. A net
+   own shapes, which the router routes around and never moves; the nets
+   that an earlier round gave back stay regular with A0's wires. A net
    outside the patch that has pins but no wire stops the step. The result
    is written as DEF.
 #. A session reads that DEF with the level's LEF files, routes globally
-   and in detail only the nets that are still regular, which are the
-   patch's, and stops unless the detailed router ends with no violation.
-   It writes each new wire opcode by opcode (``wire_dump``).
+   and in detail only the nets that are still regular, at most
+   ``held_route_iterations`` (24) router iterations, and writes each new
+   wire opcode by opcode (``wire_dump``). If violations are left, each
+   held net in one with a routed net is given back, and the round ends.
 #. A session reads the patched database again, removes A0's wires from
-   the patch's nets and builds their new wires from that file
+   the routed nets and builds their new wires from that file
    (``wire_load``), checks antennas, and writes the database, DEF and
    netlist, then extracts the parasitics with the flow's rules. No cell
    or filler is touched, and every other wire stays A0's.
+#. The router's own rule check (``drt::check_drc``) runs on that database,
+   where every net is regular again, over the box of the routed nets'
+   shapes and 2 um around it. The router judges corner spacing against
+   regular wires only, so step 2 can pass a routed wire too close to a
+   held wire's corner: run 026's sign-off found six such places, and this
+   check finds the same six on run 026's database. Each held net in a
+   violation with a routed net is given back (``held/given_back.nets``)
+   and the next round starts. A violation among routed nets alone, or
+   with a supply net, stops the route, as does a round past
+   ``B0_HELD_ROUNDS`` (5). The check runs in about 30 seconds on the
+   slice.
+
+Two other answers to the six places were tried on the slice and left:
+giving the held nets back without their wires let a long net
+(``_16500_``) take a new path that broke the rule with five other held
+nets in the next round, and an obstruction over each place, 18 nm wider
+on each side, left the router four violations that it did not clear in 20
+iterations.
 
 The ECO round with rerouting (``flow/common/eco_route.tcl``) was used here
 first. Its detailed router visits every net of the block again: on the

@@ -169,17 +169,42 @@ b0-prove: $(foreach level,rpm_slice rpm_top,$(B0_DIR)/prove/$(level)/proven $(B0
 B0_ROUTE_THREADS := 3
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
-B0_HELD = flow/b0/wire_copy.tcl flow/b0/held_1_special.tcl flow/b0/held_2_route.tcl flow/b0/held_3_splice.tcl
+B0_HELD = flow/b0/wire_copy.tcl flow/b0/held_1_special.tcl flow/b0/held_2_route.tcl flow/b0/held_3_splice.tcl \
+  flow/b0/held_4_check.tcl
+
+# Step 4 runs the router's own rule check around the routed nets of the
+# spliced database. The router judges corner spacing against regular wires
+# only, so each held net that a routed wire comes too close to is given
+# back to the router (held/given_back.nets) with A0's wire as its first
+# route, and the round runs again, at most B0_HELD_ROUNDS times. A
+# database whose check fails is removed.
+B0_HELD_ROUNDS := 5
+
+# The held route of the nets listed in $(1)/$(3).nets on $(1)/6_1_patch.odb,
+# with the flow settings of folder $(2), the LEF files $(4) and $(5)
+# threads, to $(1)/6_final.odb. The top's slew ECO (top.mk) uses it too.
+define held_route
+	@mkdir -p $(1)/held
+	@rm -f $(1)/held/given_back.nets $(1)/held/*.log
+	@set -o pipefail; round=1; while :; do \
+	  for step in held_1_special held_2_route held_3_splice held_4_check; do \
+	    B0_FLOW=$(2) B0_OUT=$(1) B0_CHANGE=$(3) B0_LEFS='$(4)' ASAP7_DIR=$(ASAP7_DIR) \
+	      openroad -exit -no_init -threads $(5) flow/b0/$$step.tcl 2>&1 \
+	      | grep -v '^\[INFO ODB' > $(1)/held/$$step.$$round.log || break; \
+	  done; \
+	  grep -hE '^b0:|DRT-0199' $(1)/held/held_*.$$round.log; \
+	  if grep -q '^b0: check: no violation touches' $(1)/held/held_4_check.$$round.log 2>/dev/null; then break; fi; \
+	  if ! grep -q 'route the round again' $(1)/held/held_*.$$round.log 2>/dev/null \
+	    || [ $$round -ge $(B0_HELD_ROUNDS) ]; then \
+	    tail -30 $(1)/held/$$step.$$round.log; echo "held route: FAIL in $(1), round $$round"; \
+	    rm -f $(1)/6_final.odb; exit 1; fi; \
+	  round=$$((round + 1)); \
+	done
+endef
 
 $(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb $(B0_HELD)
 	@echo "b0: routing the patch of $*"
-	@mkdir -p $(@D)/held
-	@set -o pipefail; for step in held_1_special held_2_route held_3_splice; do \
-	  B0_FLOW=$(B0_FLOW_$*) B0_OUT=$(@D) B0_CHANGE=$(B0_CHANGE_$*) B0_LEFS='$(B0_GDS_LEFS_$*)' ASAP7_DIR=$(ASAP7_DIR) \
-	    openroad -exit -no_init -threads $(B0_ROUTE_THREADS) flow/b0/$$step.tcl 2>&1 \
-	    | grep -v '^\[INFO ODB' > $(@D)/held/$$step.log || { tail -30 $(@D)/held/$$step.log; exit 1; }; \
-	done
-	@grep -hE '^b0:|DRT-0199' $(@D)/held/held_*.log
+	$(call held_route,$(@D),$(B0_FLOW_$*),$(B0_CHANGE_$*),$(B0_GDS_LEFS_$*),$(B0_ROUTE_THREADS))
 
 $(B0_DIR)/%/6_final.def $(B0_DIR)/%/6_final.v $(B0_DIR)/%/6_final.spef: $(B0_DIR)/%/6_final.odb
 	@test -f $@

@@ -129,11 +129,28 @@ $(eval $(call top_stage,5_2_route,5_1_grt))
 $(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
 $(eval $(call top_stage,5_4_eco,5_3_eco,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_BUILD)/5_3_eco.spef flow/common/eco_route.tcl \
   flow/common/hold_report.tcl))
+
+# Slew ECO on the routed database: buffer the loads of the nets near their
+# slew limit (slew_eco.tcl), then route the touched nets alone with every
+# other wire held, by the held route of B0 (held_route in b0.mk)
+TOP_SLEW_SCRIPTS = $(TOP_FLOW)/5_5_slew.tcl $(TOP_FLOW)/slew_eco.tcl flow/common/eco_route.tcl
+$(TOP_BUILD)/5_5_slew.hash: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SLEW_SCRIPTS) \
+  $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/geometry.tcl $(TOP_TIMING) FORCE
+	$(call top_hash,$(TOP_SLEW_SCRIPTS) $(TOP_FLOW)/geometry.tcl)
+
+$(TOP_BUILD)/5_5_slew/6_1_patch.odb: $(TOP_BUILD)/5_5_slew.hash
+	$(call top_stage_run,5_5_slew)
+
+$(TOP_BUILD)/5_5_slew.odb: $(TOP_BUILD)/5_5_slew/6_1_patch.odb $(B0_HELD)
+	@echo "== rpm_top 5_5_slew held route"
+	$(call held_route,$(TOP_BUILD)/5_5_slew,$(TOP_FLOW),slew,$(TOP_GDS_LEFS),$(TOP_THREADS))
+	cp $(TOP_BUILD)/5_5_slew/6_final.odb $@
+
 # The routed ECO round's detailed route takes about as long as the first
 # one, since the router visits every net again, so it runs on request
-# (TOP_ECO_ROUTE=1) and 6_final otherwise reads the Vt-swap ECO's database
+# (TOP_ECO_ROUTE=1) and 6_final otherwise reads the slew ECO's database
 TOP_ECO_ROUTE ?= 0
-TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO_ROUTE)),5_4_eco,5_3_eco)
+TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO_ROUTE)),5_4_eco,5_5_slew)
 $(eval $(call top_stage,6_final,$(TOP_FINAL_FROM),$(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb

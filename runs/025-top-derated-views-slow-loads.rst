@@ -220,3 +220,52 @@ The slice's patch route ran again from the patched database with the nets
 of the five pins that had stopped the earlier attempts (DRT-1231) unrouted
 from the start (``reports/eco_blocked_pins``), and no second route in one
 session (see ``doc/b0_patch.rst``).
+
+Sign-off
+--------
+
+``signoff run signoff/rpm_top.toml --record -j 10`` on this layout, at
+``644f735`` (1 h 9 min; drc alone 17 min of it)::
+
+    SIGNOFF FAIL rpm_top (not signed off): 26 passed; failed: ir, clocks; open: electrical
+
+``ir`` and ``clocks`` failed only on their pending rows, since nothing
+under them fails any more: run 023's misses are closed on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 023
+     - run 025
+   * - clock pin slew at TT (limit 60 ps)
+     - 87.4 ps (``u_dn_switch.header_tag[5]``)
+     - 39.1 ps (``spare_c36_sdfhx1_3/CLK``), 0 of 6,546 over
+   * - drop VDD / VSS (limit 1.5%)
+     - 1.43% / 1.52%
+     - 1.31% / 1.30%, both at ``u_slice0`` (55.5, 108.0) um
+   * - setup WNS func SS
+     - +9.9 ps
+     - +17.6 ps
+   * - hold WNS func SS / TT / FF
+     -
+     - +7.3 / +12.8 / +5.1 ps (FF: ``scan_in[30]`` to ``u_slice3/scan_in[6]``)
+   * - port skew core_clk SS (limit 58.8 ps)
+     -
+     - 38.5 ps
+   * - slew (electrical), func and shift
+     - 11 pins over at SS
+     - SS: 1 (``u_slice3/sw_p1_dn_data[101]`` 50.9 ps); FF: 33 (``SE`` of ``u_dn_staging.g_port[4]`` beats registers up to 335.4 ps)
+   * - routing, DRC, LVS
+     - pass
+     - pass (0 violations, 258 rules)
+
+The two pending rows for clock slew and VSS drop are removed. The slew
+misses stand under ``rpm_top:electrical:slew/*``: the scan-enable pins miss
+at FF, not at SS, which the slow-load step at global route, timing SS
+alone, could not see. Read on this layout (``6_final``, SS), the ``SE``
+miss's net ``net9179`` has 59 loads on one BUFx24 (``load_slew9179``) over
+22 um of pin spread, behind a chain of five BUFx24 repair buffers each
+with 53 to 70 loads; ``net7881`` (43 loads, 53.6 um) is the other. The
+slew there is the wire's resistance against the loads' capacitance, which
+a larger driver does not change. Run 027 answers it with a routed ECO.

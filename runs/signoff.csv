@@ -40,16 +40,16 @@ rpm_top,bench_down_gbps,79.78
 rpm_top,bench_switch_down_gbps,108.84
 rpm_top,bench_switch_up_gbps,108.84
 rpm_top,bench_up_gbps,79.37
-rpm_top,cell_area_um2,6392.15
+rpm_top,cell_area_um2,6451.99
 rpm_top,core_area_um2,117839
 rpm_top,die_area_um2,119377
 rpm_top,excepted_endpoints,40
 rpm_top,exceptions,12
-rpm_top,hold_slack_ns,0.003659
+rpm_top,hold_slack_ns,0.005141
 rpm_top,max_delays_ns,1.176
 rpm_top,period_ns,1.176
-rpm_top,power_mw,232.083
-rpm_top,setup_slack_ns,0.013105
+rpm_top,power_mw,232.158
+rpm_top,setup_slack_ns,0.017606
 rpm_top,synth_cells,32552
-rpm_top,timed_endpoints,31794
-rpm_top,wire_length_um,433420
+rpm_top,timed_endpoints,31792
+rpm_top,wire_length_um,437214

@@ -1,6 +1,8 @@
 # B0 held route, step 1: every net that the patch does not list becomes
 # special wiring of its own routed shapes, which the router routes around
-# and never moves; the patch's nets lose A0's wires. Written as DEF, since
+# and never moves; the patch's nets lose A0's wires. The nets that an
+# earlier round's check gave back stay regular with A0's wires, which the
+# router takes as their first route. Written as DEF, since
 # the router is run on a database read from DEF (from the .odb, a session
 # with converted nets was reported to crash).
 
@@ -8,31 +10,18 @@ source $::env(B0_FLOW)/settings.tcl
 source flow/b0/wire_copy.tcl
 set out_dir $::env(B0_OUT)
 set change $::env(B0_CHANGE)
-read_db $out_dir/6_1_patch.odb
+set names [held_route_names $out_dir $change]
+set given_back [held_given_back $out_dir]
+held_open_patch $names
 set block [ord::get_db_block]
-
-set channel [open $out_dir/$change.nets]
-set names [split [string trim [read $channel]] "\n"]
-close $channel
-set unrouted 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "b0: the patch lists net $name, which the database lacks"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "b0: [llength $names] nets of the patch, $unrouted wires removed"
+puts "b0: [llength $given_back] nets given back by earlier rounds"
 
 # Hold every other routed net
 set held 0
 set shapes 0
 set bare {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $names} {
+  if {[$net isSpecial] || [$net getName] in $names || [$net getName] in $given_back} {
     continue
   }
   if {[$net getWire] eq "NULL"} {

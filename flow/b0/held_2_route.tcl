@@ -1,5 +1,6 @@
 # B0 held route, step 2: route the patch's nets alone, among the held
-# nets' fixed shapes, and write their wires for step 3
+# nets' fixed shapes, with the nets that earlier rounds gave back, and
+# write their wires for step 3
 
 source $::env(B0_FLOW)/settings.tcl
 source flow/b0/wire_copy.tcl
@@ -11,9 +12,7 @@ foreach lef $::env(B0_LEFS) {
 read_def $out_dir/held/held.def
 set block [ord::get_db_block]
 
-set channel [open $out_dir/$change.nets]
-set names [split [string trim [read $channel]] "\n"]
-close $channel
+set names [concat [held_route_names $out_dir $change] [held_given_back $out_dir]]
 set regular 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -23,14 +22,17 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "b0: $regular regular nets to route, [llength $names] listed by the patch"
+puts "b0: $regular regular nets to route, [llength $names] listed by the patch or given back"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 global_route -congestion_report_file $out_dir/held/congestion.rpt
-detailed_route -output_drc $out_dir/held/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/held/route_drc.rpt -droute_end_iter $held_route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "b0: held route violations: $violations"
 if {$violations > 0} {
+  # A held net in the way of a routed net, as over a new cell's pin, is
+  # given back to the router for the next round
+  held_give_back $out_dir/held/route_drc.rpt $names route
   error "b0: the held route left $violations violations"
 }
 set routed {}

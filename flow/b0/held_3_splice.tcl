@@ -5,21 +5,8 @@ source $::env(B0_FLOW)/settings.tcl
 source flow/b0/wire_copy.tcl
 set out_dir $::env(B0_OUT)
 set change $::env(B0_CHANGE)
-read_db $out_dir/6_1_patch.odb
-set block [ord::get_db_block]
-
-set channel [open $out_dir/$change.nets]
-set names [split [string trim [read $channel]] "\n"]
-close $channel
-set unrouted 0
-foreach name $names {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "b0: $unrouted of A0's wires on the patch's nets removed"
+set names [concat [held_route_names $out_dir $change] [held_given_back $out_dir]]
+held_open_patch $names
 puts "b0: [wire_load $out_dir/held/wires.txt] wires of the held route copied in"
 
 set antennas [check_antennas -report_file $out_dir/held/antennas.log]

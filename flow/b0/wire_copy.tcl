@@ -204,3 +204,121 @@ proc wire_to_special {net} {
   }
   return $shapes
 }
+
+# The nets that the held route routes: the patch's
+proc held_route_names {out_dir change} {
+  set file $out_dir/$change.nets
+  if {![file exists $file]} {
+    error "held route: no net list $file"
+  }
+  set channel [open $file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $names
+}
+
+# The held nets that an earlier round's check (held_4_check.tcl) gave back
+# to the router, which routes them again from A0's wires
+proc held_given_back {out_dir} {
+  set file $out_dir/held/given_back.nets
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set names [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+  return $names
+}
+
+# Read the patched database and destroy the wires of the nets named.
+proc held_open_patch {names} {
+  read_db $::out_dir/6_1_patch.odb
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "held route: net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "b0: [llength $names] nets, $unrouted of A0's wires removed"
+}
+
+# Read a rule report of the router (detailed_route -output_drc or
+# check_drc): each violation is a type line, a sources line and a box line.
+# Each held net in a violation with a routed net (names) is given back to
+# the router: it is added to held/given_back.nets and the script stops
+# with "route the round again". A violation among routed nets alone, or
+# with a supply net, stops it for good.
+proc held_give_back {report names step} {
+  if {![file exists $report]} {
+    error "b0: $step: no rule report $report"
+  }
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set routed_set [dict create]
+  foreach name $names {
+    dict set routed_set $name 1
+  }
+  set total 0
+  set touching 0
+  set among 0
+  set back {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {![string match "violation type:*" $line]} {
+      if {[string trim $line] ne ""} {
+        error "b0: $step: unparsed report line '$line'"
+      }
+      continue
+    }
+    set sources [string trim [lindex $lines [expr {$i + 1}]]]
+    set where [string trim [lindex $lines [expr {$i + 2}]]]
+    if {![string match "srcs:*" $sources] || ![string match "bbox = *" $where]} {
+      error "b0: $step: unparsed violation at report line [expr {$i + 1}]"
+    }
+    incr i 2
+    incr total
+    set nets {}
+    foreach source [lrange [regexp -all -inline {\S+} $sources] 1 end] {
+      if {[string match "net:*" $source]} {
+        lappend nets [string range $source 4 end]
+      }
+    }
+    set mine [lmap n $nets {if {[dict exists $routed_set $n]} {set n} else continue}]
+    if {![llength $mine]} {
+      continue
+    }
+    incr touching
+    puts "b0: $step: [string range $line 16 end] [join $nets { }] $where"
+    set others [lmap n $nets {if {[dict exists $routed_set $n]} continue else {set n}}]
+    if {![llength $others]} {
+      incr among
+      continue
+    }
+    foreach other $others {
+      set net [$block findNet $other]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        error "b0: $step: $other, which is no signal net, is in a violation with a routed net"
+      }
+      lappend back $other
+    }
+  }
+  set back [lsort -unique $back]
+  puts "b0: $step: $total violations, $touching touch a routed net, $among among routed nets alone"
+  if {$among > 0} {
+    error "b0: $step: $among violations among routed nets alone"
+  }
+  if {[llength $back]} {
+    set channel [open $::out_dir/held/given_back.nets a]
+    puts $channel [join $back "\n"]
+    close $channel
+    error "b0: $step: [llength $back] held nets given back ([join $back { }]): route the round again"
+  }
+}

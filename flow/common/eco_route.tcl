@@ -19,15 +19,20 @@ proc eco_cell_record {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-# Record every cell before the edits, and let the global router follow the
-# nets that they touch
-proc eco_start {} {
+# Record every cell before the edits
+proc eco_record {} {
   global eco_cells
   set eco_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set eco_cells [$inst getName] [eco_cell_record $inst]
   }
   puts "ECO round: [dict size $eco_cells] cells recorded"
+}
+
+# Record every cell before the edits, and let the global router follow the
+# nets that they touch
+proc eco_start {} {
+  eco_record
   global_route -start_incremental
 }
 
@@ -76,20 +81,12 @@ proc eco_unroute_blocked {report_dir} {
   return $unrouted
 }
 
-# Legalize the edits, reroute what they touched and stop unless the router
-# ends with no violation. A detailed route on an edited block can stop on a
-# pin without access point (DRT-1231), also on a net that no edit touched.
-# The named pins are then added to report_dir/eco_blocked_pins and the
-# round stops; the next run starts again from the edited database and
-# removes those nets' wires too (eco_unroute_blocked). A second route in
-# the same session is not tried: on the B0 slice the violations at each
-# attempt's start rose by about 670 (713, 1,383, 2,053), and the third
-# attempt left 1,340 that the router no longer changed. The caller caps
-# the number of runs.
-proc eco_finish {report_dir route_iterations} {
+# Legalize the edits with every unchanged cell locked, and remove the
+# wires of the nets whose pins were added, removed, moved or changed.
+# Returns the counts, with the touched nets' names under touched.
+proc eco_place {} {
   global eco_cells
   set block [ord::get_db_block]
-  file mkdir $report_dir
 
   # Lock the unchanged cells, so that only new and resized cells move.
   # Those need free sites, which fill would hold, while a metal-only edit
@@ -180,6 +177,25 @@ proc eco_finish {report_dir route_iterations} {
   puts [format "ECO round: %d cells added, %d resized, %d moved, %d reconnected, %d removed;\
     %d nets touched, %d wires removed" {*}[dict values $counts]]
 
+  dict set counts touched [lsort [dict keys $touched]]
+  return $counts
+}
+
+# Legalize the edits, reroute what they touched and stop unless the router
+# ends with no violation. A detailed route on an edited block can stop on a
+# pin without access point (DRT-1231), also on a net that no edit touched.
+# The named pins are then added to report_dir/eco_blocked_pins and the
+# round stops; the next run starts again from the edited database and
+# removes those nets' wires too (eco_unroute_blocked). A second route in
+# the same session is not tried: on the B0 slice the violations at each
+# attempt's start rose by about 670 (713, 1,383, 2,053), and the third
+# attempt left 1,340 that the router no longer changed. The caller caps
+# the number of runs.
+proc eco_finish {report_dir route_iterations} {
+  file mkdir $report_dir
+  set counts [eco_place]
+
+  dict unset counts touched
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
   # Route once. On DRT-1231 list the named pins for the next run and stop.

@@ -106,3 +106,9 @@ set route_iterations 64
 # Fill in each Vt flavour, since a filler must match the implant of its
 # neighbours
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Router iterations of a held route round (flow/b0/held_2_route.tcl).
+# Violations left after them give their held nets back to the router for
+# the next round; on the B0 slice's second round 24 violations cleared in
+# about 20 iterations.
+set held_route_iterations 24

@@ -152,3 +152,20 @@ set image_width 1200
 # setup at SS, and the hold slack at FF below which a swap is undone (ps)
 set eco_rounds 6
 set eco_hold_guard 5
+
+# Slew ECO on the routed database (5_5_slew, slew_eco.tcl). The limits are
+# the slice views' 50 ps on their inputs, the SRAM views' 227 ps and the
+# cell libraries' 320 ps. A net with a load within the margin (%) of its
+# limit at any corner on the routed parasitics has all its loads split into
+# clusters of at most this many, each behind a buffer. Run 025's routed
+# scan-enable nets of 43 to 70 loads, each on one BUFx24, reached 335 ps.
+set slew_eco_limits {rpm_slice 50 fake* 227 * 320}
+set slew_eco_margin 6
+set slew_eco_cluster 12
+set slew_eco_buffer BUFx4f_ASAP7_75t_R
+
+# Router iterations of a held route round (flow/b0/held_2_route.tcl).
+# Violations left after them give their held nets back to the router for
+# the next round; on the B0 slice's second round 24 violations cleared in
+# about 20 iterations.
+set held_route_iterations 24
