@@ -165,7 +165,8 @@ violations higher than the one before (713, 1,383, 2,053; 1,340 left after
 65 iterations of the third). The held route of the same patch took 3 minutes 20 seconds
 and ended with no violation after four iterations (14, 5, 4, 0).
 
-The router uses three threads (``B0_ROUTE_THREADS``), and every other B0
+The router uses three threads on the slice and eight on the top
+(``B0_ROUTE_THREADS_rpm_slice``, ``B0_ROUTE_THREADS_rpm_top``), and every other B0
 session two. The slice's abstract and timing models are then written by
 the slice's own scripts from the routed B0 level and A0's views SDC, one
 corner a session, as for A0. The top's GDS takes B0's slice GDS and LEF.

@@ -162,11 +162,14 @@ b0-prove: $(foreach level,rpm_slice rpm_top,$(B0_DIR)/prove/$(level)/proven $(B0
 # step 2 routes the patch's nets alone among them in a session read from
 # DEF, and step 3 copies those wires into the patched database, which keeps
 # every other wire, cell and filler as A0 had them, and writes the DEF,
-# netlist and SPEF. The ECO round (flow/common/eco_route.tcl), which was
-# used here first, reroutes every net of the block. The router's thread
-# count is pinned like the flow's, because routing repeats exactly only at
-# a fixed count.
-B0_ROUTE_THREADS := 3
+# netlist and SPEF; step 4 checks the rules around the routed nets. The
+# ECO round (flow/common/eco_route.tcl), which was used here first,
+# reroutes every net of the block. The router's thread count is pinned for
+# each level like the flow's, because routing repeats exactly only at a
+# fixed count. The top's sessions read and check the whole top in each
+# round, so they take eight.
+B0_ROUTE_THREADS_rpm_slice := 3
+B0_ROUTE_THREADS_rpm_top := 8
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
 B0_HELD = flow/b0/wire_copy.tcl flow/b0/held_1_special.tcl flow/b0/held_2_route.tcl flow/b0/held_3_splice.tcl \
@@ -204,7 +207,7 @@ endef
 
 $(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb $(B0_HELD)
 	@echo "b0: routing the patch of $*"
-	$(call held_route,$(@D),$(B0_FLOW_$*),$(B0_CHANGE_$*),$(B0_GDS_LEFS_$*),$(B0_ROUTE_THREADS))
+	$(call held_route,$(@D),$(B0_FLOW_$*),$(B0_CHANGE_$*),$(B0_GDS_LEFS_$*),$(B0_ROUTE_THREADS_$*))
 
 $(B0_DIR)/%/6_final.def $(B0_DIR)/%/6_final.v $(B0_DIR)/%/6_final.spef: $(B0_DIR)/%/6_final.odb
 	@test -f $@

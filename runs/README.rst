@@ -262,7 +262,7 @@ estimates. A record of each run stands beside this table.
    * - 025
      - top on the slice's derated views, far clock sink moved, delay buffers padded, slow loads buffered
      - ``afb77e9``
-     - routed ECO (flow's extraction); sign-off not run
+     - routed ECO (flow's extraction); sign-off: slew open (34 pins), rest passes
      - +17.6
      - 0
      - +7.3 (SS), +12.8 (TT), +5.1 (FF)
@@ -278,4 +278,14 @@ estimates. A record of each run stands beside this table.
      -
      -
      - 0 (router); 6 corner spacing (sign-off)
+     - 14 spare gates
+   * - 028
+     - B0 slice, held route in rounds with the router's rule check
+     - ``b4b5993``
+     - routed, B0 checks, SIGNOFF PASS
+     - +97.3
+     - 0
+     - +21.8 (SS), +18.2 (TT), +7.0 (FF)
+     - 0
+     - 0
      - 14 spare gates

@@ -34,7 +34,7 @@ rpm_slice_b0,power_mw,46.7121
 rpm_slice_b0,setup_slack_ns,0.097326
 rpm_slice_b0,synth_cells,25514
 rpm_slice_b0,timed_endpoints,29752
-rpm_slice_b0,wire_length_um,228472
+rpm_slice_b0,wire_length_um,228473
 rpm_top,bench_completion_to_ready_cycles,4
 rpm_top,bench_down_gbps,79.78
 rpm_top,bench_switch_down_gbps,108.84

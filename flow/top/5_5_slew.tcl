@@ -31,6 +31,14 @@ if {$added == 0} {
   error "slew ECO: no net comes near its limit; the stage has nothing to do"
 }
 set counts [eco_place]
+set buffers [lmap inst [[ord::get_db_block] getInsts] {
+  if {[string match slew_eco_* [$inst getName]]} {set inst} else continue
+}]
+set blocked [slew_eco_clear_pins $buffers $slew_eco_clear_radius]
+check_placement -verbose
+if {$blocked > 0} {
+  error "slew ECO: $blocked buffers have no place within $slew_eco_clear_radius um with their pins clear"
+}
 set names {}
 foreach name [dict get $counts touched] {
   set net [[ord::get_db_block] findNet $name]

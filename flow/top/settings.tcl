@@ -163,6 +163,9 @@ set slew_eco_limits {rpm_slice 50 fake* 227 * 320}
 set slew_eco_margin 6
 set slew_eco_cluster 12
 set slew_eco_buffer BUFx4f_ASAP7_75t_R
+# A new buffer whose pins lie under other nets' wires is moved to the
+# nearest place within this radius (um) where they are clear
+set slew_eco_clear_radius 20
 
 # Router iterations of a held route round (flow/b0/held_2_route.tcl).
 # Violations left after them give their held nets back to the router for

@@ -106,3 +106,191 @@ proc slew_eco_split {limits margin cluster_size cell} {
   puts "slew ECO: [expr {[llength $found] / 2}] nets, $added buffers of $cell"
   return $added
 }
+
+# Does another net's shape overlap one of inst's signal pins? shapes is a
+# list of {x1 y1 x2 y2 net}.
+proc slew_eco_blocked {inst shapes} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set own [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    set box [$iterm getBBox]
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2 name
+      if {$name ne $own && $x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Does inst overlap a box of cells, a list of {x1 y1 x2 y2 name}?
+proc slew_eco_overlaps {inst cells} {
+  set box [$inst getBBox]
+  foreach cell $cells {
+    lassign $cell x1 y1 x2 y2 name
+    if {$name ne [$inst getName] && $x2 > [$box xMin] && $x1 < [$box xMax] && $y2 > [$box yMin] && $y1 < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The held route cannot move a held net's wire, so a new buffer whose pin
+# lies under another net's M1 or M2 shape, or a via to them, leaves the
+# router a short it cannot clear (run 027's first attempt: four shorts on
+# the M2 wires over new buffers' pins; giving those nets back to the
+# router brought others, and a 39-load net given back broke the rules with
+# its neighbours and a supply strap). Move each such buffer to the nearest
+# free place in the rows within radius um whose signal pins are clear.
+# The touched nets have no wires at this point. Returns the number of
+# buffers left blocked.
+proc slew_eco_clear_pins {buffers radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($radius * $dbu)}]
+
+  # The window around the buffers
+  set xs {}
+  set ys {}
+  foreach inst $buffers {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set wx1 [expr {[tcl::mathfunc::min {*}$xs] - 2 * $reach}]
+  set wy1 [expr {[tcl::mathfunc::min {*}$ys] - 2 * $reach}]
+  set wx2 [expr {[tcl::mathfunc::max {*}$xs] + 2 * $reach}]
+  set wy2 [expr {[tcl::mathfunc::max {*}$ys] + 2 * $reach}]
+
+  # Other nets' M1 and M2 shapes, and vias that touch either, in the window
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        if {$x2 >= $wx1 && $x1 <= $wx2 && $y2 >= $wy1 && $y1 <= $wy2} {
+          lappend shapes [list $x1 $y1 $x2 $y2 [$net getName]]
+        }
+      }
+    }
+  }
+
+  # Cells in the window, as boxes
+  set cells {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] >= $wx1 && [$box xMin] <= $wx2 && [$box yMax] >= $wy1 && [$box yMin] <= $wy2} {
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    }
+  }
+  puts "slew ECO: [llength $shapes] wire shapes and [llength $cells] cells around the buffers"
+
+  set moved 0
+  set stuck {}
+  foreach inst $buffers {
+    lassign [$inst getLocation] x0 y0
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # Shapes and cells near this buffer, by row
+    set lx1 [expr {$x0 - $reach - $width}]
+    set lx2 [expr {$x0 + $reach + 2 * $width}]
+    set by_row [dict create]
+    foreach {kind list} [list shapes $shapes cells $cells] {
+      foreach item $list {
+        lassign $item x1 y1 x2 y2
+        if {$x2 < $lx1 || $x1 > $lx2 || $y2 < $y0 - $reach - $height || $y1 > $y0 + $reach + 2 * $height} {
+          continue
+        }
+        dict lappend by_row $kind $item
+      }
+    }
+    set near_shapes [expr {[dict exists $by_row shapes] ? [dict get $by_row shapes] : {}}]
+    set near_cells [expr {[dict exists $by_row cells] ? [dict get $by_row cells] : {}}]
+    if {![slew_eco_blocked $inst $near_shapes]} {
+      continue
+    }
+    set orient0 [$inst getOrient]
+    # Candidate sites in the rows within reach, nearest first
+    set candidates {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      lassign [$row getOrigin] rx ry
+      if {$ry > $y0 + $reach || $ry < $y0 - $reach} {
+        continue
+      }
+      set site [$row getSpacing]
+      set first [expr {max(0, ($x0 - $reach - $rx) / $site)}]
+      set last [expr {min([$row getSiteCount] - 1, ($x0 + $reach - $rx) / $site)}]
+      for {set i $first} {$i <= $last} {incr i} {
+        set x [expr {$rx + $i * $site}]
+        lappend candidates [list [expr {abs($x - $x0) + abs($ry - $y0)}] $x $ry [$row getOrient] [$row_box xMax]]
+      }
+    }
+    set row_items [dict create]
+    set placed 0
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $candidates]]] {
+      lassign $candidate distance x y orient row_end
+      if {![dict exists $row_items $y]} {
+        set in_row_cells [lmap c $near_cells {
+          if {[lindex $c 3] > $y && [lindex $c 1] < $y + $height} {set c} else continue
+        }]
+        set in_row_shapes [lmap c $near_shapes {
+          if {[lindex $c 3] > $y && [lindex $c 1] < $y + $height} {set c} else continue
+        }]
+        dict set row_items $y [list $in_row_cells $in_row_shapes]
+      }
+      lassign [dict get $row_items $y] in_row_cells in_row_shapes
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      if {[[$inst getBBox] xMax] > $row_end || [slew_eco_overlaps $inst $in_row_cells]
+          || [slew_eco_blocked $inst $in_row_shapes]} {
+        continue
+      }
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      $inst setOrient $orient0
+      $inst setLocation $x0 $y0
+      lappend stuck [$inst getName]
+      continue
+    }
+    set box [$inst getBBox]
+    set cells [lmap cell $cells {
+      if {[lindex $cell 4] eq [$inst getName]} {
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]
+      } else {
+        set cell
+      }
+    }]
+    incr moved
+    puts [format "slew ECO: %s moved %.3f um to clear its pins" [$inst getName] [expr {double($distance) / $dbu}]]
+  }
+  puts "slew ECO: [llength $buffers] buffers, $moved moved to clear their pins, [llength $stuck] left blocked: $stuck"
+  return [llength $stuck]
+}
