@@ -169,6 +169,6 @@ set slew_eco_clear_radius 20
 
 # Router iterations of a held route round (flow/b0/held_2_route.tcl).
 # Violations left after them give their held nets back to the router for
-# the next round; on the B0 slice's second round 24 violations cleared in
-# about 20 iterations.
-set held_route_iterations 24
+# the next round. On the top's slew ECO (run 027), the second round still
+# had one short between two given-back nets after 24 iterations.
+set held_route_iterations 48

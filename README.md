@@ -13,35 +13,24 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen at `cfe9197` (see the plan,
-Outlines at RTL freeze). The slice was rebuilt from an empty build folder
-(run 020, flow at `7ad7375`); its routed ECO swaps the clock buffers above
-late port registers to SLVT, which closed the port skew (41.7 ps against
-58.8 ps), and its `signoff` run gives SIGNOFF PASS. Its utilization stays
-at 57.1% against 56%, listed in `signoff/pending`. Its timing views now
-carry the OCV derates in every setup and hold arc (run 024's step, built
-in run 025: up to 60.1 ps at SS, 32.1 ps at FF). The top's last complete
-layout is run 023 (on run 020's views without the derates): its `signoff`
-run passed 25 checks, DRC, LVS, setup and hold at TT and FF among them,
-and left slew (11 pins), one clock pin at 87.4 ps at TT and the VSS drop
-(1.52% against 1.5%) open; flat timing missed by -4.0 ps setup and -9.9 ps
-hold into the slices. Run 025 builds the top again on the derated views,
-with the far clock sink moved to a near leaf, the core clock's delay
-buffers padded apart, and the slow slice inputs and test-tree loads
-buffered at global route. It routed clean in eight router iterations
-(4 h 26 min), and after its routed ECO the flow's own report reads setup
-+17.6 ps at SS, hold +7.3, +12.8 and +5.1 ps at SS, TT and FF, the grant
-loop +348.8 ps and the core clock's spread 152.5 ps (plan 150 ps); one
-slice input (50.9 ps) and 33 pins of the scan-enable tree (up to 335.4 ps
-against 320 ps) miss their slew limits. It passes flat timing (hold +0.2
-ps at FF). Its `signoff` run has not been made. B0's slice patch is routed with every
-other net held (run 026, 3 minutes 20 seconds, no router violation), and
-passes the XOR, spare and clock-tree checks against A0; its sign-off had
-passed frozen, equivalence, LVS, slack and the bench among 23 checks and
-failed routing (6 corner-spacing violations between patch and held nets
-on M2 and M3) and the slice bench's `link_resets` run on B0's RTL (coverage
-and mutants) when this commit landed. The
-top's figures in the table below come from runs 019 and 023 as named.
-Every miss stands in `signoff/pending` with its cause.
+Outlines at RTL freeze). The slice (run 020, flow at `7ad7375`) gives
+SIGNOFF PASS; its utilization stays at 57.1% against 56%, listed in
+`signoff/pending`, and its timing views carry the OCV derates (up to
+60.1 ps at SS). The top's last signed-off-in-full layout is run 025 (flow
+at `afb77e9`, sign-off at `644f735`): 26 checks pass, DRC, LVS, setup
+(+17.6 ps at SS), hold (+7.3, +12.8 and +5.1 ps at SS, TT and FF), clock
+pin slew at TT (39.1 ps) and the static drop (VDD 1.31%, VSS 1.30%) among
+them, and slew stays open on 34 pins: one slice input at 50.9 ps against
+50 ps at SS and 33 scan-enable pins up to 335.4 ps against 320 ps at FF.
+It passes flat timing (hold +0.2 ps at FF flat). Run 027, the routed slew
+ECO on run 025 (`5_5_slew`: 21 buffers, the touched nets routed with every
+other wire held), had not ended when this commit landed. B0's slice gives
+SIGNOFF PASS (run 028, 29 checks, at `b4b5993`): its patch of 14 spare
+gates is routed with every other net held, in three rounds whose rule
+check gave back six held nets that came too close to the patch's wires,
+and it passes the XOR (no layer below M1 differs), spare and clock-tree
+checks against A0. B0's top is not patched on a current layout. Every
+miss stands in `signoff/pending` with its cause.
 
 What is done:
 
@@ -79,13 +68,20 @@ What is done:
   b0-directed`); the patches from A0's spares, 14 gates in the slice and
   29 in the top, proved against B0's netlist on the changed cones; the
   route of each patch with every other net held as special wiring (`make
-  b0-route`, `flow/b0/held_*.tcl`), clean on the slice in 3 minutes 20
-  seconds (run 026); B0's sign-off
+  b0-route`, `flow/b0/held_*.tcl`), in rounds whose last step runs the
+  router's own rule check around the routed nets and gives back held nets
+  that came too close (run 028: three rounds, 23 minutes); B0's sign-off
   configurations (`signoff/rpm_slice_b0.toml`, `rpm_top_b0.toml`); and
   B0's own checks (layer XOR, spare use, clock trees),
   each failing on a bad input (`make b0-checks`), which the routed B0
-  slice passes (run 026: no base layer differs, 14 spare gates, 979 clock
-  cells and 7,838 clock pins unchanged)
+  slice passes (run 028: no base layer differs, 14 spare gates, 979 clock
+  cells and 7,838 clock pins unchanged); B0's slice gives SIGNOFF PASS
+  (run 028)
+- the top's routed slew ECO (`5_5_slew`, `flow/top/slew_eco.tcl`): nets
+  with a load within 6% of its slew limit at any corner get their loads
+  split into clusters of at most 12 behind buffers, each buffer moved
+  where no other net's M1 or M2 wire lies on its pins, and the touched
+  nets routed by the held route
 - the integration notes (`doc/integration.rst`)
 - the routed ECO's port-skew step in the slice (run 020): port registers
   more than 4% of the period after their clock's mean get SLVT clock
@@ -114,17 +110,10 @@ What is done:
 
 What is open:
 
-- slew on the top (run 023's sign-off): one clock gate's `SE` on the
-  `scan_en` tree at 340.2 ps against 320 ps at FF and ten slice inputs up
-  to 53.6 ps against 50 ps at SS, and one register clock pin at 87.4 ps
-  against 60 ps at TT, 110 um from its leaf buffer. Run 025 buffers such
-  loads at global route and moves such sinks to a near leaf: its flow
-  report has one slice input at 50.9 ps, but 33 scan-enable pins over
-  320 ps (up to 335.4 ps); the clock pin slew at TT is known only from
-  sign-off, not run on it
-- the top's VSS drop, 1.52% against 1.5% (run 023): the peak sat on the
-  core clock's delay buffers stacked in the top row's centre, which run 025
-  pads apart
+- slew on the top (run 025's sign-off): one slice input at 50.9 ps at SS
+  and 33 scan-enable pins at FF up to 335.4 ps, on two nets of 43 and 59
+  loads each driven by one BUFx24. Run 027's routed slew ECO answers them;
+  it had not ended when this commit landed
 - the ECO round with rerouting has not run to the end on either level's
   real layout: its detailed route visits every net again and took as long
   as a first route (34 minutes for the slice's first iteration at four
@@ -155,11 +144,7 @@ What is open:
 - B0's grant loop: from placement parasitics the arbiter patch leaves
   +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve
 - B0's top is not patched on a current layout, routed or signed off: it
-  waits for A0's routed top of run 025. B0's slice (run 026) is routed,
-  extracted, checked against A0 and given views, and its sign-off fails
-  routing (6 corner-spacing violations that the held route's router did
-  not judge against held shapes) and the slice bench's `link_resets` run,
-  which does not end on B0's RTL
+  waits for A0's final top (run 027)
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
@@ -171,16 +156,16 @@ What is open:
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of run 017 (flow at `4d52b64`) and the top of run 019 (flow at
-`032c336`). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
+the slice of runs 017 and 020 and the top of runs 019, 023 and 025 (run
+025: flow at `afb77e9`, sign-off at `644f735`). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +97.3 ps, TNS 0 (`signoff`) | 020 |
-| core clock, top | 850 MHz | routed WNS +14.7 ps, TNS 0 (`signoff`) | 019 |
-| hold | no negative slack at FF | slice +7.0 ps; top +3.7 ps at FF and +12.9 ps at TT, sign-off's hold passes (run 019: -24.8 ps at TT) | 020, 023 |
-| flat timing | the top's own figures | func setup +14.7 ps flat and on the slice models; func hold -26.4 ps, shift hold -13.1 ps at FF (`make flat-timing`; miss) | 019 |
+| core clock, top | 850 MHz | routed WNS +17.6 ps, TNS 0 (`signoff`) | 025 |
+| hold | no negative slack at FF | slice +7.0 ps; top +5.1 ps at FF, +12.8 ps at TT, +7.3 ps at SS (`signoff`) | 020, 025 |
+| flat timing | the top's own figures | func setup +17.6 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 025 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
 | top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
 | placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
@@ -190,20 +175,20 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% | 019 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 020 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +265.6 ps after the ECO (198.2 ps before it), `make check-targets-top` | 023 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +348.8 ps after the ECO (flow's report; run 023: +265.6 ps by `make check-targets-top`) | 025 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 020 |
 | spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains | 017, 023 |
 | SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.3 ps, core_clk port skew 41.7 ps at SS (58.8 ps); top port skew 25.3 ps, one clock pin at 117.1 ps at TT (miss); top registers 605.7 to 750.0 ps (flow's report) | 017, 019 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.3 ps, core_clk port skew 41.7 ps at SS (58.8 ps); top clock pin slew 39.1 ps at TT, core_clk port skew 38.5 ps at SS; top registers 567.4 to 720.0 ps, spread 152.5 ps (flow's report; plan 150 ps) | 020, 025 |
 | congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, 46.7 mW, run 020); top VDD 1.43%, VSS 1.52% (miss) at the core clock's delay buffers in the top row (sign-off's `ir` logs) | 020, 023 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 020); top VDD 1.31%, VSS 1.30% (sign-off's `ir`) | 020, 025 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed (`signoff run --record -j 3` on run 020's layout, flow at `7ad7375`, config at `93fc97a`); top (run 023): 25 passed, DRC, LVS, setup and hold among them; open: slew (11 pins), one clock pin at 87.4 ps at TT, VSS drop 1.52% | 020, 023 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); top (run 025): 26 passed, DRC, LVS, setup, hold, clocks and drop among them; open: slew (34 pins); B0 slice: SIGNOFF PASS, 29 passed (run 028) | 020, 025, 028 |
 
 ## Using the repository
 
@@ -222,7 +207,7 @@ the floorplan and scan check.
 | `make ci-flow-slice` | the slice from synthesis to stitched placement |
 | `make place-top` | the top from synthesis to placement |
 | `make route-slice views-slice` | the slice to GDS, with its abstract and its SS, TT and FF models |
-| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
+| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), its routed slew ECO (`5_5_slew`, held route), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
 | `make eco-proof-slice`, `eco-proof-slice-negative` | the ECO round with rerouting (`flow/common/eco_route.tcl`) on a copy of the routed slice, and its bad input, a register pin under an obstruction |
 | `make check-sram-tracks-top`, `check-sram-tracks-negative` | the top's SRAM pins on M4 tracks, and the check's bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
@@ -236,7 +221,7 @@ the floorplan and scan check.
 | `make formal-rx-results` | the Rx buffer's match-result queue: its bound in the port (proof) and its full-queue corner (a listed miss) |
 | `make b0-rtl`, `bench-b0`, `b0-directed`, `b0-gates` | stepping B0: its patched sources, its bench, its directed cases on A0 and B0, and a gate estimate of each change |
 | `make b0-prove` | stepping B0: each change patched into A0's routed database from its spares, and proved equal to B0's synthesized netlist |
-| `make b0-route`, `b0-gds`, `b0-views-slice`, `b0-design` | stepping B0: each patch routed by the ECO round with its fill put back, its GDS, the slice's abstract and timing models, and the design descriptions for sign-off |
+| `make b0-route`, `b0-gds`, `b0-views-slice`, `b0-design` | stepping B0: each patch routed with every other net held, in rounds checked by the router's own rules, its GDS, the slice's abstract and timing models, and the design descriptions for sign-off |
 | `make b0-checks`, `b0-checks-slice`, `b0-checks-top` | B0 against A0 on the routed files: the layer XOR, the spare use of each change with every cell and filler, and the clock trees, with a bad input for each |
 | `make b0-slice`, `b0-top` | one level's whole B0 chain from synthesis to its checks |
 | `make b0-grant-loop` | the grant loop of A0 and of the patched top from placement parasitics |
