@@ -60,8 +60,18 @@ Rounds
      - 7 corner-spacing places, 7 held nets given back
    * - 3
      - 32 and 25 given back
+     - 393 84 67 40 40 38 38 37 ... 11 1 (13 iterations at 1) 5 0 (29 iterations)
+     - 5 places (4 corner spacing on M3, 1 on M4), 5 held nets given back, one of them the clock net ``clknet_2_0_0_u_dn_switch.center_clk``
+   * - 4
+     - 32 and 30 given back
      - running when this record was written
      -
+
+Each round takes about 45 minutes on the top at 12 threads (the held DEF
+of 44,000 nets, the route, the splice with extraction, and the check).
+The places fall from 22 to 7 to 5: each given-back net's new wire can
+come near another held wire's corner, as on the slice (run 028), but the
+top's nets are longer and its wiring denser.
 
 Rounds 2 and 3 were run by hand from round 1's files with the scripts of
 the flow and ``held_route_iterations`` at 48, which is what ``make`` runs:

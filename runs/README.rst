@@ -279,6 +279,16 @@ estimates. A record of each run stands beside this table.
      -
      - 0 (router); 6 corner spacing (sign-off)
      - 14 spare gates
+   * - 027
+     - top, routed slew ECO on run 025 (21 buffers, held route in rounds)
+     - ``302a5eb``
+     - held route, round 4 unfinished (rule-check places 22, 7, 5)
+     -
+     -
+     -
+     - 0
+     -
+     - 21 BUFx4f added
    * - 028
      - B0 slice, held route in rounds with the router's rule check
      - ``b4b5993``

@@ -23,8 +23,12 @@ pin slew at TT (39.1 ps) and the static drop (VDD 1.31%, VSS 1.30%) among
 them, and slew stays open on 34 pins: one slice input at 50.9 ps against
 50 ps at SS and 33 scan-enable pins up to 335.4 ps against 320 ps at FF.
 It passes flat timing (hold +0.2 ps at FF flat). Run 027, the routed slew
-ECO on run 025 (`5_5_slew`: 21 buffers, the touched nets routed with every
-other wire held), had not ended when this commit landed. B0's slice gives
+ECO on run 025 (`5_5_slew`: 21 buffers on 11 nets, the touched nets routed
+with every other wire held), was in its fourth held-route round when this
+commit landed: its rule check found 22, then 7, then 5 places where a
+routed wire came too close to a held wire, each giving held nets back to
+the router, so the top's final layout of the current flow does not exist
+yet and `build/flow_top/6_final` is still run 025's. B0's slice gives
 SIGNOFF PASS (run 028, 29 checks, at `b4b5993`): its patch of 14 spare
 gates is routed with every other net held, in three rounds whose rule
 check gave back six held nets that came too close to the patch's wires,
@@ -112,8 +116,11 @@ What is open:
 
 - slew on the top (run 025's sign-off): one slice input at 50.9 ps at SS
   and 33 scan-enable pins at FF up to 335.4 ps, on two nets of 43 and 59
-  loads each driven by one BUFx24. Run 027's routed slew ECO answers them;
-  it had not ended when this commit landed
+  loads each driven by one BUFx24. Run 027's routed slew ECO answers them,
+  but its held route had not converged after three rounds (22, 7 and 5
+  rule-check places, about 45 minutes a round on the top), and the stage
+  makes the top's `6_final` from now on, so `make route-top` needs it to
+  end
 - the ECO round with rerouting has not run to the end on either level's
   real layout: its detailed route visits every net again and took as long
   as a first route (34 minutes for the slice's first iteration at four
