@@ -64,8 +64,8 @@ Rounds
      - 5 places (4 corner spacing on M3, 1 on M4), 5 held nets given back, one of them the clock net ``clknet_2_0_0_u_dn_switch.center_clk``
    * - 4
      - 32 and 30 given back
-     - running when this record was written
-     -
+     - 394 89 69 46 46 42 (7 iterations) 4 4 2 2 2 2 2 4 (7) 50 42 42 41 (6) 72 53 39 39 39 30 30 30
+     - not reached: stopped after 41 iterations, the router's count rising again
 
 Each round takes about 45 minutes on the top at 12 threads (the held DEF
 of 44,000 nets, the route, the splice with extraction, and the check).
@@ -76,3 +76,21 @@ top's nets are longer and its wiring denser.
 Rounds 2 and 3 were run by hand from round 1's files with the scripts of
 the flow and ``held_route_iterations`` at 48, which is what ``make`` runs:
 round 1 ends within 24 iterations either way.
+
+Where this stands
+-----------------
+
+The held route does not converge on the top: the rule-check places fell
+from 22 to 7 to 5, but the fourth round's router reached 2 violations at
+its 15th iteration and then rose again to 30 to 72 with 30 held nets given
+back, and was stopped. ``5_5_slew.odb`` does not exist, so the top's
+``6_final`` of the current flow does not either; the top's final layout
+stays run 025's, with its 34 slew pins open.
+
+Not tried, for the next attempt: the cause-level fix at global route
+(the slow-load step timing every corner and splitting a slow net's loads
+into clusters, as this stage does, so that no routed ECO is needed, at the
+cost of a new route of about 4.5 hours); limiting the held nets given back
+to short ones and moving the routed net's buffer instead; and the ECO
+round with rerouting of every net (``TOP_ECO_ROUTE=1``), about as long as
+a first route.

@@ -282,7 +282,7 @@ estimates. A record of each run stands beside this table.
    * - 027
      - top, routed slew ECO on run 025 (21 buffers, held route in rounds)
      - ``302a5eb``
-     - held route, round 4 unfinished (rule-check places 22, 7, 5)
+     - held route stopped in round 4 (rule-check places 22, 7, 5; round 4's router rose again to 30)
      -
      -
      -

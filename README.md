@@ -24,11 +24,12 @@ them, and slew stays open on 34 pins: one slice input at 50.9 ps against
 50 ps at SS and 33 scan-enable pins up to 335.4 ps against 320 ps at FF.
 It passes flat timing (hold +0.2 ps at FF flat). Run 027, the routed slew
 ECO on run 025 (`5_5_slew`: 21 buffers on 11 nets, the touched nets routed
-with every other wire held), was in its fourth held-route round when this
-commit landed: its rule check found 22, then 7, then 5 places where a
-routed wire came too close to a held wire, each giving held nets back to
-the router, so the top's final layout of the current flow does not exist
-yet and `build/flow_top/6_final` is still run 025's. B0's slice gives
+with every other wire held), did not converge: its rule check found 22,
+then 7, then 5 places where a routed wire came too close to a held wire,
+each giving held nets back to the router, and the fourth round's router
+rose again from 2 to 30 violations and was stopped. So the top's final
+layout of the current flow does not exist, and the top's final layout is
+run 025's. B0's slice gives
 SIGNOFF PASS (run 028, 29 checks, at `b4b5993`): its patch of 14 spare
 gates is routed with every other net held, in three rounds whose rule
 check gave back six held nets that came too close to the patch's wires,
@@ -117,10 +118,11 @@ What is open:
 - slew on the top (run 025's sign-off): one slice input at 50.9 ps at SS
   and 33 scan-enable pins at FF up to 335.4 ps, on two nets of 43 and 59
   loads each driven by one BUFx24. Run 027's routed slew ECO answers them,
-  but its held route had not converged after three rounds (22, 7 and 5
-  rule-check places, about 45 minutes a round on the top), and the stage
-  makes the top's `6_final` from now on, so `make route-top` needs it to
-  end
+  but its held route did not converge (22, 7 and 5 rule-check places in
+  three rounds of about 45 minutes, then a fourth round whose router rose
+  again, stopped). The stage makes the top's `6_final` from now on, so
+  `make route-top` fails until it converges or the slow-load step at
+  global route is made to time every corner and split slow nets
 - the ECO round with rerouting has not run to the end on either level's
   real layout: its detailed route visits every net again and took as long
   as a first route (34 minutes for the slice's first iteration at four
