@@ -148,9 +148,12 @@ $(TOP_BUILD)/5_5_slew.odb: $(TOP_BUILD)/5_5_slew/6_1_patch.odb $(B0_HELD)
 
 # The routed ECO round's detailed route takes about as long as the first
 # one, since the router visits every net again, so it runs on request
-# (TOP_ECO_ROUTE=1) and 6_final otherwise reads the slew ECO's database
+# (TOP_ECO_ROUTE=1). The slew ECO's held route did not converge on run
+# 025's layout (run 027), so it also runs on request (TOP_SLEW_ECO=1), and
+# 6_final otherwise reads the Vt-swap ECO's database.
 TOP_ECO_ROUTE ?= 0
-TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO_ROUTE)),5_4_eco,5_5_slew)
+TOP_SLEW_ECO ?= 0
+TOP_FINAL_FROM = $(if $(filter 1,$(TOP_ECO_ROUTE)),5_4_eco,$(if $(filter 1,$(TOP_SLEW_ECO)),5_5_slew,5_3_eco))
 $(eval $(call top_stage,6_final,$(TOP_FINAL_FROM),$(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/5_3_eco.odb

@@ -83,9 +83,10 @@ Where this stands
 The held route does not converge on the top: the rule-check places fell
 from 22 to 7 to 5, but the fourth round's router reached 2 violations at
 its 15th iteration and then rose again to 30 to 72 with 30 held nets given
-back, and was stopped. ``5_5_slew.odb`` does not exist, so the top's
-``6_final`` of the current flow does not either; the top's final layout
-stays run 025's, with its 34 slew pins open.
+back, and was stopped. ``5_5_slew.odb`` does not exist. The stage now
+runs on request (``TOP_SLEW_ECO=1``), and ``6_final`` reads ``5_3_eco``
+as in run 025, whose layout stays the top's final one, with its 34 slew
+pins open.
 
 Not tried, for the next attempt: the cause-level fix at global route
 (the slow-load step timing every corner and splitting a slow net's loads

@@ -120,9 +120,10 @@ What is open:
   loads each driven by one BUFx24. Run 027's routed slew ECO answers them,
   but its held route did not converge (22, 7 and 5 rule-check places in
   three rounds of about 45 minutes, then a fourth round whose router rose
-  again, stopped). The stage makes the top's `6_final` from now on, so
-  `make route-top` fails until it converges or the slow-load step at
-  global route is made to time every corner and split slow nets
+  again, stopped). The stage runs on request (`TOP_SLEW_ECO=1`), and
+  `make route-top` builds run 025's layout without it; the cause-level fix,
+  a slow-load step at global route that times every corner and splits slow
+  nets, needs a new route of the top
 - the ECO round with rerouting has not run to the end on either level's
   real layout: its detailed route visits every net again and took as long
   as a first route (34 minutes for the slice's first iteration at four
@@ -216,7 +217,7 @@ the floorplan and scan check.
 | `make ci-flow-slice` | the slice from synthesis to stitched placement |
 | `make place-top` | the top from synthesis to placement |
 | `make route-slice views-slice` | the slice to GDS, with its abstract and its SS, TT and FF models |
-| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), its routed slew ECO (`5_5_slew`, held route), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
+| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), with `TOP_SLEW_ECO=1` a routed slew ECO (`5_5_slew`, held route), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
 | `make eco-proof-slice`, `eco-proof-slice-negative` | the ECO round with rerouting (`flow/common/eco_route.tcl`) on a copy of the routed slice, and its bad input, a register pin under an obstruction |
 | `make check-sram-tracks-top`, `check-sram-tracks-negative` | the top's SRAM pins on M4 tracks, and the check's bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
