@@ -82,7 +82,9 @@ What is done:
   slice passes (run 028: no base layer differs, 14 spare gates, 979 clock
   cells and 7,838 clock pins unchanged); B0's slice gives SIGNOFF PASS
   (run 028)
-- the top's routed slew ECO (`5_5_slew`, `flow/top/slew_eco.tcl`): nets
+- the top's routed slew ECO on request (`TOP_SLEW_ECO=1`, `5_5_slew`,
+  `flow/top/slew_eco.tcl`), whose held route did not converge on run 025
+  (run 027): nets
   with a load within 6% of its slew limit at any corner get their loads
   split into clusters of at most 12 behind buffers, each buffer moved
   where no other net's M1 or M2 wire lies on its pins, and the touched
