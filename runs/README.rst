@@ -299,3 +299,13 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0
      - 14 spare gates
+   * - 029
+     - B0 top, arbiter patch (29 spare gates) on run 025's layout, held route
+     - ``3b9356b``
+     - held route stopped in round 2 (round 1: router clean, 31 rule-check places)
+     -
+     -
+     -
+     - 0
+     -
+     - 29 spare gates

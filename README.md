@@ -34,8 +34,9 @@ SIGNOFF PASS (run 028, 29 checks, at `b4b5993`): its patch of 14 spare
 gates is routed with every other net held, in three rounds whose rule
 check gave back six held nets that came too close to the patch's wires,
 and it passes the XOR (no layer below M1 differs), spare and clock-tree
-checks against A0. B0's top is not patched on a current layout. Every
-miss stands in `signoff/pending` with its cause.
+checks against A0. B0's top is patched from 29 spare gates on run 025's
+layout, but its held route did not end (run 029). Every miss stands in
+`signoff/pending` with its cause.
 
 What is done:
 
@@ -155,8 +156,11 @@ What is open:
   been compared
 - B0's grant loop: from placement parasitics the arbiter patch leaves
   +11.3 ps against A0's +336.6 ps, more than the 250 ps reserve
-- B0's top is not patched on a current layout, routed or signed off: it
-  waits for A0's final top (run 027)
+- B0's top is patched on run 025's layout from 29 spare gates (run 029),
+  but not routed: its held route's first round was clean in the router,
+  and its rule check found 31 places (one a short on M4) against held
+  wires; the second round, with 22 held nets given back, was stopped at 6
+  to 9 router violations. No B0 top GDS, checks or sign-off exist
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
