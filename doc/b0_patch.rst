@@ -83,13 +83,14 @@ eligibility registers), and the difference begins where the eligibility
 registers enter the round-robin pick.
 
 The patch scripts find no object by its cell or net name in A0. Registers
-are found by their RTL names. The nets that a patch reads are found by
-function: ``free_beats_next`` bits by their B0 nets, which keep their names,
-and each port's ``head_class[p][1]`` by the slot multiplexer over
-``class_q`` and ``grant_ptr``, either as one net, its complement, or two
-disjoint nets whose OR it is. Each gate takes the nearest free spare that
-can carry its function. A larger spare can carry a smaller function with
-inputs joined (an AOI21 as a NOR2, an AO22 as an OR2 or an AND2).
+are found by their RTL names. The nets that a patch reads are registers'
+outputs or are found by function: ``free_beats_next`` bits by their B0
+nets, which keep their names, and each port's ``head_class[p][1]`` as the
+output of the staging's class register of that port
+(``u_dn_staging.head_class``), whose QN gives the bit's complement. Each
+gate takes the nearest free spare that can carry its function. A larger
+spare can carry a smaller function with inputs joined (an AOI21 as a NOR2,
+an AO22 as an OR2, an AND2 or an AO21).
 
 The Rx credit patch
 -------------------
@@ -106,11 +107,41 @@ Every logic pin on an eligibility register's output moves to the port's
 contending signal, inverted like the register output, and the scan input
 behind it stays on the register. The contending signal is the port's
 eligibility ANDed with its class bit or with no periodic port being
-eligible. Its gate is an OAI21 where A0 has the class bit as a net, and an
-AO21 (an AO22 with two inputs joined) on the register output where the bit
-is split in two. The OR over the eight ports' periodic-eligible terms takes
-NOR2 and NAND2 levels, and NOR2 with an inverter for a two-term OR, because
-the AO22 cells near the arbiter are needed for the contending gates.
+eligible. Both registers offer only their complement (QN), so with
+``e_n`` and ``c_n`` for them (``flow/b0/b0_arbiter.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal
+     - gates
+   * - 1
+     - periodic eligible, ``NOR2(e_n, c_n)``
+     - 8 NOR2
+   * - 2
+     - none of a pair of ports, ``NOR2``; the ports are paired by the
+       distance between their logic, nearest first
+     - 4 NOR2
+   * - 3
+     - any of four ports, ``NAND2``
+     - 2 NAND2
+   * - 4
+     - any periodic eligible port, an OR2 (an AO22 with inputs joined)
+     - 1 AO22
+   * - 5
+     - contending, inverted: ``c_n & any | e_n`` (an AO22 with both B
+       inputs on ``e_n``)
+     - 8 AO22
+
+That is 23 gates, five levels from registers. The contending gates are
+taken first, nearest the pins they drive. The first form of the patch (runs
+029 and 032) read the class through A0's slot multiplexer, which reached
+it 0.43 ns after the clock at SS, and took up to seven levels, among them
+inverters for the polarity of the class nets that A0 happened to have; B0's
+top then missed setup by -413.2 ps. A0 now registers the class at the
+staging's output, and its arbiter spare clusters carry two gates of most
+kinds (``spare_dense_clusters``, ``spare_dense_size``).
 
 Routing the patch
 -----------------

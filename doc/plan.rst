@@ -363,7 +363,10 @@ Other budgets:
      - 128, against eight ports of 8 requests of credit
    * - grant-loop reserve
      - 250 ps of setup slack at SS: 190 ps for the four gate levels that
-       B0 adds, and 60 ps for its longer spare wiring
+       B0 adds, and 60 ps for its longer spare wiring. The loop runs from
+       the arbiter's grant, eligibility and pointer registers and the
+       staging's register of each head's class back to them; every input
+       that B0's change reads is one of these registers
    * - IR drop
      - 3% a rail for the block, shared as 1.5% in the slice and 1.5% in
        the top, using 3 mW a 256x128 SRAM and 1.5 mW each other SRAM
@@ -458,7 +461,12 @@ added or moved, every layer below M1 identical and the clock tree unchanged.
   wins over bulk and control requests ahead of round-robin order, and ties
   stay round-robin. A periodic request without credit blocks nothing. The
   request class already reaches the arbiter in A0 and is counted in the
-  register file.
+  register file. The staging presents each head's class from a register,
+  written with the class of the slot that the head pointer reaches in the
+  next cycle, so that the class reaches the arbiter as early as the
+  eligibility register's output. The slot multiplexer behind the pointer
+  had put it 0.43 ns after the clock at SS, later than any four gate levels
+  ahead of the pick allow (run 032).
 - In each slice, ``pN_rx_credit`` is withheld below two maximum-size
   packets of Rx space instead of one. Only the beat threshold changes.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A0 nets that a B0 patch reads, found by their function"""
+"""A0 nets that a B0 patch reads: registers' outputs, and nets found by their function"""
 
 import argparse
 import re
@@ -9,8 +9,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from b0_compare import CONSTANTS, FAMILIES, library_files  # noqa: E402
 from b0_netlist import Design, Library, Netlist  # noqa: E402
-
-SLOTS = 4
 
 
 def registers(design, pattern):
@@ -66,44 +64,26 @@ def rx_credit_sources(a0, b0, lines):
 
 
 def arbiter_sources(a0, lines):
-    mask = a0.mask
-    pointers = registers(a0, r"u_dn_staging\.grant_ptr\[(\d+)\]")
-    classes = registers(a0, r"u_dn_staging\.g_port\[(\d+)\]\.g_slot\[(\d+)\]\.class_q\[1\]")
+    """The class registers that the arbiter's change reads: head_class[port][1] is a register at A0's
+    staging output, so its QN pin gives the complement of the class bit one register delay after the
+    clock. Equivalence against B0's netlist proves the rest."""
     eligible = registers(a0, r"u_arbiter\.eligible_q\[(\d+)\]")
     ports = sorted(int(key[0]) for key in eligible)
     if len(ports) != 8:
         raise SystemExit(f"sources: FAIL, found {len(ports)} eligibility registers in A0")
-    table = all_equal(a0)
+    classes = {}
+    for name, (master, pins) in a0.netlist.cells.items():
+        match = re.match(r"u_dn_staging\.head_class\[(\d+)\]", name)
+        if match and int(match.group(1)) % 2 == 1:
+            if "QN" not in pins:
+                raise SystemExit(f"sources: FAIL, class register {name} ({master}) has no QN pin")
+            classes[int(match.group(1)) // 2] = pins["QN"]
+    if sorted(classes) != ports:
+        raise SystemExit(f"sources: FAIL, A0 has class registers for ports {sorted(classes)}, "
+                         f"not one for each of {ports}")
     for port in ports:
-        # head_class[port][1]: class bit 1 of the slot that grant_ptr[port][1:0] points at
-        low, high = pointers[(str(3 * port),)], pointers[(str(3 * port + 1),)]
-        periodic = 0
-        for slot in range(SLOTS):
-            select = (low if slot & 1 else ~low) & (high if slot & 2 else ~high)
-            periodic |= select & classes[(str(port), str(slot))]
-        periodic &= mask
-
-        # Take the class bit itself, its complement, or two disjoint parts of it
-        if periodic in table:
-            chosen = root(a0, table[periodic])
-            kind = "inverted" if chosen.startswith("~") else "net"
-            source = f"{kind} {chosen.lstrip('~')}"
-        else:
-            source = None
-            for value, nets in table.items():
-                if value & ~periodic & mask or value == periodic:
-                    continue
-                rest = periodic & ~value & mask
-                positive = [net for net in nets if not net.startswith("~")]
-                others = [net for net in table.get(rest, []) if not net.startswith("~")]
-                if positive and others:
-                    source = f"pair {root(a0, positive)} {root(a0, others)}"
-                    break
-            if source is None:
-                raise SystemExit(f"sources: FAIL, A0 has no net or pair of nets for head_class[{port}][1]; "
-                                 f"the patch would need the slot multiplexer from spares")
-        print(f"sources: head_class[{port}][1] is {source}")
-        lines.append(f"set b0_source({port},periodic) {{{source}}}")
+        print(f"sources: head_class[{port}][1] is the complement of net {classes[port]}")
+        lines.append(f"set b0_source({port},class_low) {{{classes[port]}}}")
 
 
 def main():

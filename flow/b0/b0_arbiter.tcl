@@ -1,4 +1,19 @@
 # B0 periodic-first arbitration from spares
+#
+# B0's arbiter lets eligible periodic requests contend alone while there is
+# one: contending = eligible & (periodic | none periodic). Both inputs are
+# registers in A0, the eligibility register and the staging's register of
+# the head's class, and each offers only its complement (QN). With
+# e_n = QN of eligible_q[p] and c_n = QN of head_class[p][1]:
+#
+#   periodic eligible  pe[p]  = NOR2(e_n, c_n)
+#   none of a pair     z[k]   = NOR2(pe[2k], pe[2k+1])
+#   any of a half      h[j]   = NAND2(z[2j], z[2j+1])
+#   any                any    = OR2(h[0], h[1])                 AO22, inputs joined
+#   contending_n[p]           = c_n & any | e_n                AO22, B inputs joined
+#
+# contending_n takes the place of e_n at every logic pin of A0, since the
+# register's QN drives them. Five gate levels from registers; 23 gates.
 
 source [file dirname [info script]]/patch.tcl
 set out_dir $::env(B0_OUT)
@@ -18,7 +33,6 @@ if {[dict size $eligible] != 8} {
   error "b0: expected eight eligibility registers, found [dict size $eligible]"
 }
 set ports [lsort -integer [dict keys $eligible]]
-set centre [b0_centre [dict values $eligible]]
 
 # Logic pins behind a register output, through buffers. Scan inputs keep the
 # register itself, since the chain must still shift the real state.
@@ -47,119 +61,92 @@ proc logic_loads {net} {
   return $loads
 }
 
-# Reserve each port's contending gate first, next to the pins it drives
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "b0: net [$net getName] has no driver"
+}
+
+# Each port's nets, its logic pins, and an anchor between its registers and
+# the pins that the contending gate drives
+set e_n [dict create]
+set c_n [dict create]
 set loads [dict create]
 set anchors [dict create]
-set contending [dict create]
-set eligible_low [dict create]
-set eligible_high [dict create]
-set periodic [dict create]
-set not_periodic [dict create]
-set positives {}
-set pairs {}
 foreach port $ports {
   set register [dict get $eligible $port]
-  set low [[$register findITerm QN] getNet]
-  dict set loads $port [logic_loads $low]
-  dict set anchors $port [b0_centre [concat [list $register] [lmap iterm [dict get $loads $port] {$iterm getInst}]]]
-  set function [expr {[lindex $b0_source($port,periodic) 0] eq "net" ? "OAI21" : "AO21"}]
-  dict set contending $port [b0_take $function [dict get $anchors $port] arb${port}_contending_low]
+  dict set e_n $port [[$register findITerm QN] getNet]
+  dict set c_n $port [b0_net $b0_source($port,class_low)]
+  dict set loads $port [logic_loads [dict get $e_n $port]]
+  set class_register [driver_inst [dict get $c_n $port]]
+  dict set anchors $port [b0_centre [concat [list $register $class_register] \
+    [lmap iterm [dict get $loads $port] {$iterm getInst}]]]
+  puts "b0: port $port eligible [[dict get $e_n $port] getName], class [[dict get $c_n $port] getName],\
+    [llength [dict get $loads $port]] logic pins"
 }
+set centre [b0_centre [concat [dict values $eligible] [lmap port $ports {driver_inst [dict get $c_n $port]}]]]
 
-# Sort the ports by what A0 offers for head_class[port][1]. A port whose
-# class bit is a net gets eligible = INV(QN); the others need the bit low,
-# from a NOR2 of its two parts where A0 splits it.
+# Reserve the contending gates first, nearest the pins they drive
+set contending [dict create]
 foreach port $ports {
-  set low [[[dict get $eligible $port] findITerm QN] getNet]
-  set anchor [dict get $anchors $port]
-  dict set eligible_low $port $low
-  set source $b0_source($port,periodic)
-  puts "b0: port $port eligible [$low getName], [llength [dict get $loads $port]] logic pins, class bit $source"
-  switch -- [lindex $source 0] {
-    net {
-      set eligible_net [b0_gate INV [list $low] $anchor arb${port}_eligible]
-      dict set periodic $port [b0_net [lindex $source 1]]
-      dict set eligible_high $port $eligible_net
-      lappend pairs $port
-    }
-    inverted {
-      dict set not_periodic $port [b0_net [lindex $source 1]]
-    }
-    pair {
-      dict set not_periodic $port [b0_gate NOR2 [list [b0_net [lindex $source 1]] [b0_net [lindex $source 2]]] \
-        $anchor arb${port}_not_periodic]
-    }
-  }
-  if {[dict exists $not_periodic $port]} {
-    lappend positives [b0_gate NOR2 [list $low [dict get $not_periodic $port]] $anchor arb${port}_periodic_eligible]
-  }
+  dict set contending $port [b0_take AO22 [dict get $anchors $port] arb${port}_contending_n]
 }
 
-# Periodic eligible terms of the ports with a class net, two to an AO22
-for {set index 0} {$index < [llength $pairs]} {incr index 2} {
-  set first [lindex $pairs $index]
-  set second [lindex $pairs [expr {$index + 1}]]
-  if {$second eq {}} {
-    lappend positives [b0_gate AND2 [list [dict get $eligible_high $first] [dict get $periodic $first]] \
-      [dict get $anchors $first] arb${first}_periodic_eligible]
-  } else {
-    lappend positives [b0_gate AO22 [list [dict get $eligible_high $first] [dict get $periodic $first] \
-      [dict get $eligible_high $second] [dict get $periodic $second]] $centre arb_periodic_${first}_${second}]
-  }
-}
-
-# OR of true terms. Two terms take a NOR2 and an inverter, which are many
-# near the arbiter, and leave its few AO22 cells to the contending gates.
-proc positive_or {terms label} {
-  global centre
-  switch -- [llength $terms] {
-    1 { return [lindex $terms 0] }
-    2 {
-      set none [b0_gate NOR2 $terms $centre ${label}_none]
-      return [b0_gate INV [list $none] $centre $label]
-    }
-    3 {
-      set pair [positive_or [lrange $terms 0 1] ${label}_a]
-      return [positive_or [list $pair [lindex $terms 2]] $label]
-    }
-    4 {
-      set first [b0_gate NOR2 [lrange $terms 0 1] $centre ${label}_a]
-      set second [b0_gate NOR2 [lrange $terms 2 3] $centre ${label}_b]
-      return [b0_gate NAND2 [list $first $second] $centre $label]
+# Pair the ports by the distance between their anchors, nearest pairs first,
+# so that each NOR2 of two periodic terms stands between them
+set unpaired $ports
+set pairs {}
+while {[llength $unpaired] > 1} {
+  set best {}
+  foreach first $unpaired {
+    foreach second $unpaired {
+      if {$second <= $first} {
+        continue
+      }
+      lassign [dict get $anchors $first] x1 y1
+      lassign [dict get $anchors $second] x2 y2
+      set distance [expr {hypot($x1 - $x2, $y1 - $y2)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $first $second]
+      }
     }
   }
-  error "b0: no OR of [llength $terms] terms"
+  lassign $best distance first second
+  lappend pairs [list $first $second]
+  set unpaired [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $unpaired $first] $second]
+}
+if {[llength $pairs] != 4} {
+  error "b0: expected four pairs of ports, found [llength $pairs]"
 }
 
-# Any periodic eligible port, and none
-set count [llength $positives]
-if {$count == 1} {
-  set periodic_any [lindex $positives 0]
-  set periodic_none [b0_gate INV $positives $centre arb_periodic_none]
-} elseif {$count == 4} {
-  set first [b0_gate NOR2 [lrange $positives 0 1] $centre arb_periodic_none_a]
-  set second [b0_gate NOR2 [lrange $positives 2 3] $centre arb_periodic_none_b]
-  set periodic_any [b0_gate NAND2 [list $first $second] $centre arb_periodic_any]
-  set periodic_none [b0_gate AND2 [list $first $second] $centre arb_periodic_none]
-} else {
-  set split [expr {$count >= 5 ? 4 : $count - 1}]
-  set first [positive_or [lrange $positives 0 [expr {$split - 1}]] arb_periodic_or_a]
-  set second [positive_or [lrange $positives $split end] arb_periodic_or_b]
-  set periodic_none [b0_gate NOR2 [list $first $second] $centre arb_periodic_none]
-  set periodic_any [b0_gate INV [list $periodic_none] $centre arb_periodic_any]
+# Periodic eligible terms, and none of each pair
+set none_pairs {}
+foreach pair $pairs {
+  set terms {}
+  foreach port $pair {
+    lappend terms [b0_gate NOR2 [list [dict get $e_n $port] [dict get $c_n $port]] \
+      [dict get $anchors $port] arb${port}_periodic_eligible]
+  }
+  set pair_anchor [b0_centre [concat {*}[lmap port $pair {list [dict get $eligible $port]}]]]
+  lappend none_pairs [b0_gate NOR2 $terms $pair_anchor arb_periodic_none_[join $pair _]]
 }
 
-# Contending, inverted like the register output:
-# NOT(eligible AND (periodic OR none periodic))
+# Any of each half, then any at all
+set halves {}
+foreach {first second} $none_pairs {
+  lappend halves [b0_gate NAND2 [list $first $second] $centre arb_periodic_any_[llength $halves]]
+}
+set periodic_any [b0_gate OR2 $halves $centre arb_periodic_any]
+
+# Contending, inverted like the register output: c_n & any | e_n
 foreach port $ports {
-  if {[dict exists $periodic $port]} {
-    set inputs [list [dict get $periodic $port] $periodic_none [dict get $eligible_high $port]]
-  } else {
-    set inputs [list [dict get $not_periodic $port] $periodic_any [dict get $eligible_low $port]]
-  }
-  set contending_low [b0_wire [dict get $contending $port] $inputs]
+  set inputs [list [dict get $c_n $port] $periodic_any [dict get $e_n $port] [dict get $e_n $port]]
+  set contending_n [b0_wire [dict get $contending $port] $inputs]
   foreach iterm [dict get $loads $port] {
-    b0_rewire $iterm $contending_low
+    b0_rewire $iterm $contending_n
   }
 }
 

@@ -127,7 +127,7 @@ set centre_y [expr {$sum_y / $count}]
 for {set index 0} {$index < $spare_dense_clusters} {incr index} {
     set point [free_point [expr {$centre_x + ($index - ($spare_dense_clusters - 1) / 2.0) * $spare_spread}] $centre_y]
     if {$point ne {}} {
-        lappend clusters $point
+        lappend clusters [list {*}$point dense]
     }
 }
 puts [format "round-robin logic: %d cells around %.1f %.1f" $count $centre_x $centre_y]
@@ -172,8 +172,12 @@ set untouchable {}
 set cluster_index 0
 set gate_clusters 0
 foreach cluster $clusters {
-    lassign $cluster cluster_x cluster_y
+    lassign $cluster cluster_x cluster_y kind
     set prefix spare_c$cluster_index
+    set size $per_cluster
+    if {$kind eq "dense"} {
+        set size [expr {max($per_cluster, $spare_dense_size)}]
+    }
     set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     set tie_net [odb::dbNet_create $block ${prefix}_low]
@@ -199,7 +203,7 @@ foreach cluster $clusters {
     }
 
     set members [list $tie]
-    for {set index 0} {$index < $per_cluster} {incr index} {
+    for {set index 0} {$index < $size} {incr index} {
         set cell [lindex $mix [expr {$index % [llength $mix]}]]
         set master [$db findMaster ${cell}_ASAP7_75t_$spare_vt]
         set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $cell]_$index]

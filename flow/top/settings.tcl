@@ -58,13 +58,16 @@ set setup_margin 10
 set repair_utilization 70
 set arbiter_pattern *arbiter*
 set grant_loop_reserve 250
-set grant_registers {*u_arbiter.grant_* *u_arbiter.eligible_q* *u_arbiter.after_last* *u_arbiter.pending_*}
+set grant_registers {*u_arbiter.grant_* *u_arbiter.eligible_q* *u_arbiter.after_last* *u_arbiter.pending_* *u_dn_staging.head_class*}
 set credit_registers {*u_arbiter.request_credit* *u_arbiter.beat_credit* *u_arbiter.charge_*}
 set tag_registers {*u_arbiter.candidate_* *u_arbiter.pool* *u_arbiter.pick_* *u_arbiter.use_slot* *u_arbiter.free_count*}
 
 # Spares. The arbiter's round-robin pick (the pointer, the eligibility
 # register and the granted port) gets clusters of its own, because the
-# periodic-first change lands there.
+# periodic-first change lands there. Each of them carries the whole mix
+# (two gates of most kinds), since the change takes about a dozen NOR2 and
+# nine AO22 gates, where a grid cluster holds one of each (run 032 reached
+# five clusters, up to 12.5 um from the logic).
 set spare_ratio 0.03
 set spare_pitch 14.0
 set spare_radius 15.0
@@ -72,7 +75,8 @@ set spare_spread 3.0
 set spare_mix {NAND2x1 NOR2x1 INVx1 SDFHx1 AOI21x1 OAI21x1 AO22x1 NAND2x1 SDFHx1 NOR2x1 INVx1 AO22x1}
 set spare_vt L
 set spare_dense_patterns {*u_arbiter.after_last* *u_arbiter.eligible_q* *u_arbiter.grant_port*}
-set spare_dense_clusters 3
+set spare_dense_clusters 6
+set spare_dense_size 12
 
 # Clock tree
 set min_clock_layer M4

@@ -319,10 +319,35 @@ module rpm_dn_staging (
 
     // Present the two oldest waiting requests
     assign head_beats[p] = slot_beats[p][grant_ptr[p][1:0]];
-    assign head_class[p] = slot_class[p][grant_ptr[p][1:0]];
     assign head_tag[p] = slot_tag[p][grant_ptr[p][1:0]];
     assign next_beats[p] = slot_beats[p][2'(grant_ptr[p][1:0] + 2'd1)];
     assign beat_end[p] = (stream_index[p] + 7'd1) == slot_end_beats[p][stream_ptr[p][1:0]];
+  end
+
+  // The head request's class, registered, so that the arbiter reads it at the start of the cycle. A
+  // grant moves the head to the next slot, and a slot is written only while no request waits in it,
+  // so the register holds the head's class in every cycle after one in which the head waited, or
+  // after a grant the next request: in every cycle in which the arbiter can hold the port eligible,
+  // since it judges eligibility one cycle ahead from the same two conditions. B0's periodic-first
+  // arbitration reads the class ahead of the round-robin pick, which the slot multiplexer's select
+  // tree made too late (stepping B0, grant loop).
+
+  logic [PORTS-1:0] class_known;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_head_class
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_class[p] <= 2'd0;
+        class_known[p] <= 1'b0;
+      end else begin
+        head_class[p] <= grant[p] ? slot_class[p][2'(grant_ptr[p][1:0] + 2'd1)] : slot_class[p][grant_ptr[p][1:0]];
+        class_known[p] <= grant[p] ? next_valid[p] : head_valid[p];
+      end
+    end
+
+    // class_known feeds only this check, so synthesis removes it
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !class_known[p] || (head_class[p] == slot_class[p][grant_ptr[p][1:0]]));
   end
 
   // Pointer updates
