@@ -356,9 +356,10 @@ The slice's figures are from run 011's layout and were not recorded for run
 017. Each cluster mixes ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``,
 ``OAI21x1``, ``AO22x1`` and the scan flop ``SDFHx1``, all LVT, on a 14 um
 pitch. In the top a cluster takes flops only where a register stands within
-15 um. The arbiter's round-robin logic gets clusters of its own for the B0
-arbiter change, and so does the Rx credit logic of each slice for the B0
-credit change.
+15 um. The arbiter's round-robin logic gets six clusters of its own for
+the B0 arbiter change, each with two gates of most kinds (from run 033),
+and the Rx credit logic of each slice gets its own for the B0 credit
+change.
 
 Stepping B0
 -----------
@@ -392,7 +393,10 @@ b0-views-slice``. Its pins, outline, placement, clock tree and every layer
 below M1 equal A0's, so the chip places it as A0's slice. B0's top is
 routed from 29 spare gates with every other wire as A0 has it, and passes
 B0's checks against A0, but it misses setup in the arbiter's grant loop by
-413.2 ps at SS, so it is not signed off and is not for the chip.
+413.2 ps at SS, so it is not signed off and is not for the chip. A0's top
+now presents each head's class from a register (run 033) and B0's arbiter
+change takes 23 spare gates; that top is being rebuilt, and until it is
+signed off, no top of either stepping at the current commit is.
 
 Hand-off files
 --------------

@@ -1,0 +1,126 @@
+Run 033: the head's class from a register, and B0's arbiter patch on registers only
+==================================================================================
+
+Why
+---
+
+B0's top missed setup at SS by -413.2 ps (run 032). Its worst path, read in
+sign-off's ``timing/func/SS/setup.rpt``, reached the class bit of a port's
+head request at 1.138 ns through the slot multiplexer behind
+``u_dn_staging.grant_ptr`` (the pointer's QN, a placement buffer with 19
+loads, an INVx2 with 22, then an OAI21 and an AO21 that drives 16.1 fF at
+256 ps of slew). A0's grant logic after the patch took 0.647 ns to the
+endpoint, whose required time was 1.749 ns, so the patch's output had to
+arrive by 1.102 ns: before the class itself. No patch of any depth ahead of
+the pick could meet timing while the class came from that multiplexer. The
+design review's reserve (R7, 250 ps for about four gate levels) counts
+from the eligibility register, and so assumed the class as early.
+
+What changed (``975f25a``)
+-------------------------
+
+- ``rtl/top/rpm_dn_staging.sv``: ``head_class`` is a register, written with
+  the class of the slot that the head pointer reaches in the next cycle
+  (the next slot after a grant, else the head slot). Slots are written only
+  while no request waits in them, so the register holds the head's class
+  in every cycle after one in which the head waited, or after a grant the
+  next request; those are the two conditions from which the arbiter judges
+  eligibility one cycle ahead, so it holds the class whenever the port can
+  be eligible. An assertion checks the register against the slot
+  multiplexer in those cycles. A0's grant class now comes from the
+  register through the pick's AND-OR.
+- ``flow/top/settings.tcl``, ``3_2_spares.tcl``: the arbiter's dense spare
+  clusters are six instead of three, each with the whole mix of twelve
+  cells; the grant-loop report includes the class register.
+- ``flow/b0/b0_arbiter.tcl``: the patch reads QN of the eligibility and
+  class registers only, 23 gates in five levels (``doc/b0_patch.rst``,
+  section The arbiter patch); ``scripts/b0_sources.py`` takes the class
+  registers' QN nets.
+
+Checks on the RTL
+-----------------
+
+``signoff run signoff/rpm_top.toml --only lock,design,bench,coverage,mutants
+-j 3``: bench 23 of 23 runs pass with the new assertion, coverage passes,
+mutants 93.3% (28 of 30) and 100% in control logic. Two survive:
+``rpm_tx_unpack.sv`` line 42, as before, and a new draw in the staging
+file, bit 3 of ``beats_q``'s reset value in port 3's slot 1
+(``rpm_dn_staging.sv`` line 285). Read in the RTL, slot beats reach the
+arbiter only through ``head_beats`` and ``next_beats``, whose every use is
+gated by ``head_valid``, ``next_valid`` or the pick, and a slot is written
+at its allocation before it waits, so no input reaches this mutant; the
+tool's proof did not decide it. ``make b0-directed``: the four directed
+cases fail on A0's RTL and pass on B0's, as before.
+
+The top rebuilt
+---------------
+
+``make route-top`` from synthesis, at twelve threads (started 15:31).
+Spares at ``3_2_spares``: 1,332 in 186 clusters (6 of them at the
+round-robin logic), 3.46% of 38,510 instances. The route and sign-off of
+this top had not ended when this record was written; its figures go into a
+later record.
+
+B0's patch on a copy of the rebuilt top
+---------------------------------------
+
+The patch, the cone comparison and the proof ran by ``make`` with
+``B0_DIR`` and ``B0_A0_TOP`` pointed at a copy of the top after its clock
+tree (``4_3_clock``), written out as its netlist:
+
+::
+
+    b0: b0_arbiter uses 23 spare gates
+    b0: 31 pins of existing cells moved
+    b0: 46 nets to route
+    compare: 9757 points in both, 82 differ, 0 only in A0, 0 only in B0
+    prove: 9757 points simulated with 4096 random patterns, 0 differ
+    prove: PASS, 100 points of the patched netlist equal B0's synthesized netlist
+
+The farthest spares stand 12.4 um from their anchors (the any-periodic OR2
+and two contending gates); the anchors lie between the arbiter's registers
+and the staging's class registers, east of the dense clusters.
+
+``flow/b0/grant_loop.tcl`` on placement parasitics, ideal clocks, A0's
+slice views:
+
+::
+
+    grant loop slack 374.6 ps at SS at A0, against the 250 ps reserve
+    grant loop slack 103.2 ps at SS at B0, against the 250 ps reserve
+
+The worst B0 path, ``eligible_q[1]`` to ``grant_engine_tag[2]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay at SS
+   * - register clock to QN
+     - 97.5 ps
+   * - the patch: NOR2, NOR2, NAND2, OR2 (fanout 8), AO22
+     - 287.2 ps
+   * - A0's pick and tag select, a placement buffer with 20 loads
+     - 284.5 ps
+   * - two hold buffers (HB4xp67) and an OR4 before the endpoint
+     - 342.5 ps
+
+The first form of the patch kept +11.3 ps of A0's +336.6 ps on the same
+kind of estimate, and routed, it missed by -413.2 ps once the class path
+counted. The hold buffers on ``grant_engine_tag``'s input, 236 ps of the
+path, belong to A0's hold repair; they sit on the path that setup needs,
+not on the short one that needs them (closure, clock trees and hold
+buffers).
+
+The slice's stages rebuilt, byte for byte
+-----------------------------------------
+
+A mistaken command ran the slice's stage recipes in this checkout's build
+folder, from synthesis to global route, before it was stopped inside the
+slice's detailed route (whose database it never wrote). Every stage's
+input hash, which reads the previous stage's database, came out equal to
+the one that run 020's build wrote (``make`` left each ``.hash`` file
+untouched, and recomputing three of them again left them so), so each
+rebuilt database from ``1_synth`` to ``5_1_grt`` equals the old one byte
+for byte, at four threads. The slice's logs of those stages, and the first
+part of its ``5_2_route`` log, are from this rebuild.

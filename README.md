@@ -12,17 +12,20 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
-**Status: not signed off as a release.** The RTL is frozen at `cfe9197`
-(see the plan, Outlines at RTL freeze). Both levels of A0 and B0's slice
-give SIGNOFF PASS on layouts built in this checkout's build folder by the
-flow at the commits named below; `make signoff` from a clean checkout has
-not been run, so no release is declared, and every miss stands in
-`signoff/pending` with its cause.
+**Status: not signed off as a release.** The RTL was frozen at `cfe9197`
+(see the plan, Outlines at RTL freeze); since `975f25a` the top's staging
+presents each head's class from a register, so that B0's arbiter change
+can meet timing (run 033). Both levels of A0 and B0's slice gave SIGNOFF
+PASS on layouts built in this checkout's build folder by the flow at the
+commits named below, the A0 top on the RTL before `975f25a`; the top of
+the current RTL is being rebuilt (run 033) and is not signed off yet.
+`make signoff` from a clean checkout has not been run, so no release is
+declared, and every miss stands in `signoff/pending` with its cause.
 
 - A0 slice (run 020, flow at `7ad7375`): SIGNOFF PASS, 28 checks. Its
   utilization stays at 57.1% against 56% (pending), and its timing views
   carry the OCV derates (up to 60.1 ps at SS).
-- A0 top (run 031, flow at `5d32c75`): SIGNOFF PASS, 29 checks, DRC, LVS
+- A0 top (run 031, flow at `5d32c75`, RTL before `975f25a`): SIGNOFF PASS, 29 checks, DRC, LVS
   and slew among them; setup +17.9 ps at SS, hold +7.2, +12.8 and
   +5.1 ps at SS, TT and FF, clock pin slew at TT 39.0 ps, port skew
   38.2 ps, drop 1.31%. It is run 025's layout with the routed slew ECO
@@ -41,7 +44,15 @@ not been run, so no release is declared, and every miss stands in
   every other sign-off check passes (29, DRC and LVS among them). The
   arbiter patch chains six x1 spare gates into the grant loop, which A0
   leaves +349.4 ps, so the change costs more than the plan's 250 ps
-  reserve.
+  reserve; and it read the class through the slot multiplexer, which
+  reached it too late for any patch ahead of the pick.
+- A0 top of the current RTL (run 033, `975f25a`): the head's class comes
+  from a register at the staging's output, and the arbiter has six spare
+  clusters of the whole mix. On its database after the clock tree, B0's
+  new arbiter patch (23 spare gates, five levels, inputs from registers
+  only) proves equal to B0's netlist and keeps +103.2 ps of A0's +374.6 ps
+  grant loop at SS on placement parasitics. Its route, sign-off and B0's
+  top on it had not ended at this commit.
 
 What is done:
 
@@ -166,22 +177,27 @@ What is open:
   handoff` wrote the hand-off files of A0 (runs 020 and 031) and B0 (runs
   030 and 032) into `build/handoff/a0` and `build/handoff/b0` at
   `278e983`; B0's top among them is not signed off
-- B0's top (run 032) misses setup in the arbiter's grant loop: -413.2 ps
+- the top of the current RTL (run 033): routed, signed off, its hand-off
+  views, and B0's top routed and signed off on it; none has ended yet
+- B0's top of run 032 (RTL before `975f25a`) misses setup in the arbiter's grant loop: -413.2 ps
   at SS, 81 endpoints, all arbiter registers; the worst path runs from
   `grant_ptr[7]` through the class decode, six spare gates of the patch
   (0.38 ns) and A0's grant logic; the grant loop proper (arbiter register
   to arbiter register, `make b0-grant-loop`) falls from +349.4 ps in A0 to
-  -43.0 ps in B0. A patch of fewer levels, arbiter spares
-  nearer the class logic, or a larger reserve in A0 were not tried, and
-  every other check of B0's top sign-off passes, routing, DRC, LVS and
-  frozen among them (SIGNOFF FAIL, 29 passed, failed: slack)
+  -43.0 ps in B0. Every other check of B0's top sign-off passes,
+  routing, DRC, LVS and frozen among them (SIGNOFF FAIL, 29 passed,
+  failed: slack). The answer, a class register in A0 and a patch of five
+  levels from registers, is run 033
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
   so no input reaches it, and the check of the buffer alone stays a miss
-- one surviving mutant at the top (rpm_tx_unpack.sv line 42) and two in
-  the slice (a final answer's timer hold and a FIFO macro's write clock),
-  which no input can reach, as the testbench guide explains
+- two surviving mutants at the top (rpm_tx_unpack.sv line 42, and since
+  `975f25a` a new draw in the staging, bit 3 of a slot's beat count at
+  reset, read only while the slot waits, after its allocation writes it)
+  and two in the slice (a final answer's timer hold and a FIFO macro's
+  write clock), which no input can reach, as the testbench guide and run
+  033 explain
 
 ## Targets
 
@@ -204,9 +220,9 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
 | downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 017, 019 |
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
-| mutants, top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% | 019 |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 020 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF) | 031 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +103.2 ps with B0's patch | 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 020 |
 | spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains | 017, 023 |
@@ -219,7 +235,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
 | static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 020); top 1.31% (8.3 mV, sign-off's `ir`) | 020, 031 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); A0 top: SIGNOFF PASS, 29 passed (run 031, flow at `5d32c75`); B0 slice: SIGNOFF PASS, 29 passed (run 030, flow at `1a3bd0f`); B0 top: not signed off, setup -413.2 ps at SS in the grant loop (run 032); `make signoff` from a clean checkout not run | 020, 030, 031, 032 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); A0 top: SIGNOFF PASS, 29 passed (run 031, flow at `5d32c75`, RTL before `975f25a`; the current RTL's top, run 033, not yet signed off); B0 slice: SIGNOFF PASS, 29 passed (run 030, flow at `1a3bd0f`); B0 top: not signed off, setup -413.2 ps at SS in the grant loop (run 032); `make signoff` from a clean checkout not run | 020, 030, 031, 032 |
 
 ## Using the repository
 
