@@ -135,7 +135,12 @@ eligible. Both registers offer only their complement (QN), so with
      - 8 AO22
 
 That is 23 gates, five levels from registers. The contending gates are
-taken first, nearest the pins they drive. The first form of the patch (runs
+taken first, nearest the pins they drive; each gate of the OR tree then
+takes the spare nearest the middle of the gates it joins, the OR2 among
+the eight contending gates that it drives. On the rebuilt top after its
+clock tree that placement kept +182.4 ps of A0's +374.6 ps grant loop at
+SS on placement parasitics, where one centre for the whole tree kept
++103.2 ps (run 033). The first form of the patch (runs
 029 and 032) read the class through A0's slot multiplexer, which reached
 it 0.43 ns after the clock at SS, and took up to seven levels, among them
 inverters for the polarity of the class nets that A0 happened to have; B0's

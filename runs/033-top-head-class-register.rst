@@ -66,30 +66,50 @@ B0's patch on a copy of the rebuilt top
 
 The patch, the cone comparison and the proof ran by ``make`` with
 ``B0_DIR`` and ``B0_A0_TOP`` pointed at a copy of the top after its clock
-tree (``4_3_clock``), written out as its netlist:
+tree (``4_3_clock``), written out as its netlist, and
+``flow/b0/grant_loop.tcl`` timed the grant loop on placement parasitics,
+ideal clocks and A0's slice views (A0's figure: +374.6 ps at SS).
+
+Two placements of the same 23 gates were timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - anchors
+     - farthest spare from its anchor
+     - nets to route
+     - the patch on the worst path
+     - B0's grant loop at SS
+   * - every gate of the OR tree at the middle of the eligibility and class
+       registers (``975f25a``)
+     - 12.45 um, the any-periodic OR2 (fanout 8)
+     - 46
+     - 287.2 ps
+     - +103.2 ps
+   * - each gate of the OR tree at the middle of the gates it joins, the OR2
+       among the eight contending gates it drives
+     - 12.43 um, a contending gate (its port's registers lie 35 um apart)
+     - 45
+     - 203.5 ps
+     - +182.4 ps
+
+In the first, the OR2 took an AO22 at x = 175.4 um, 22 um east of the
+contending gates it drives, and drove 9.3 fF; in the second it stands at
+x = 145.5 um among them (7.0 fF), and every gate of the tree is 41.8, 21.6,
+19.6, 63.2 and 57.2 ps long. The second is the patch from here on. Both
+prove equal to B0's synthesized netlist:
 
 ::
 
     b0: b0_arbiter uses 23 spare gates
     b0: 31 pins of existing cells moved
-    b0: 46 nets to route
+    b0: 45 nets to route
     compare: 9757 points in both, 82 differ, 0 only in A0, 0 only in B0
     prove: 9757 points simulated with 4096 random patterns, 0 differ
     prove: PASS, 100 points of the patched netlist equal B0's synthesized netlist
 
-The farthest spares stand 12.4 um from their anchors (the any-periodic OR2
-and two contending gates); the anchors lie between the arbiter's registers
-and the staging's class registers, east of the dense clusters.
-
-``flow/b0/grant_loop.tcl`` on placement parasitics, ideal clocks, A0's
-slice views:
-
-::
-
-    grant loop slack 374.6 ps at SS at A0, against the 250 ps reserve
-    grant loop slack 103.2 ps at SS at B0, against the 250 ps reserve
-
-The worst B0 path, ``eligible_q[1]`` to ``grant_engine_tag[2]``:
+The worst B0 path, ``eligible_q[1]`` to ``grant_engine_tag[2]``, with the
+second placement:
 
 .. list-table::
    :header-rows: 1
@@ -98,19 +118,21 @@ The worst B0 path, ``eligible_q[1]`` to ``grant_engine_tag[2]``:
      - delay at SS
    * - register clock to QN
      - 97.5 ps
-   * - the patch: NOR2, NOR2, NAND2, OR2 (fanout 8), AO22
-     - 287.2 ps
+   * - the patch: NOR2, NOR2 (an AOI21), NAND2, OR2 (fanout 8), AO22
+     - 203.5 ps
    * - A0's pick and tag select, a placement buffer with 20 loads
-     - 284.5 ps
+     - 349.1 ps
    * - two hold buffers (HB4xp67) and an OR4 before the endpoint
-     - 342.5 ps
+     - 282.3 ps
 
 The first form of the patch kept +11.3 ps of A0's +336.6 ps on the same
 kind of estimate, and routed, it missed by -413.2 ps once the class path
 counted. The hold buffers on ``grant_engine_tag``'s input, 236 ps of the
 path, belong to A0's hold repair; they sit on the path that setup needs,
 not on the short one that needs them (closure, clock trees and hold
-buffers).
+buffers). Routing the patch costs more: the first form lost about 55 ps
+more routed than on placement parasitics inside the loop (+11.3 against
+-43.0 ps).
 
 The slice's stages rebuilt, byte for byte
 -----------------------------------------

@@ -343,7 +343,7 @@ estimates. A record of each run stands beside this table.
      - top with the head's class from a register; B0's arbiter patch of 23 gates on a copy after the clock tree
      - ``975f25a``
      - top rebuilt to its clock tree and routing; patch proved on the copy
-     - +374.6 (grant loop, A0), +103.2 (with B0's patch), placement parasitics
+     - +374.6 (grant loop, A0), +182.4 (with B0's patch), placement parasitics
      -
      -
      -

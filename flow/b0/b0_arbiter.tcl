@@ -14,6 +14,8 @@
 #
 # contending_n takes the place of e_n at every logic pin of A0, since the
 # register's QN drives them. Five gate levels from registers; 23 gates.
+# The contending gates are reserved first, nearest the pins they drive; each
+# gate of the OR tree then stands nearest the middle of the gates it joins.
 
 source [file dirname [info script]]/patch.tcl
 set out_dir $::env(B0_OUT)
@@ -87,7 +89,6 @@ foreach port $ports {
   puts "b0: port $port eligible [[dict get $e_n $port] getName], class [[dict get $c_n $port] getName],\
     [llength [dict get $loads $port]] logic pins"
 }
-set centre [b0_centre [concat [dict values $eligible] [lmap port $ports {driver_inst [dict get $c_n $port]}]]]
 
 # Reserve the contending gates first, nearest the pins they drive
 set contending [dict create]
@@ -122,24 +123,49 @@ if {[llength $pairs] != 4} {
   error "b0: expected four pairs of ports, found [llength $pairs]"
 }
 
-# Periodic eligible terms, and none of each pair
+# Where the last gate built stands
+proc last_place {} {
+  lassign [lindex $::b0_used end] inst master function label x y
+  return [list $x $y]
+}
+
+proc middle {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Periodic eligible terms at their ports, and none of each pair between the
+# two terms
 set none_pairs {}
+set none_places {}
 foreach pair $pairs {
   set terms {}
+  set places {}
   foreach port $pair {
     lappend terms [b0_gate NOR2 [list [dict get $e_n $port] [dict get $c_n $port]] \
       [dict get $anchors $port] arb${port}_periodic_eligible]
+    lappend places [last_place]
   }
-  set pair_anchor [b0_centre [concat {*}[lmap port $pair {list [dict get $eligible $port]}]]]
-  lappend none_pairs [b0_gate NOR2 $terms $pair_anchor arb_periodic_none_[join $pair _]]
+  lappend none_pairs [b0_gate NOR2 $terms [middle $places] arb_periodic_none_[join $pair _]]
+  lappend none_places [last_place]
 }
 
-# Any of each half, then any at all
+# Any of each half between its two pairs, then any at all between the
+# halves and the eight contending gates that it drives
 set halves {}
-foreach {first second} $none_pairs {
-  lappend halves [b0_gate NAND2 [list $first $second] $centre arb_periodic_any_[llength $halves]]
+set half_places {}
+foreach {first second} $none_pairs {first_place second_place} $none_places {
+  lappend halves [b0_gate NAND2 [list $first $second] [middle [list $first_place $second_place]] \
+    arb_periodic_any_[llength $halves]]
+  lappend half_places [last_place]
 }
-set periodic_any [b0_gate OR2 $halves $centre arb_periodic_any]
+set loads_places [lmap port $ports {lrange [lindex [dict get $contending $port] 0] 2 3}]
+set periodic_any [b0_gate OR2 $halves [middle [concat $half_places $loads_places]] arb_periodic_any]
 
 # Contending, inverted like the register output: c_n & any | e_n
 foreach port $ports {

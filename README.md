@@ -50,7 +50,7 @@ declared, and every miss stands in `signoff/pending` with its cause.
   from a register at the staging's output, and the arbiter has six spare
   clusters of the whole mix. On its database after the clock tree, B0's
   new arbiter patch (23 spare gates, five levels, inputs from registers
-  only) proves equal to B0's netlist and keeps +103.2 ps of A0's +374.6 ps
+  only) proves equal to B0's netlist and keeps +182.4 ps of A0's +374.6 ps
   grant loop at SS on placement parasitics. Its route, sign-off and B0's
   top on it had not ended at this commit.
 
@@ -222,7 +222,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 020 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +103.2 ps with B0's patch | 031, 033 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +182.4 ps with B0's patch | 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 020 |
 | spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains | 017, 023 |
