@@ -130,7 +130,14 @@ kind of estimate, and routed, it missed by -413.2 ps once the class path
 counted. The hold buffers on ``grant_engine_tag``'s input, 236 ps of the
 path, belong to A0's hold repair; they sit on the path that setup needs,
 not on the short one that needs them (closure, clock trees and hold
-buffers). Routing the patch costs more: the first form lost about 55 ps
+buffers). On the same copy with propagated clocks at FF, the short path
+that needs them starts at the staging's slot tag registers
+(``g_port[1].g_slot[0].tag_q[2]``), whose clock passes their allocation
+clock gate on the macro tree and arrives at 339.0 ps, and ends at
+``grant_engine_tag[2]``, clocked at 425.7 ps from the register tree: 86.7
+ps of skew against about 80 ps of logic, so the two buffers (35.4 and
+44.8 ps at FF) answer a real miss, placed where the long path passes too.
+Routing the patch costs more: the first form lost about 55 ps
 more routed than on placement parasitics inside the loop (+11.3 against
 -43.0 ps).
 
