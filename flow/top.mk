@@ -251,3 +251,22 @@ repeat-top-negative: $(TOP_BUILD)/3_3_dpl.odb $(TOP_BUILD)/3_4_stitch.odb
 	@if scripts/compare_builds.sh $(TOP_BUILD) $(TOP_BUILD)/repeat_negative 3_3_dpl; then \
 	  echo "FAIL: the comparison passed two different databases"; exit 1; fi
 	@echo "PASS: the comparison fails on two different databases"
+
+# Two complete builds of one commit, compared output by output: every stage's
+# database, the final DEF, netlist, LEF and timing models byte for byte, the
+# GDS and SPEF without their dates (scripts/compare_outputs.py). Name the
+# other build's level folder, for example a clean checkout's, with
+# SECOND_SLICE_BUILD or SECOND_TOP_BUILD.
+SLICE_OUTPUTS = 1_synth.odb $(addsuffix .odb,$(SLICE_STAGES) 4_1_cts 4_2_repair 5_1_grt 5_2_route \
+  5_3_eco 6_final) 6_final.def 6_final.v 6_final.spef 6_final.gds rpm_slice.lef $(foreach corner,SS TT FF,rpm_slice_$(corner).lib)
+TOP_OUTPUTS = 1_synth.v 1_synth.odb $(addsuffix .odb,$(TOP_REPEAT_STAGES) 5_2_route 5_3_eco 5_5_slew 6_final) \
+  6_final.def 6_final.v 6_final.spef 6_final.gds rpm_top.lef $(foreach corner,SS TT FF,rpm_top_$(corner).lib)
+
+.PHONY: compare-slice-builds compare-top-builds
+compare-slice-builds:
+	@test -n "$(SECOND_SLICE_BUILD)" || { echo "FAIL: set SECOND_SLICE_BUILD to the other build's slice folder"; exit 1; }
+	python3 scripts/compare_outputs.py $(SLICE_BUILD) $(SECOND_SLICE_BUILD) $(SLICE_OUTPUTS)
+
+compare-top-builds:
+	@test -n "$(SECOND_TOP_BUILD)" || { echo "FAIL: set SECOND_TOP_BUILD to the other build's top folder"; exit 1; }
+	python3 scripts/compare_outputs.py $(TOP_BUILD) $(SECOND_TOP_BUILD) $(TOP_OUTPUTS)
