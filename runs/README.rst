@@ -349,3 +349,13 @@ estimates. A record of each run stands beside this table.
      -
      -
      - 23 spare gates
+   * - 034
+     - slice from a clean checkout, compared with run 020
+     - ``173d10a``
+     - routed with views; 24 of 24 outputs equal run 020's (GDS and SPEF without dates)
+     - +97.3 (run 020's)
+     - 0
+     -
+     - 0
+     - 0
+     -
