@@ -77,6 +77,12 @@ What is done:
 - hold buffers reported by the class of pin they delay
   (`report_hold_buffers`), and placed instances by class
   (`make instance-classes`)
+- `make compare-slice-builds` and `compare-top-builds`, which compare two
+  complete builds output by output (`scripts/compare_outputs.py`, tested
+  on bad inputs in `tests/`): the slice built from a clean checkout at
+  `173d10a` equals run 020's in all 24 outputs, every stage's database,
+  DEF, netlist, LEF and the three timing models byte for byte, and GDS and
+  SPEF apart from their dates (run 034)
 - `make repeat-top`, which builds the top twice to global route and
   compares every stage, and its bad input; `optimize_mirroring` is out of
   the flow, because it was the first step at which two builds of one
@@ -173,7 +179,8 @@ What is open:
   after the tree, from four late registers on two leaves that also carry
   SRAM clock pins until each SRAM gets its own clock buffer
   (`4_3_clock`), and 152.5 ps routed (flow's report)
-- two complete top builds of one commit have not been compared. `make
+- two complete top builds of one commit have not been compared (the
+  slice's have, run 034). `make
   handoff` wrote the hand-off files of A0 (runs 020 and 031) and B0 (runs
   030 and 032) into `build/handoff/a0` and `build/handoff/b0` at
   `278e983`; B0's top among them is not signed off
@@ -263,6 +270,7 @@ the floorplan and scan check.
 | `make check-targets-slice`, `check-targets-top`, `check-targets-negative` | the targets that `signoff` does not measure, and their bad inputs |
 | `make flat-timing`, `clock-report`, and their `-negative` targets | flat timing across the hierarchy and the clock-tree report |
 | `make repeat-top`, `repeat-top-negative` | the top built a second time to global route and compared stage by stage, and the comparison's bad input |
+| `make compare-slice-builds SECOND_SLICE_BUILD=DIR`, `compare-top-builds SECOND_TOP_BUILD=DIR` | two complete builds of a level compared output by output |
 | `make instance-classes` | placed instances by class at each level and in the whole block |
 | `make bench-slice` | the slice bench at the slice's own pins |
 | `make formal-rx-results` | the Rx buffer's match-result queue: its bound in the port (proof) and its full-queue corner (a listed miss) |
