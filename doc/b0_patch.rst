@@ -193,7 +193,11 @@ with every other net held, in rounds of four OpenROAD sessions per level
    keeps A0's wire. A place that an earlier keep-out of the same net
    already covers gives that net back. A violation among routed nets
    alone, or with a supply net, stops the route, as does a round past
-   ``B0_HELD_ROUNDS`` (8). The check runs in about 30 seconds on the
+   ``B0_HELD_ROUNDS`` (8); but a rule of one routed net alone (a minimum
+   width) whose box touches a place where that net meets a held net goes
+   with that place, since the keep-out moves the wire there (run 033: the
+   top's slew ECO stopped on such a minimum width on M3, beside the
+   corner spacing of a held net). The check runs in about 30 seconds on the
    slice.
 
 Giving each held net in such a place back to the router, the first form of

@@ -310,7 +310,10 @@ proc held_keepouts_apply {out_dir} {
 # Read a rule report of the router (detailed_route -output_drc or
 # check_drc): each violation is a type line, a sources line and a box line.
 # A violation among routed nets alone, or with a supply net, stops the
-# script for good. In the router's report (step route), each held net in a
+# script for good, except a rule of one routed net alone that touches a
+# place where that net meets a held net (run 033: a minimum width on M3
+# where a slew ECO wire jogged round a held net's corner), which goes with
+# that place. In the router's report (step route), each held net in a
 # violation with a routed net (names) is given back to the router: it is
 # added to held/given_back.nets. In the check's report (step check), where
 # the router had judged no rule between a routed wire and special wiring,
@@ -341,6 +344,8 @@ proc held_give_back {report names step} {
   set among 0
   set back {}
   set keepouts {}
+  set alone {}
+  set conflicts {}
   for {set i 0} {$i < [llength $lines]} {incr i} {
     set line [lindex $lines $i]
     if {![string match "violation type:*" $line]} {
@@ -371,13 +376,15 @@ proc held_give_back {report names step} {
     puts "b0: $step: [string range $line 16 end] [join $nets { }] $where"
     set others [lmap n $nets {if {[dict exists $routed_set $n]} continue else {set n}}]
     if {![llength $others]} {
-      incr among
+      lappend alone [list $nets $layer $bx1 $by1 $bx2 $by2]
       continue
     }
     if {![dict exists $::held_keepout_grow $layer]} {
       error "b0: $step: no keep-out distance for layer $layer"
     }
     set grow [dict get $::held_keepout_grow $layer]
+    lappend conflicts [list $mine $layer [expr {$bx1 - $grow}] [expr {$by1 - $grow}] [expr {$bx2 + $grow}] \
+      [expr {$by2 + $grow}]]
     set box [list [expr {round(($bx1 - $grow) * $units)}] [expr {round(($by1 - $grow) * $units)}] \
       [expr {round(($bx2 + $grow) * $units)}] [expr {round(($by2 + $grow) * $units)}]]
     foreach other $others {
@@ -404,6 +411,28 @@ proc held_give_back {report names step} {
       } else {
         lappend keepouts [list $other $layer {*}$box]
       }
+    }
+  }
+  # A rule of one routed net alone (a minimum width or area) where its
+  # wire meets a held net's corner belongs to that place: the keep-out or
+  # the net given back moves the wire, and the round runs again. Any other
+  # violation among routed nets alone stops the route.
+  foreach violation $alone {
+    lassign $violation nets layer bx1 by1 bx2 by2
+    set beside 0
+    if {[llength $nets] == 1} {
+      foreach conflict $conflicts {
+        lassign $conflict conflict_nets conflict_layer cx1 cy1 cx2 cy2
+        if {[lindex $nets 0] in $conflict_nets && $conflict_layer eq $layer \
+          && $cx1 <= $bx2 && $bx1 <= $cx2 && $cy1 <= $by2 && $by1 <= $cy2} {
+          set beside 1
+        }
+      }
+    }
+    if {$beside} {
+      puts "b0: $step: [lindex $nets 0] on $layer at ($bx1, $by1) - ($bx2, $by2) lies at a held net's place"
+    } else {
+      incr among
     }
   }
   set back [lsort -unique $back]
