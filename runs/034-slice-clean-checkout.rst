@@ -35,5 +35,19 @@ router took the same five iterations as in run 020's record (9,258, 943,
 at a fixed thread count, and run 020's figures stand for this commit's
 slice.
 
+B0's slice
+----------
+
+The same checkout then ran ``make b0-slice`` (B0's synthesis, the patch,
+its proof, the held route, GDS, views and B0's checks; 19:40 to 20:35).
+Its routed files equal those of run 030, as ``make handoff`` had copied
+them to ``build/handoff/b0/rpm_slice`` at ``278e983``: GDS (without dates),
+LEF, SPEF, netlist and the SS, TT and FF models, 7 of 7
+(``scripts/compare_outputs.py``). They also equal, in all 11 outputs from
+``6_1_patch.odb`` to the models, the B0 slice that this checkout's build
+folder rebuilt at ``94bd236``, whose held route takes a rule of one routed
+net beside a held net's place with that place (run 033); on the slice no
+such rule arose, and the wires came out the same.
+
 The top has not yet been built twice at one commit to the end; ``make
 compare-top-builds`` compares a second top build in the same way.
