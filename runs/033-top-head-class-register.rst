@@ -55,11 +55,34 @@ cases fail on A0's RTL and pass on B0's, as before.
 The top rebuilt
 ---------------
 
-``make route-top`` from synthesis, at twelve threads (started 15:31).
-Spares at ``3_2_spares``: 1,332 in 186 clusters (6 of them at the
-round-robin logic), 3.46% of 38,510 instances. The route and sign-off of
-this top had not ended when this record was written; its figures go into a
-later record.
+``make route-top`` from synthesis, at twelve threads (started 15:31, flow
+at ``975f25a``). Spares at ``3_2_spares``: 1,332 in 186 clusters (6 of them
+at the round-robin logic), 3.46% of 38,510 instances. The detailed route
+took 2 h 55 min and eight iterations (21,360, 4,298, 3,010, 148, 15, 8, 8
+and 0 violations; run 025's took eight too, from 20,009).
+
+The routed slew ECO (``5_5_slew``) put 15 buffers on the nets near their
+slew limits (13 moved to clear their pins) and routed 30 nets by the held
+route. Its first attempt stopped in round 1: the check found a minimum
+width on M3 of ``slew_eco_net_314740`` alone, at the place where the same
+wire met held ``_02607_``'s corner (corner spacing and end-of-line
+keep-out on M3). The held route stopped on any rule among routed nets
+alone; such a rule of one routed net now goes with the held net's place
+that it touches (``94bd236``), and the stage ran again from its first
+round: 19, 8 and 0 places touching a routed net in three rounds (each
+check also reads 512 violations among held nets alone inside the routed
+nets' box, which the router's own route had left at none; sign-off's DRC
+judges the layout).
+
+The flow's final report (``6_report``, extracted parasitics)::
+
+    final      corner   setup WNS  setup TNS   hold WNS   hold TNS
+    final      SS             8.6        0.0       10.7        0.0
+    final      FF           262.0        0.0        1.2        0.0
+    final: 42770 cells (1951 clock tree, 4562 hold buffers, 4948 other buffers, 1332 spares), 10 macros, 6423.7 um2 of cells
+    grant loop slack 329.3 ps at SS at final, against the 250 ps reserve
+
+Sign-off of this top and B0's top on it started at 21:03.
 
 B0's patch on a copy of the rebuilt top
 ---------------------------------------

@@ -342,13 +342,13 @@ estimates. A record of each run stands beside this table.
    * - 033
      - top with the head's class from a register; B0's arbiter patch of 23 gates on a copy after the clock tree
      - ``975f25a``
-     - top rebuilt to its clock tree and routing; patch proved on the copy
-     - +374.6 (grant loop, A0), +182.4 (with B0's patch), placement parasitics
-     -
-     -
-     -
-     -
-     - 23 spare gates
+     - top routed with the slew ECO (flow's report); B0's patch proved on a copy after the clock tree
+     - +8.6 (flow's report); grant loop +329.3 routed, +374.6 and +182.4 with B0's patch on placement parasitics
+     - 0
+     - +10.7 (SS), +1.2 (FF), flow's report
+     - 0
+     - 0 (router)
+     - 6,423.7 um2 (flow's report)
    * - 034
      - slice from a clean checkout, compared with run 020
      - ``173d10a``

@@ -51,8 +51,11 @@ declared, and every miss stands in `signoff/pending` with its cause.
   clusters of the whole mix. On its database after the clock tree, B0's
   new arbiter patch (23 spare gates, five levels, inputs from registers
   only) proves equal to B0's netlist and keeps +182.4 ps of A0's +374.6 ps
-  grant loop at SS on placement parasitics. Its route, sign-off and B0's
-  top on it had not ended at this commit.
+  grant loop at SS on placement parasitics. Routed (flow at `975f25a`
+  and `94bd236`), the flow's final report reads setup +8.6 ps at SS, hold
+  +10.7 ps at SS and +1.2 ps at FF, 42,770 cells, and the grant loop
+  +329.3 ps at SS; its sign-off and B0's top on it had not ended at this
+  commit.
 
 What is done:
 
