@@ -68,7 +68,12 @@ proc slew_eco_nets {limits margin} {
 }
 
 # Buffer the loads of each net that slew_eco_nets finds, in clusters of at
-# most cluster_size, each by a buffer of cell at the cluster's centre.
+# most cluster_size, each by a buffer of cell at the cluster's centre. A net
+# whose loads make one cluster has its slew from the wire between driver
+# and loads, which a buffer at the loads would leave on the driver's side
+# (run 033: a BUFx2 over 115 um to one load read 313.3 ps, and 323.5 ps at
+# the new buffer's input against 320): its buffer stands halfway between
+# the driver and the loads' centre instead.
 # Returns the number of buffers added.
 proc slew_eco_split {limits margin cluster_size cell} {
   set added 0
@@ -83,6 +88,14 @@ proc slew_eco_split {limits margin cluster_size cell} {
       lappend loads [list [get_full_name $pin] $x $y]
     }
     set clusters [slew_eco_clusters $loads $cluster_size]
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set driver {}
+    if {[llength $clusters] == 1 && [llength $drivers] == 1} {
+      lassign [[sta::sta_to_db_pin $drivers] getAvgXY] located driver_x driver_y
+      if {$located} {
+        set driver [list $driver_x $driver_y]
+      }
+    }
     puts [format "slew ECO: net %s, %d loads (%d near the limit, worst %.1f ps), %d clusters" $net \
       [llength $loads] [llength $over] \
       [tcl::mathfunc::max {*}[lmap pin $over {get_property [get_pins $pin] slew_max}]] [llength $clusters]]
@@ -94,8 +107,13 @@ proc slew_eco_split {limits margin cluster_size cell} {
         incr sum_y [lindex $load 2]
       }
       set n [llength $cluster]
-      set location [list [ord::dbu_to_microns [expr {round(double($sum_x) / $n)}]] \
-        [ord::dbu_to_microns [expr {round(double($sum_y) / $n)}]]]
+      set centre_x [expr {double($sum_x) / $n}]
+      set centre_y [expr {double($sum_y) / $n}]
+      if {[llength $driver]} {
+        set centre_x [expr {($centre_x + [lindex $driver 0]) / 2.0}]
+        set centre_y [expr {($centre_y + [lindex $driver 1]) / 2.0}]
+      }
+      set location [list [ord::dbu_to_microns [expr {round($centre_x)}]] [ord::dbu_to_microns [expr {round($centre_y)}]]]
       set pins [get_pins [lmap load $cluster {lindex $load 0}]]
       set net_arg [expr {$n > 1 ? [list -net $net] : {}}]
       insert_buffer {*}$net_arg -load_pins $pins -buffer_cell $cell -location $location \
