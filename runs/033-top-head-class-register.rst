@@ -82,7 +82,7 @@ The flow's final report (``6_report``, extracted parasitics)::
     final: 42770 cells (1951 clock tree, 4562 hold buffers, 4948 other buffers, 1332 spares), 10 macros, 6423.7 um2 of cells
     grant loop slack 329.3 ps at SS at final, against the 250 ps reserve
 
-Sign-off of this top and B0's top on it started at 21:03.
+Sign-off of this top and B0's top on it: run 035.
 
 B0's patch on a copy of the rebuilt top
 ---------------------------------------

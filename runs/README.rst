@@ -359,3 +359,13 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0
      -
+   * - 035
+     - sign-off of run 033's top; B0 top with the 23-gate patch on it
+     - ``4733579``
+     - A0: SIGNOFF FAIL (clocks, electrical, levels); B0: routed in 5 held-route rounds, B0 checks pass, setup read only
+     - A0 +5.7; B0 -96.5
+     - B0: 9 endpoints, -441.8
+     - A0 +1.2 (FF)
+     - 0
+     - A0: DRC passes
+     - 23 spare gates

@@ -54,8 +54,18 @@ declared, and every miss stands in `signoff/pending` with its cause.
   grant loop at SS on placement parasitics. Routed (flow at `975f25a`
   and `94bd236`), the flow's final report reads setup +8.6 ps at SS, hold
   +10.7 ps at SS and +1.2 ps at FF, 42,770 cells, and the grant loop
-  +329.3 ps at SS; its sign-off and B0's top on it had not ended at this
-  commit.
+  +329.3 ps at SS. Sign-off (run 035): SIGNOFF FAIL, 26 passed; slack,
+  DRC and LVS pass (setup +5.7 ps, hold +1.2 ps); electrical misses on one
+  slew ECO buffer's input (323.5 ps against 320; the fix, `14a38e8`, puts
+  the buffer of a one-cluster net halfway and has not run), clocks on
+  clock pin slew at TT (63.3 ps against 60, 7 pins), and levels because the
+  slice's sign-off record predates the RTL change.
+- B0 top on run 033 (run 035): 23 spare gates, routed in five held-route
+  rounds, XOR, spares and clock tree pass; setup at SS -96.5 ps on 9
+  endpoints (run 032: -413.2 ps). The worst path ends at the staging's
+  class register, whose input takes the grant and carries two hold buffers
+  (198.6 ps) against the gated slot clocks' skew; the loop into the grant
+  keeps +102.2 ps. Not signed off.
 
 What is done:
 
@@ -187,8 +197,13 @@ What is open:
   handoff` wrote the hand-off files of A0 (runs 020 and 031) and B0 (runs
   030 and 032) into `build/handoff/a0` and `build/handoff/b0` at
   `278e983`; B0's top among them is not signed off
-- the top of the current RTL (run 033): routed, signed off, its hand-off
-  views, and B0's top routed and signed off on it; none has ended yet
+- the top of the current RTL (runs 033 and 035): not signed off (slew on
+  one pin, clock pin slew at TT, the slice's record to renew); B0's top on
+  it misses setup by -96.5 ps at the class register's input. Next: the
+  class registers of head and next slot chosen by the registered grant,
+  so that no grant enters a class register's input, or the gated slot
+  clocks brought to the register leaves; the slew ECO fix; the slice's
+  sign-off again; then the top rebuilt and both steppings signed off
 - B0's top of run 032 (RTL before `975f25a`) misses setup in the arbiter's grant loop: -413.2 ps
   at SS, 81 endpoints, all arbiter registers; the worst path runs from
   `grant_ptr[7]` through the class decode, six spare gates of the patch
@@ -245,7 +260,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
 | static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 020); top 1.31% (8.3 mV, sign-off's `ir`) | 020, 031 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); A0 top: SIGNOFF PASS, 29 passed (run 031, flow at `5d32c75`, RTL before `975f25a`; the current RTL's top, run 033, not yet signed off); B0 slice: SIGNOFF PASS, 29 passed (run 030, flow at `1a3bd0f`); B0 top: not signed off, setup -413.2 ps at SS in the grant loop (run 032); `make signoff` from a clean checkout not run | 020, 030, 031, 032 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); A0 top: SIGNOFF PASS, 29 passed (run 031, flow at `5d32c75`, RTL before `975f25a`; the current RTL's top, run 033, SIGNOFF FAIL on clocks, electrical and levels, run 035); B0 slice: SIGNOFF PASS, 29 passed (run 030, flow at `1a3bd0f`); B0 top: not signed off, setup -413.2 ps at SS in the grant loop (run 032), -96.5 ps with the class register (run 035); `make signoff` from a clean checkout not run | 020, 030, 031, 032 |
 
 ## Using the repository
 
