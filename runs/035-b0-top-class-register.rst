@@ -28,8 +28,10 @@ A0's top (run 033)
        run yet.
    * - clocks
      - clock pin slew at TT 63.3 ps against 60 ps on 7 of 6,574 pins, worst
-       ``u_dn_switch.center_data[117]``'s clock pin (run 031: 39.0 ps). Not
-       yet diagnosed.
+       ``u_dn_switch.center_data[117]``'s clock pin (run 031: 39.0 ps). That
+       pin hangs on the gated branch of ``u_dn_switch.center_clk``, leaf net
+       ``clknet_4_15__leaf_u_dn_switch.center_clk``: a BUFx16f with 13
+       loads over 26 by 3 um. Why its slew rose is not yet found.
    * - levels
      - the slice's sign-off record (run 020's) is older than
        ``rtl/top/rpm_dn_staging.sv``, which the slice's run lists among its
