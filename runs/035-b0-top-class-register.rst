@@ -35,7 +35,10 @@ A0's top (run 033)
    * - levels
      - the slice's sign-off record (run 020's) is older than
        ``rtl/top/rpm_dn_staging.sv``, which the slice's run lists among its
-       files; the slice's sign-off must run again at this RTL.
+       files. ``signoff run signoff/rpm_slice.toml -j 14`` then ran at
+       ``aefca90`` on run 020's layout (which run 034 rebuilt byte for byte)
+       and gave SIGNOFF PASS, 29 passed, in 25 minutes, so the next top
+       sign-off reads a current slice record.
 
 B0's top (run 035)
 ------------------

@@ -22,7 +22,8 @@ the current RTL is being rebuilt (run 033) and is not signed off yet.
 `make signoff` from a clean checkout has not been run, so no release is
 declared, and every miss stands in `signoff/pending` with its cause.
 
-- A0 slice (run 020, flow at `7ad7375`): SIGNOFF PASS, 28 checks. Its
+- A0 slice (run 020, flow at `7ad7375`): SIGNOFF PASS, 28 checks; again
+  at `aefca90` on the same layout, 29 passed (run 035). Its
   utilization stays at 57.1% against 56% (pending), and its timing views
   carry the OCV derates (up to 60.1 ps at SS).
 - A0 top (run 031, flow at `5d32c75`, RTL before `975f25a`): SIGNOFF PASS, 29 checks, DRC, LVS
@@ -59,7 +60,8 @@ declared, and every miss stands in `signoff/pending` with its cause.
   slew ECO buffer's input (323.5 ps against 320; the fix, `14a38e8`, puts
   the buffer of a one-cluster net halfway and has not run), clocks on
   clock pin slew at TT (63.3 ps against 60, 7 pins), and levels because the
-  slice's sign-off record predates the RTL change.
+  slice's sign-off record predated the RTL change (renewed since, SIGNOFF
+  PASS at `aefca90`).
 - B0 top on run 033 (run 035): 23 spare gates, routed in five held-route
   rounds, XOR, spares and clock tree pass; setup at SS -96.5 ps on 9
   endpoints (run 032: -413.2 ps). The worst path ends at the staging's
