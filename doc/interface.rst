@@ -44,6 +44,36 @@ clock running. The core and register resets must last at least 2 cycles of
 their clocks. The block stretches the core reset to at least 8 core cycles
 before it crosses to the link side.
 
+Each reset takes effect from its pin: the synchronizers and the registered
+copies of the core reset are cleared as soon as the pin is low, and release
+on the clock. Count the rising edges of the reset's clock from edge 0, the
+first at which the pin is low, to edge R, the first at which it is high
+again. A port output is named low at an edge when it is low at that edge,
+so that no transfer takes place there. The block may already react at
+edges 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - edges of
+     - low at edges
+   * - core
+     - ``core_clk``
+     - ``s_axis_tready`` and ``m_axis_tvalid``: 2 to R + 4. The AXI4-Lite
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``: at
+       every ``axil_clk`` edge from core edge 2 to core edge R + 3.
+   * - register
+     - ``axil_clk``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid`` and ``s_axil_rvalid``: 2 to R + 1. A transfer that
+       was accepted before edge 2 and has not been answered by then gets no
+       response.
+   * - link, port N
+     - ``pN_link_clk``
+     - ``pN_rx_ready``, ``pN_rx_credit`` and ``pN_tx_valid``: from 3 until
+       the port's FIFOs run again, as below.
+
 Each rate FIFO has a reset handshake between its two halves. Each half shows
 its state to the other through a synchronizer.
 

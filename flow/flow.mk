@@ -9,7 +9,10 @@ SLICE_RTL = $(SLICE_RTL_ROOT)/common/rpm_pkg.sv \
   $(filter-out %/rpm_pkg.sv,$(sort $(wildcard $(SLICE_RTL_ROOT)/common/*.sv))) \
   $(sort $(wildcard $(SLICE_RTL_ROOT)/slice/*.sv))
 
-SLICE_THREADS ?= 4
+# The thread count is pinned, because placement and routing repeat exactly
+# only at a fixed count. Eight, since the slice's route is the first step
+# of a full build and the top waits for its views.
+SLICE_THREADS = 8
 OPENROAD_STAGE = openroad -exit -no_init -threads $(SLICE_THREADS)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)'

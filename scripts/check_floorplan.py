@@ -299,7 +299,13 @@ def scan_successors(net, end_name):
 def check_scan(checks, block, settings):
     cache = {}
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+    async_regexes = [re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+                     for pattern in settings["async_reset_flop_patterns"]]
+    unscanned = [inst.getName() for inst in block.getInsts()
+                 if re.match(r"DFFASRHQNx\d_", inst.getMaster().getName())
+                 and any(regex.match(inst.getName()) for regex in async_regexes)]
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName()) and inst.getName() not in unscanned]
     core_chains = int(settings["core_chains"])
     limit = int(settings["max_chain_length"])
     sync_pattern = settings["sync_first_stage_pattern"][0]
@@ -355,7 +361,7 @@ def check_scan(checks, block, settings):
     if plain:
         problems.append(f"{len(plain)} flops without scan, first {plain[0]}")
     checks.report("scan chains", not problems,
-                  f"{chain} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, one clock each, all {len(flops)} flops chained"
+                  f"{chain} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, one clock each, all {len(flops)} scan flops chained, {len(unscanned)} flops with an asynchronous clear left out"
                   if not problems else "; ".join(problems[:4]))
 
 

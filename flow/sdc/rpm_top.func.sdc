@@ -98,6 +98,12 @@ set sync_inputs [get_pins *_sync.stage1*/D]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}] -to $sync_inputs
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}] -to $sync_inputs
 
+# The same raw resets clear both flops of their synchronizers at once: bound
+# them to those clears alike, with no removal check.
+set reset_clears [get_pins {*_reset_sync.stage1*/RESETN *_reset_sync.rst_n*/RESETN}]
+set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}] -to $reset_clears
+set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}] -to $reset_clears
+
 # Bound the raw link resets to the slices alike. Each slice synchronizes
 # its own in both of its domains.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports p*_link_rst_n]

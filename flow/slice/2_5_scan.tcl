@@ -22,8 +22,21 @@ if {$enable_net eq "NULL"} {
 # the flop is rebuilt under its own name with the same nets.
 set swapped 0
 set left {}
+set unscanned {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQNx\d_ASAP7_75t_\w+$} $master_name]} {
+    set async_match 0
+    foreach pattern $async_reset_flop_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set async_match 1
+      }
+    }
+    if {$async_match} {
+      lappend unscanned [$inst getName]
+      continue
+    }
+  }
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
     if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
       lappend left "[$inst getName] ($master_name)"
@@ -49,6 +62,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 puts "swapped $swapped flops for scan flops"
+puts "left [llength $unscanned] flops with an asynchronous clear out of scan: [join $unscanned {, }]"
 if {[llength $left] > 0} {
   puts "flops without a scan twin:"
   foreach entry $left {

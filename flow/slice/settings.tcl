@@ -63,6 +63,10 @@ set spare_dense_clusters 2
 set core_chains 6
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+# Flops with an asynchronous clear stay out of the chains, since no scan
+# flop of the kit has one: the reset synchronizers and the registered
+# copies of the core reset that assert with them
+set async_reset_flop_patterns {*_reset_sync.* core_reset_n*}
 # Order each domain's chains by clock leaf as a whole after the tree
 set scan_order_window 0
 

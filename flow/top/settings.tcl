@@ -43,6 +43,10 @@ set first_top_chain 32
 set core_chains 7
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+# Flops with an asynchronous clear stay out of the chains, since no scan
+# flop of the kit has one: the reset synchronizers and the registered
+# copies of the core reset that assert with them
+set async_reset_flop_patterns {*_reset_sync.* slice_rst_n* rst_n*}
 # Order the chains by clock leaf within windows of 64 flops of their
 # placement order. Ordering whole domains cut the leaf changes from 4,526
 # to 990 but added 11 mm of scan wire in the strip, and global routing

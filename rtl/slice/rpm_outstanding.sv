@@ -279,6 +279,19 @@ module rpm_outstanding
 
   assign timeouts_on = (cfg_timeout != 8'd0);
 
+  // A timeout decision holds only for the TIMEOUT value that it was taken
+  // against: in the cycle in which the value changes, no entry acts on an
+  // earlier decision, and the decision is dropped unless a tick takes it
+  // again against the new value.
+  logic [7:0] timeout_q;
+  logic       timeout_changed;
+
+  always_ff @(posedge clk) begin
+    timeout_q <= cfg_timeout;
+  end
+
+  assign timeout_changed = (timeout_q != cfg_timeout);
+
   // Judge nothing before the first reset. The initial value serves simulation
   // only, since synthesis removes a flop that nothing but assertions reads.
   logic reset_applied = 1'b0;
@@ -343,7 +356,7 @@ module rpm_outstanding
           end else if (link_down && !hold[i]) begin
             next_state = NOTICE;
             next_status = STATUS_LINK_RESET;
-          end else if (expired[i] && timeouts_on && !hold[i]) begin
+          end else if (expired[i] && timeouts_on && !timeout_changed && !hold[i]) begin
             next_state = NOTICE;
             next_status = STATUS_TIMEOUT;
           end
@@ -437,8 +450,10 @@ module rpm_outstanding
     always_ff @(posedge clk) begin
       if (!rst_n || !is_sent[i]) begin
         expired[i] <= 1'b0;
-      end else if (tick && !hold[i] && (age[i] >= cfg_timeout)) begin
+      end else if (tick && !hold[i] && timeouts_on && (age[i] >= cfg_timeout)) begin
         expired[i] <= 1'b1;
+      end else if (timeout_changed) begin
+        expired[i] <= 1'b0;
       end
     end
   end

@@ -86,11 +86,16 @@ module rpm_slice
 
   // Register the core reset before it fans out. Its tree reaches about 8,000
   // flops and does not fit in the port's input budget, so it starts from this
-  // register and has a whole cycle.
+  // register and has a whole cycle. The register is cleared as soon as the
+  // core reset asserts and follows its release one edge later.
   logic core_reset_n;
 
-  always_ff @(posedge core_clk) begin
-    core_reset_n <= core_rst_n;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_n <= 1'b0;
+    end else begin
+      core_reset_n <= 1'b1;
+    end
   end
 
   localparam int STRETCH_CYCLES = 8;

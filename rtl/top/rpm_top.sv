@@ -178,12 +178,18 @@ module rpm_top (
 
   // Register the synchronized core reset for the slices, and once more for the top's own logic,
   // since each slice registers it again at its boundary; every level then leaves reset on the same edge.
-  // Each slice gets a copy of its own to keep the fanout of each copy small.
+  // Each slice gets a copy of its own to keep the fanout of each copy small. The copies are cleared
+  // as soon as the synchronized reset asserts and follow its release one and two edges later.
   logic [3:0] slice_rst_n;
 
-  always_ff @(posedge core_clk) begin
-    slice_rst_n <= {4{core_rst_sync_n}};
-    rst_n <= slice_rst_n[0];
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      slice_rst_n <= '0;
+      rst_n <= 1'b0;
+    end else begin
+      slice_rst_n <= '1;
+      rst_n <= slice_rst_n[0];
+    end
   end
 
   rpm_reset_sync u_axil_reset_sync (
