@@ -79,12 +79,13 @@ Data flow
 
 Upstream, a port's link layer delivers 32-bit words. The Rx link half packs
 two words per FIFO entry and keeps the port's Rx link credit. The core half
-builds 128-bit beats, parses the header beat and looks the packet up in the
-outstanding table. A packet that matches a transaction gets its tag, and the
-transaction's final answer marks the packet as its completion. Beats go into
-the Rx packet buffer, and a descriptor is queued when the last beat is in.
-The port's request to the switch carries the beat count of its head packet.
-The upstream scheduler grants one whole packet at a time, round-robin over
+parses words 0 and 1 from the first FIFO entry of a packet and looks the
+packet up in the outstanding table then, while it builds the 128-bit beats.
+A packet that matches a transaction gets its tag, and the transaction's
+final answer marks the packet as its completion. Beats go into the Rx packet
+buffer, and a descriptor is queued when the last beat is in. The port's
+request to the switch carries the beat count of its head packet. The
+upstream scheduler grants one whole packet at a time, round-robin over
 ports, one fixed latency ahead of the merge, so packets follow each other
 with no idle cycle. At the merge every matched packet reads the tag table
 for the engine's tag, and a completion frees its tag and returns its credit.
@@ -182,12 +183,15 @@ logic are on related clocks and need no synchronizer.
 Resets
 ------
 
-Each raw reset is synchronized by two stages in its own domain and is then
-synchronous everywhere. The core reset is synchronized once in the top and
-registered once more before it goes to the slices. Each slice registers it
-again at its north edge before it fans out to about 7,000 flops, and the top
-delays its own copy by the same register, so every level leaves reset on the
-same edge. Each slice stretches it to 8 core cycles before it
+Each raw reset passes a two-stage synchronizer in its own domain, whose
+flops are cleared from the pin and release on the clock, so a reset acts
+from the edge at which its pin is first low. The logic behind the
+synchronizers has synchronous resets. The core reset is synchronized once in
+the top and registered once more before it goes to the slices. Each slice
+registers it again at its north edge before it fans out to about 7,000
+flops, and the top delays its own copy by the same register, so every level
+leaves reset on the same edge. These registered copies are cleared together
+with the synchronizer. Each slice stretches it to 8 core cycles before it
 crosses to the link halves. The core side synchronizes each raw link reset
 itself, so it sees a port go down while the port's link clock is stopped.
 The FIFO reset handshake and the effect of each reset alone are given in
@@ -439,8 +443,11 @@ dropping onto the slices' M6 straps.
 Test and spares
 ---------------
 
-Scan is full. Every flop is a scan flop, stitched by placement, and each
-chain stays within one clock domain, so no lockup latch is needed. Clock
+Every flop is a scan flop, stitched by placement, apart from the reset
+synchronizers and the registered copies of the core reset. Those have an
+asynchronous clear, which no scan flop of the kit has, and are left out of
+the chains. Each chain stays within one clock domain, so no lockup latch is
+needed. Clock
 gates are ICG cells with their test enable on ``scan_en``. Each slice has
 six chains on ``core_clk`` and one on each link clock, and the top has seven
 on ``core_clk`` and one on ``axil_clk``.

@@ -131,6 +131,14 @@ check-floorplan: $(SLICE_BUILD)/3_4_stitch.odb $(SLICE_BUILD)/tests/turned_macro
 	  > $(SLICE_BUILD)/logs/turned_macro_check.log 2>&1; then \
 	  echo "FAIL: the check passed a turned macro"; exit 1; fi
 	@grep "FAIL macro orientation" $(SLICE_BUILD)/logs/turned_macro_check.log
+	@echo "== floorplan check with no flop excused from scan, which must fail"
+	@mkdir -p $(SLICE_BUILD)/tests
+	sed 's/^set async_reset_flop_patterns .*/set async_reset_flop_patterns {none}/' $(SLICE_FLOW)/settings.tcl \
+	  > $(SLICE_BUILD)/tests/settings_no_async.tcl
+	@if python3 scripts/check_floorplan.py --stage placement --settings $(SLICE_BUILD)/tests/settings_no_async.tcl \
+	  $(SLICE_BUILD)/3_4_stitch.odb > $(SLICE_BUILD)/logs/no_async_check.log 2>&1; then \
+	  echo "FAIL: the check passed flops without scan"; exit 1; fi
+	@grep "FAIL scan chains: .*flops without scan" $(SLICE_BUILD)/logs/no_async_check.log
 
 ci-flow-slice: $(SLICE_BUILD)/3_5_report.log check-floorplan
 
