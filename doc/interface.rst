@@ -60,7 +60,7 @@ edges 0 and 1.
      - low at edges
    * - core
      - ``core_clk``
-     - ``s_axis_tready`` and ``m_axis_tvalid``: 2 to R + 4. The AXI4-Lite
+     - ``s_axis_tready`` and ``m_axis_tvalid``: 2 to R + 3. The AXI4-Lite
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``: at
        every ``axil_clk`` edge from core edge 2 to core edge R + 3.
    * - register
@@ -103,12 +103,18 @@ its state to the other through a synchronizer.
      - ``run`` once its own resets have ended and it has seen the link half
        in ``parked`` for 16 consecutive core cycles
 
-A half moves data only in ``run``. A reset of either domain therefore
-empties both halves of every FIFO that it touches, and the two halves always
-meet in reset before either runs again. The link half stays in ``parked``
-until the core half has left ``reset``, so neither half can follow a stale
-state of the other. A core half whose link half has no clock stays in
-``reset``.
+A half moves data only in ``run``. While both clocks run, a reset of either
+domain therefore empties both halves of every FIFO that it touches, and the
+two halves meet in reset before either runs again. The link half stays in
+``parked`` until the core half has left ``reset``, so neither half can follow
+a stale state of the other.
+
+The block cannot see a stopped link clock. Hold ``pN_link_rst_n`` asserted
+while ``pN_link_clk`` is stopped, from power-up on, and release it only
+after the clock has run for the 4 cycles that a link reset needs. A port
+whose clock stops while its link reset is released can stay up, or come up
+if it was in its reset handshake. Its requests then wait until you assert
+its link reset, which ends them with link-reset completions.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,29 +127,27 @@ Reset of one domain alone
    * - core
      - Every packet, descriptor, tag, credit and outstanding transaction is
        cleared, every rate FIFO is emptied through its handshake, and the
-       Rx link credit counts restart. The counters are cleared. The
-       configuration registers keep their values. ``s_axis_tready`` and
-       ``m_axis_tvalid`` are low while the core is in reset and rise
-       independently of the ports. A port whose FIFOs have not finished
-       their handshake is treated as a port whose link is down. Its
-       ``pN_rx_ready``, ``pN_rx_credit`` and ``pN_tx_valid`` stay low until
-       its FIFOs run. AXI4-Lite transfers are not accepted while the core
-       is in reset.
+       Rx link credit counts restart. The counters and LAST_ERROR_LO and
+       LAST_ERROR_HI are cleared. The configuration registers keep their
+       values. The engine streams come out of reset at the edges given
+       above, whether or not any port is up. A port whose FIFOs have not
+       finished their handshake is treated as a port whose link is down.
+       Its ``pN_rx_ready``, ``pN_rx_credit`` and ``pN_tx_valid`` stay low
+       until its FIFOs run.
    * - axil
-     - The configuration registers return to their reset values, and an
-       AXI4-Lite transfer in progress is dropped without a response. Traffic
+     - The configuration registers return to their reset values. Traffic
        goes on and uses the reset values from the first core cycle in which
        the synchronized register reset is asserted. The counters keep
-       counting.
+       counting, and LAST_ERROR_LO and LAST_ERROR_HI keep their values.
    * - link, port N
      - The port's link halves are reset. An Rx packet that is not completely
        in the Rx packet buffer is discarded, and complete packets go up as
        usual. Every Tx packet that is queued or arrives for the port while its
        link is down is flushed from the Tx buffer without being sent. Every
        outstanding transaction of the port ends with one error completion,
-       sent only after its Tx packet has left the Tx buffer. ``pN_rx_credit``
-       is low. The Rx credit counts keep the space of complete packets that
-       are still in the Rx buffer. The other seven ports carry on.
+       sent only after its Tx packet has left the Tx buffer. The Rx credit
+       counts keep the space of complete packets that are still in the Rx
+       buffer. The other seven ports carry on.
 
 An access in the first cycle after a reset ends is served normally: a
 transfer that the block signals ready for in that cycle is accepted.
@@ -228,8 +232,9 @@ cycle:
 - at least 2 descriptors are free.
 
 The returned space reaches the link half through a synchronizer, so credit
-rises some cycles after the switch reads a packet, and never before. Every
-packet that the link layer starts with credit fits, so no word is lost.
+rises at most 6 link cycles after the switch reads the space, and never
+before. Every packet that the link layer starts with credit fits, so no word
+is lost.
 
 Packet formats
 --------------
@@ -281,8 +286,8 @@ Header, words 0 and 1:
 Request header
 ~~~~~~~~~~~~~~
 
-A request from the engine has the same words 0 and 1. Word 2 carries the
-block's own fields, and word 3 is sent unchanged.
+A request from the engine has the same words 0 and 1, and word 2 carries
+the block's own fields.
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +311,17 @@ block's own fields, and word 3 is sent unchanged.
      - sent unchanged
 
 Header generation in the slice builds the USB header of the Tx packet from
-the request: words 0, 1 and 3 are sent as they are, and word 2 is sent with
-bits 2:0 cleared. The Tx packet's words are taken from ``tkeep``: every word
-of every beat but the last, and each word of the last beat that has any of
-its byte enables set. A request without a length error so has
-``4 + ceil(length / 4)`` words.
+the request. The header beat is always sent whole, with words 0, 1 and 3 as
+they are and word 2 with bits 2:0 cleared. The words of the later beats are
+taken from ``tkeep``: every word of every beat but the last, and each word
+of the last beat that has any of its byte enables set. A request without a
+length error so has ``4 + ceil(length / 4)`` words.
 
-A request with a length over 1024 bytes is taken as 65 beats. When
-``tlast`` comes before the beat that the length gives, the request ends
-there. When it comes later, the beat that the length gives is sent as the
-last, and the extra beats up to ``tlast`` are dropped. Both cases are
-counted as length errors.
+A request with a length over 1024 bytes is taken as 65 beats, and its
+``tlast`` is compared with the 65th. When ``tlast`` comes before the beat
+that the length gives, the request ends there. When it comes later, the beat
+that the length gives is sent as the last, and the extra beats up to
+``tlast`` are dropped. Both cases are counted as length errors.
 
 Completion notice
 ~~~~~~~~~~~~~~~~~
@@ -415,31 +420,36 @@ after a timeout) go up with ``matched`` 0.
 Matching
 ~~~~~~~~
 
-An Rx packet of type TP or DP matches the port's oldest outstanding
-transaction with the same device address and endpoint whose Tx packet has
-been accepted by the link layer. A device notification (a TP of subtype 6),
-an ITP and a packet of one word never match. The block cannot tell a late or repeated answer from
-the answer of a newer transaction to the same device address and endpoint,
-so you must check the sequence number of every matched packet. It is the completion if its ``final`` bit
-is set or it is a STALL TP (status 1). A transaction stays outstanding until
-the last beat of its completing packet is in the Rx buffer. Its timer is
-held while any packet matched to it is being written into the Rx buffer, and
-once it is matched by a final answer it is not timed out. A packet matched to
-a transaction therefore always goes up before that transaction's
-completion.
+A transaction counts as sent once the slice learns that the link layer has
+accepted the last word of its Tx packet, which it learns at most 8 core
+cycles after that word is accepted. An Rx packet of type TP or DP is looked
+up once its words 0 and 1 have crossed the Rx FIFO, against the transactions
+that the slice then knows as sent, and it matches the oldest of them with
+the same device address and endpoint. A device notification (a TP of subtype
+6), an ITP and a packet of one word never match. A matched packet is the
+completion if its ``final`` bit is set or it is a STALL TP (status 1). A
+transaction stays outstanding until the last beat of its completing packet
+is in the Rx buffer. It is not timed out while a packet matched to it is
+being written into the Rx buffer, nor once it is matched by a final answer.
+A packet matched to a transaction therefore always goes up before that
+transaction's completion. The block cannot tell a late or repeated answer
+from the answer of a newer transaction to the same device address and
+endpoint, so you must check the sequence number of every matched packet.
 
-A transaction whose request had ``no response`` set completes with status 0
-once the link layer has accepted the last word of its packet. Any other
-transaction times out when the time from that moment reaches the timeout
-register, and it then completes with status 2. Time is counted in ticks of
-256 core cycles. A transaction's age starts at 0 when the slice learns that
-its packet was sent, about 4 core cycles after the link layer accepted the
-last word, and goes up by one at each tick, stopping at 255. It times out at
-the first tick at which its age is at least TIMEOUT, when TIMEOUT is not 0,
-so between TIMEOUT and TIMEOUT + 1 ticks after it was sent, and at the next
-tick when TIMEOUT is lowered below its age. With TIMEOUT 0, a transaction
-whose device never answers ends only with a link reset of its port or a core
-reset, so you must reset the link to recover its tag and credit.
+A transaction whose request had ``no response`` set completes with status
+0 once it counts as sent. Any other transaction times out when the time
+from that moment reaches the timeout register, and it then completes with
+status 2. Time is counted in ticks of 256 core cycles. A transaction's age
+starts at 0 when it counts as sent, and goes up by one at each tick at
+which no packet matched to the transaction is being written, stopping at
+255. It times out at the first such tick at which its age is at least
+TIMEOUT, when TIMEOUT is not 0, so between TIMEOUT and TIMEOUT + 1 ticks
+after it was sent if no matched packet held its timer. A change of TIMEOUT
+takes effect from the next tick: a timer already running is compared with
+the new value from then, and no timeout decided under an earlier value is
+acted on. With TIMEOUT 0, a transaction whose device never answers ends
+only with a link reset of its port or a core reset, so you must reset the
+link to recover its tag and credit.
 
 Engine credit rule
 ~~~~~~~~~~~~~~~~~~
@@ -541,7 +551,8 @@ The register file is an AXI4-Lite slave on ``axil_clk`` with 12-bit byte
 addresses and 32-bit data. It accepts one write and one read at a time.
 Reads of unmapped addresses return 0 with SLVERR, and writes to them are
 ignored with SLVERR. Writes to read-only registers are ignored with OKAY.
-``wstrb`` selects the bytes written.
+``wstrb`` selects the bytes written. Bits that the table does not list read
+as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +584,8 @@ ignored with SLVERR. Writes to read-only registers are ignored with OKAY.
      - RO
      - 0
      - word 0 of the request header of the last transaction that completed
-       with a nonzero status
+       with a nonzero status, taken as the completion passes the upstream
+       switch, before it leaves on ``m_axis``
    * - ``0x014``
      - LAST_ERROR_HI
      - RO
@@ -588,8 +600,9 @@ ignored with SLVERR. Writes to read-only registers are ignored with OKAY.
      - PORT_STATUS
      - RO
      - ``0x00008011`` with the link up
-     - [0] link up, [6:1] free request credit, [15:7] free beat credit;
-       the credit fields follow a grant one core cycle late
+     - [0] link up: both rate FIFOs of the port have left their reset
+       handshake on the core side. [6:1] free request credit and [15:7]
+       free beat credit, which follow a grant one core cycle late.
    * - ``0x108 + 0x40 * p``
      - DN_REQUESTS
      - RW
@@ -599,17 +612,20 @@ ignored with SLVERR. Writes to read-only registers are ignored with OKAY.
      - UP_PACKETS
      - RW
      - 0
-     - packets sent on ``m_axis`` from the port
+     - packets sent on ``m_axis`` from the port, completion notices
+       included
    * - ``0x110 + 0x40 * p``
      - COMPLETIONS
      - RW
      - 0
-     - completions from the port
+     - completions from the port, the block's own completion notices
+       included
    * - ``0x114 + 0x40 * p``
      - ERROR_COMPLETIONS
      - RW
      - 0
-     - completions with a nonzero status
+     - completions from the port with a nonzero status, the block's own
+       completion notices included
    * - ``0x118 + 0x40 * p``
      - PERIODIC_REQUESTS
      - RW
@@ -654,15 +670,15 @@ Requests that meet
      - whichever reaches the outstanding table first ends the transaction;
        a final answer that comes after the timeout goes up with ``matched``
        0 unless a newer transaction of the same port, device address and
-       endpoint has had its Tx packet accepted, which it then matches; a
+       endpoint counts as sent when it is looked up, which it then matches; a
        timer is held while a matched packet is being written, so a timeout
        never overtakes a packet of its own transaction
    * - an AXI4-Lite write and read of one register accepted together
      - the read returns the value before the write
    * - a register write while traffic uses its value
-     - PORT_CONTROL and TIMEOUT take effect within 4 core cycles of
-       ``bvalid``; a request already granted is sent, and a timer already
-       running is compared with the new value from the next tick
+     - PORT_CONTROL and TIMEOUT reach the core logic within 4 core cycles
+       of ``bvalid``, and TIMEOUT acts from the next tick after that
+       (section Matching); a request already granted is sent
    * - a request to a port whose link is in reset
      - it is granted as usual, flushed in the slice, and ends with one
        link-reset error completion carrying the engine's tag
@@ -758,9 +774,10 @@ descriptors are free. A packet in progress still counts as 66 beats, the
 words of a packet count as used from the cycle in which they are taken at
 the pins, and space comes back as under Rx link credit.
 
-For example, with ``m_axis`` stalled and the port's Rx buffer empty, packets
-of 264 and 232 words leave 132 beats free, and ``pN_rx_credit`` is high in
-the link cycle after the last word of the second. A further packet of 4
-words leaves 131 beats free, and ``pN_rx_credit`` is low from the link cycle
-after its last word, while that packet is still in the Rx FIFO, until the
-switch reads packets out of the Rx buffer.
+For example, with ``m_axis`` stalled, the upstream staging full and the
+port's Rx buffer empty, packets of 264 and 232 words leave 132 beats free,
+and ``pN_rx_credit`` is high in the link cycle after the last word of the
+second. A further packet of 4 words leaves 131 beats free, and
+``pN_rx_credit`` is low from the link cycle after its last word, while that
+packet is still in the Rx FIFO, until the switch reads packets out of the Rx
+buffer.

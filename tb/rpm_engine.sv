@@ -20,6 +20,9 @@ module rpm_engine
   bit handshake = '0;
   bit hold = '0;
 
+  int reset_reported = -1;
+  string position;
+
   // Sample the handshake and keep tready low during a core reset
   always @(posedge core_clk) begin
     handshake = s_axis_tvalid && s_axis_tready;
@@ -29,8 +32,13 @@ module rpm_engine
       downstream_beats++;
       last_handshake_ns = now_ns();
     end
-    if (core_in_reset && now_ns() > core_reset_assert_ns + RESET_SETTLE_NS && s_axis_tready)
-      fail("s_axis_tready high during a core reset");
+    if (core_reset_edges(CORE_RESET_FIRST_EDGE, CORE_RESET_STREAM_AFTER) && s_axis_tready
+        && reset_reported != core_reset_count) begin
+      position = reset_position("core", core_reset_edge, core_release_edge);
+      if (handshake) fail($sformatf("s_axis_tready high at %s, beat taken", position));
+      else fail($sformatf("s_axis_tready high at %s", position));
+      reset_reported = core_reset_count;
+    end
   end
 
   // Drive request beats

@@ -37,6 +37,13 @@ module rpm_link_agent
   bit tx_in_packet = '0;
   real tx_start_ns = 0.0;
 
+  // One report per reset of the port's link outputs
+  int reset_reported = -1;
+
+  function automatic int reset_number();
+    return link_reset_count[PORT] + 1000 * core_reset_count;
+  endfunction
+
   // Sample the Rx handshake and the rule that a started packet is never stopped
   always @(posedge link_clk) begin
     rx_taken = rx_valid && rx_ready;
@@ -53,9 +60,11 @@ module rpm_link_agent
     if (rx_taken) rx_link_words++;
     if (rx_taken && !rx_junk && packet >= 0 && word_index == rx_words[packet] - 1) rx_finished(packet);
     if (!rx_credit) credit_low_cycles[PORT]++;
-    if (port_in_reset_window(PORT)) begin
-      if (rx_credit) fail($sformatf("port %0d: rx_credit high during a reset", PORT));
-      if (rx_ready) fail($sformatf("port %0d: rx_ready high during a reset", PORT));
+    if (port_in_reset_window(PORT) && (rx_credit || rx_ready || tx_valid) && reset_reported != reset_number()) begin
+      fail($sformatf("port %0d: rx_credit %0d, rx_ready %0d, tx_valid %0d at %s", PORT, rx_credit, rx_ready, tx_valid,
+                     link_outputs_held(PORT) ? reset_position("link", link_reset_edge[PORT], link_release_edge[PORT])
+                                             : $sformatf("%0.1f ns into a core reset", now_ns() - core_reset_assert_ns)));
+      reset_reported = reset_number();
     end
   end
 
@@ -103,7 +112,10 @@ module rpm_link_agent
       rx_sop <= 1'b0;
       rx_eop <= (junk_left == 1);
     end else if (!packet_started) begin
-      if (rx_credit && !core_in_reset) begin
+
+      // A core reset reaches the link half through the FIFO handshake, some cycles after a short pulse has
+      // ended, so credit seen meanwhile is not used.
+      if (rx_credit && !core_in_reset && now_ns() > core_reset_release_ns + RESET_SETTLE_NS) begin
         rx_started(packet);
         packet_started = 1'b1;
         packet_start_ns = now_ns();
@@ -134,8 +146,6 @@ module rpm_link_agent
 
   // Collect Tx packets
   always @(posedge link_clk) begin
-    if (tx_valid && port_in_reset_window(PORT)) fail($sformatf("port %0d: tx_valid high during a reset", PORT));
-
     // Judge no output before the first reset has acted
     if (now_ns() < RESET_SETTLE_NS) begin
       tx_in_packet = 1'b0;

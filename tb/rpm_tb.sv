@@ -233,6 +233,7 @@ module rpm_tb;
       #(0.11 + 0.37 * port);
       forever begin
         #1.6;
+        if (!link_clk[port] && !link_clock_stopped[port]) count_link_edge(port, link_rst_n[port]);
         if (link_clk[port] || !link_clock_stopped[port]) link_clk[port] = ~link_clk[port];
       end
     end
@@ -282,6 +283,8 @@ module rpm_tb;
     axil_clk = 1'b0;
     forever begin
       #(core_period_ns / 2.0);
+      count_core_edge(core_rst_n);
+      if (!axil_clk) count_axil_edge(axil_rst_n);
       core_clk = 1'b1;
       axil_clk = ~axil_clk;
       #(core_period_ns / 2.0);
@@ -310,11 +313,56 @@ module rpm_tb;
     end
   end
 
-  // Register transfers must wait while the core is in reset
+  // Register port held off by each reset
+  int core_reset_reported = -1;
+  int axil_reset_reported = -1;
+  int response_reported = -1;
+  int write_addresses_open = 0;
+  int write_data_open = 0;
+  int reads_open = 0;
+
   always @(posedge axil_clk) begin
-    if (core_in_reset && now_ns() > core_reset_assert_ns + RESET_SETTLE_NS
-        && (s_axil_awvalid && s_axil_awready || s_axil_wvalid && s_axil_wready || s_axil_arvalid && s_axil_arready))
-      fail("AXI4-Lite transfer accepted during a core reset");
+    if (core_reset_edges(CORE_RESET_FIRST_EDGE, CORE_RESET_REGISTER_AFTER)
+        && (s_axil_awready || s_axil_wready || s_axil_arready) && core_reset_reported != core_reset_count) begin
+      fail($sformatf("awready %0d, wready %0d, arready %0d at an axil edge on %s", s_axil_awready, s_axil_wready,
+                     s_axil_arready, reset_position("core", core_reset_edge, core_release_edge)));
+      core_reset_reported = core_reset_count;
+    end
+
+    // Drop every transfer accepted before the register reset's second edge
+    if (axil_reset_edges(AXIL_RESET_FIRST_EDGE, AXIL_RESET_AFTER)) begin
+      if ((s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+          && axil_reset_reported != axil_reset_count) begin
+        fail($sformatf("awready %0d, wready %0d, arready %0d, bvalid %0d, rvalid %0d at %s", s_axil_awready,
+                       s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                       reset_position("register", axil_reset_edge, axil_release_edge)));
+        axil_reset_reported = axil_reset_count;
+      end
+      write_addresses_open = 0;
+      write_data_open = 0;
+      reads_open = 0;
+    end else begin
+
+      // Check each response against the transfers still open
+      if (axil_rst_n && response_reported != axil_reset_count) begin
+        if (s_axil_bvalid && (write_addresses_open == 0 || write_data_open == 0)) begin
+          fail($sformatf("bvalid with no write open, %0.1f ns after a register reset", now_ns() - axil_reset_release_ns));
+          response_reported = axil_reset_count;
+        end
+        if (s_axil_rvalid && reads_open == 0) begin
+          fail($sformatf("rvalid with no read open, %0.1f ns after a register reset", now_ns() - axil_reset_release_ns));
+          response_reported = axil_reset_count;
+        end
+      end
+      if (s_axil_bvalid && s_axil_bready && write_addresses_open > 0 && write_data_open > 0) begin
+        write_addresses_open--;
+        write_data_open--;
+      end
+      if (s_axil_rvalid && s_axil_rready && reads_open > 0) reads_open--;
+      if (s_axil_awvalid && s_axil_awready) write_addresses_open++;
+      if (s_axil_wvalid && s_axil_wready) write_data_open++;
+      if (s_axil_arvalid && s_axil_arready) reads_open++;
+    end
   end
 
   // Traffic generators
@@ -474,6 +522,67 @@ module rpm_tb;
     s_axil_rready <= 1'b0;
   endtask
 
+  // Leave an accepted access waiting with its response ready low, assert the register reset for the given
+  // axil cycles, and raise the response ready with the pin. A read of TIMEOUT is offered in that same cycle.
+  task automatic axil_cut(input bit write, input logic [11:0] address, input logic [31:0] data, input int cycles);
+    bit address_done;
+    bit data_done;
+    int waited;
+    axil_aborted = 1'b0;
+    address_done = 1'b0;
+    data_done = !write;
+    waited = 0;
+    if (now_ns() != master_negedge_ns) @(negedge axil_clk);
+    if (write) begin
+      s_axil_awaddr <= address;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= data;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1'b1;
+      s_axil_bready <= 1'b0;
+    end else begin
+      s_axil_araddr <= address;
+      s_axil_arvalid <= 1'b1;
+      s_axil_rready <= 1'b0;
+    end
+
+    // Wait for the response with ready low
+    forever begin
+      @(posedge axil_clk);
+      if (address_done && data_done && (write ? s_axil_bvalid : s_axil_rvalid)) break;
+      if (s_axil_awvalid && s_axil_awready || s_axil_arvalid && s_axil_arready) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready) data_done = 1'b1;
+      @(negedge axil_clk);
+      if (address_done) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_arvalid <= 1'b0;
+      end
+      if (data_done) s_axil_wvalid <= 1'b0;
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("AXI4-Lite %s of %03h never answered", write ? "write" : "read", address));
+        return;
+      end
+    end
+    note($sformatf("%s of %03h accepted and answered, %s held low", write ? "write" : "read", address,
+                   write ? "bready" : "rready"));
+
+    // Hold the response for one more cycle, then reset across it
+    @(negedge axil_clk);
+    @(negedge axil_clk);
+    axil_rst_n = 1'b0;
+    axil_reset_begin();
+    #(cycles * 2.0 * core_period_ns);
+    axil_rst_n = 1'b1;
+    axil_reset_end();
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+    axil_read(REG_TIMEOUT, access_read_data, access_response, 1'b1);
+    if (access_read_data !== TIMEOUT_RESET_VALUE || access_response != 2'b00)
+      fail($sformatf("first read after a register reset gave %08h, response %0d", access_read_data, access_response));
+    s_axil_bready <= 1'b0;
+  endtask
+
   // Register master, serving one access at a time
   initial begin
     forever begin
@@ -481,6 +590,8 @@ module rpm_tb;
       case (access_kind)
         ACCESS_READ: axil_read(access_address, access_read_data, access_response, access_at_negedge);
         ACCESS_WRITE: axil_write(access_address, access_data, access_response, access_strobe);
+        ACCESS_READ_CUT: axil_cut(1'b0, access_address, access_data, access_reset_cycles);
+        ACCESS_WRITE_CUT: axil_cut(1'b1, access_address, access_data, access_reset_cycles);
         default: axil_write_read(access_address, access_data, access_read_data, access_order);
       endcase
       access_pending = 1'b0;
@@ -505,11 +616,13 @@ module rpm_tb;
     forever begin
       wait (reset_pending);
       case (reset_kind)
+        // Release a quarter cycle ahead of the falling edge, so that the engine, which drives on that edge,
+        // always sees the pin high there and offers its next beat in the first cycle after the reset.
         RESET_CORE: begin
           @(negedge core_clk);
           core_rst_n = 1'b0;
           core_reset_begin();
-          #(reset_cycles * core_period_ns);
+          #(reset_cycles * core_period_ns - core_period_ns / 4.0);
           core_rst_n = 1'b1;
           core_reset_end();
         end
@@ -518,14 +631,10 @@ module rpm_tb;
         RESET_AXIL: begin
           @(negedge axil_clk);
           axil_rst_n = 1'b0;
-          axil_in_reset = 1'b1;
-          axil_reset_assert_ns = now_ns();
-          timeout_ticks = TIMEOUT_RESET_VALUE;
-          timeout_changed_ns = now_ns() + 10.0;
+          axil_reset_begin();
           #(reset_cycles * 2.0 * core_period_ns);
           axil_rst_n = 1'b1;
-          axil_in_reset = 1'b0;
-          axil_reset_release_ns = now_ns();
+          axil_reset_end();
           access_kind = ACCESS_READ;
           access_address = REG_TIMEOUT;
           access_at_negedge = 1'b1;
@@ -578,8 +687,7 @@ module rpm_tb;
           end
           @(negedge axil_clk);
           axil_rst_n = 1'b1;
-          axil_in_reset = 1'b0;
-          axil_reset_release_ns = now_ns();
+          axil_reset_end();
           @(negedge core_clk);
           core_rst_n = 1'b1;
           core_reset_end();

@@ -23,8 +23,18 @@ package rpm_tb_pkg;
   // A complete Rx packet is taken to be in the Rx buffer this long after its last word.
   localparam real ANSWER_SETTLE_NS = 500.0;
 
-  // A reset is taken to have reached every port this long after its pin.
+  // The specification gives no latency for the link ports of a core reset or for a Tx packet that a reset
+  // cuts, so these are judged this long after the pin.
   localparam real RESET_SETTLE_NS = 20.0;
+
+  // Port latencies of each reset, in rising edges of its clock from edge 0, the first at which its pin is
+  // low. The release edge R is the first at which the pin is high again.
+  localparam int CORE_RESET_FIRST_EDGE = 2;
+  localparam int CORE_RESET_STREAM_AFTER = 3;
+  localparam int CORE_RESET_REGISTER_AFTER = 3;
+  localparam int AXIL_RESET_FIRST_EDGE = 2;
+  localparam int AXIL_RESET_AFTER = 1;
+  localparam int LINK_RESET_FIRST_EDGE = 3;
 
   localparam real LINK_PERIOD_NS = 3.2;
 
@@ -206,6 +216,7 @@ package rpm_tb_pkg;
   logic [127:0] upstream_data [$];
   logic [15:0] upstream_keep [$];
   real upstream_start_ns = 0.0;
+  bit upstream_in_packet = '0;
 
   // resets
   bit core_in_reset = '0;
@@ -217,8 +228,19 @@ package rpm_tb_pkg;
   real link_reset_assert_ns [PORTS] = '{default: 0.0};
   real link_reset_release_ns [PORTS] = '{default: 0.0};
   bit axil_in_reset = '0;
+  int axil_reset_count = 0;
   real axil_reset_assert_ns = -1.0e9;
   real axil_reset_release_ns = -1.0e9;
+
+  // Reset edges, counted by the clock generators just before each rising edge, so that every process at
+  // that edge sees the same count. An index is -1 outside a reset, and a release edge -1 while the pin is low.
+  int core_reset_edge = -1;
+  int core_release_edge = -1;
+  real core_release_edge_ns = -1.0e9;
+  int axil_reset_edge = -1;
+  int axil_release_edge = -1;
+  int link_reset_edge [PORTS] = '{default: -1};
+  int link_release_edge [PORTS] = '{default: -1};
 
   // expected register counters
   int expected_dn_requests [PORTS] = '{default: 0};
@@ -245,7 +267,9 @@ package rpm_tb_pkg;
   typedef enum int {
     ACCESS_READ,
     ACCESS_WRITE,
-    ACCESS_WRITE_READ
+    ACCESS_WRITE_READ,
+    ACCESS_READ_CUT,
+    ACCESS_WRITE_CUT
   } access_kind_t;
 
   access_kind_t access_kind = ACCESS_READ;
@@ -259,6 +283,7 @@ package rpm_tb_pkg;
   int access_order = 0;
   bit axil_aborted = '0;
   real axil_response_ns = 0.0;
+  int access_reset_cycles = 2;
 
   typedef enum int {
     RESET_CORE,
@@ -866,7 +891,7 @@ package rpm_tb_pkg;
     status = (user >> 12) & 3;
     beats = upstream_data.size();
     word0 = upstream_data[0][31:0];
-    if (core_in_reset || now_ns() < core_reset_assert_ns + RESET_SETTLE_NS) return;
+    if (core_reset_window()) return;
     expected_up_packets[port]++;
     if (completion) expected_completions[port]++;
     if (completion && status != 0) expected_error_completions[port]++;
@@ -1033,10 +1058,78 @@ package rpm_tb_pkg;
     link_reset_release_ns[port] = now_ns();
   endfunction
 
-  // A port is taken as settled once its resets have had time to reach both sides.
+  function automatic void axil_reset_begin();
+    axil_in_reset = 1'b1;
+    axil_reset_count++;
+    axil_reset_assert_ns = now_ns();
+    timeout_ticks = TIMEOUT_RESET_VALUE;
+    timeout_changed_ns = now_ns() + 10.0;
+  endfunction
+
+  function automatic void axil_reset_end();
+    axil_in_reset = 1'b0;
+    axil_reset_release_ns = now_ns();
+  endfunction
+
+  // Count a rising edge of a reset's clock. A low pin after a release starts a new reset at edge 0, and the
+  // count ends once it passes the release by more than the given number of edges.
+  function automatic void count_reset_edge(input logic pin, input int after, inout int index, inout int released);
+    if (!pin) begin
+      if (index < 0 || released >= 0) begin
+        index = 0;
+        released = -1;
+      end else begin
+        index++;
+      end
+    end else if (index >= 0) begin
+      index++;
+      if (released < 0) released = index;
+      else if (index > released + after) index = -1;
+    end
+  endfunction
+
+  function automatic void count_core_edge(logic pin);
+    count_reset_edge(pin, CORE_RESET_STREAM_AFTER, core_reset_edge, core_release_edge);
+    if (core_reset_edge >= 0 && core_reset_edge == core_release_edge) core_release_edge_ns = now_ns();
+  endfunction
+
+  function automatic void count_axil_edge(logic pin);
+    count_reset_edge(pin, AXIL_RESET_AFTER, axil_reset_edge, axil_release_edge);
+  endfunction
+
+  // A link reset's window ends by time, so its count runs on until the next reset
+  function automatic void count_link_edge(int port, logic pin);
+    count_reset_edge(pin, 1 << 30, link_reset_edge[port], link_release_edge[port]);
+  endfunction
+
+  // Edges from the given first edge of a reset to the given number past its release
+  function automatic bit core_reset_edges(int first, int after);
+    return core_reset_edge >= first && (core_release_edge < 0 || core_reset_edge <= core_release_edge + after);
+  endfunction
+
+  function automatic bit axil_reset_edges(int first, int after);
+    return axil_reset_edge >= first && (axil_release_edge < 0 || axil_reset_edge <= axil_release_edge + after);
+  endfunction
+
+  // A link reset holds the port's link outputs low from its third edge until the FIFO handshake can have
+  // finished. A core reset reaches them through that handshake, at a time the specification leaves open.
+  function automatic bit link_outputs_held(int port);
+    return link_reset_edge[port] >= LINK_RESET_FIRST_EDGE
+           && (link_release_edge[port] < 0 || now_ns() < link_reset_release_ns[port] + link_restart_ns());
+  endfunction
+
   function automatic bit port_in_reset_window(int port);
-    return link_in_reset[port] && now_ns() > link_reset_assert_ns[port] + RESET_SETTLE_NS
-           || core_in_reset && now_ns() > core_reset_assert_ns + RESET_SETTLE_NS;
+    return link_outputs_held(port) || core_in_reset && now_ns() > core_reset_assert_ns + RESET_SETTLE_NS;
+  endfunction
+
+  function automatic string reset_position(string kind, int index, int released);
+    if (released < 0) return $sformatf("edge %0d of a %s reset, pin low", index, kind);
+    return $sformatf("edge %0d of a %s reset released at edge %0d", index, kind, released);
+  endfunction
+
+  // Packets that end between a core reset's pin and its last held edge belong to neither side of it
+  function automatic bit core_reset_window();
+    return core_in_reset || core_reset_edges(0, CORE_RESET_STREAM_AFTER);
   endfunction
 
   // Traffic generators

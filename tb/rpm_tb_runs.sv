@@ -275,6 +275,7 @@ package rpm_tb_runs;
       logic [31:0] value;
       logic [1:0] response;
       int held [2];
+      real start;
       watchdog_ns = 60000.0;
       write_register(REG_TIMEOUT, 32'd100);
       background_ports = '1;
@@ -327,6 +328,41 @@ package rpm_tb_runs;
       note("resets: link reset of port 3 in mid-traffic");
       link_reset(3, 20);
       #1000.0;
+
+      // Shortest resets with 264-word streams on ports 2 and 6 behind a random m_axis_tready
+      stream_ports = 8'b0100_0100;
+      upstream_always_ready = 1'b0;
+      upstream_ready_mode = READY_RANDOM;
+      upstream_ready_percent = 50;
+      #600.0;
+      short_register_reset();
+      #300.0;
+
+      note("resets: core reset of 2 cycles with an s_axis request and an m_axis packet in flight, a register read offered across it");
+      wait_in_flight("resets");
+      fork
+        core_reset(2);
+        begin
+          wait (core_in_reset);
+          register_access(ACCESS_READ, REG_ID);
+          value = access_read_data;
+          response = access_response;
+          if (value !== ID_VALUE || response != 2'b00)
+            fail($sformatf("register read across the shortest core reset gave %08h, response %0d", value, response));
+        end
+      join
+      wait_core_back("resets: shortest core reset");
+      expect_register(REG_TIMEOUT, TIMEOUT_RESET_VALUE, "TIMEOUT kept through the shortest core reset");
+      #600.0;
+
+      note("resets: link reset of port 2 for 4 link cycles inside a 264-word Rx packet, with requests to it");
+      start = now_ns();
+      while (!(rx_current[2] >= 0 && rx_word_index[2] >= 20) && now_ns() - start < 3000.0) core_cycles(1);
+      link_reset(2, 4);
+      #1000.0;
+      stream_ports = '0;
+      upstream_ready_mode = READY_ALWAYS;
+      upstream_always_ready = 1'b1;
       note("resets: traffic went on after every reset");
     endtask
 
@@ -491,6 +527,115 @@ package rpm_tb_runs;
       write_register(port_register(REG_PORT_CONTROL, 7), 32'd0);
       axil_reset(2);
       expect_register(port_register(REG_PORT_CONTROL, 7), 32'd1, "PORT_CONTROL after the shortest register reset");
+      short_core_reset();
+    endtask
+
+    // Wait until a request is part way through s_axis and a packet part way through m_axis
+    task automatic wait_in_flight(string what);
+      real start;
+      bit streaming;
+      start = now_ns();
+      do begin
+        core_cycles(1);
+        streaming = 1'b0;
+        for (int id = request_count - 1; id >= 0 && id >= request_count - 64 && !streaming; id--)
+          streaming = request_state[id] == REQUEST_STARTED && request_beats[id] > 2 && request_header_ns[id] > 0.0;
+      end while (!(streaming && upstream_in_packet) && now_ns() - start < 5000.0);
+      if (!(streaming && upstream_in_packet))
+        fail($sformatf("%s: no s_axis request and m_axis packet in flight together", what));
+    endtask
+
+    // Wait for s_axis_tready after a core reset, and for every port's rx_credit to fall and rise again
+    task automatic wait_core_back(string what);
+      int ready_cycles;
+      int credit_cycles;
+      bit all_up;
+      bit credit_fell [PORTS];
+      real released_ns;
+      while (core_reset_window()) core_cycles(1);
+      released_ns = core_release_edge_ns;
+      while (!s_axis_ready_seen && now_ns() - released_ns < 400.0 * core_period_ns) core_cycles(1);
+      ready_cycles = int'((now_ns() - released_ns) / core_period_ns);
+      credit_fell = '{default: 1'b0};
+      do begin
+        all_up = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (!rx_credit_seen[port]) credit_fell[port] = 1'b1;
+          all_up &= credit_fell[port] && rx_credit_seen[port];
+        end
+        if (!all_up) core_cycles(1);
+      end while (!all_up && now_ns() - released_ns < 400.0 * core_period_ns);
+      credit_cycles = int'((now_ns() - released_ns) / core_period_ns);
+      if (!s_axis_ready_seen || !all_up)
+        fail($sformatf("%s: s_axis_tready %0d and some rx_credit not back 400 cycles after the reset", what,
+                       s_axis_ready_seen));
+      else
+        note($sformatf("%s: s_axis_tready high %0d and every rx_credit %0d core cycles after the release edge", what,
+                       ready_cycles, credit_cycles));
+    endtask
+
+    // A request offered from the first cycle after a 2-cycle core reset, then core resets of 2 to 4 cycles
+    // inside a maximum-size packet on m_axis
+    task automatic short_core_reset();
+      int id;
+      int packet;
+      longint beats_before;
+      int header_edge;
+      real start;
+      wait_idle(10000.0, "short core reset");
+      note("short core reset: core reset of 2 cycles with the block idle, a 4-beat OUT to port 0 offered from the first cycle after it");
+      engine_enable = 1'b0;
+      id = request(0, 40, CLASS_BULK, 1'b1, 1'b0, ANSWER_FINAL, 4, 0, 40.0, 0, 1'b0, 1, 1);
+      core_reset(2);
+
+      // The reset freed every tag, so the request takes tag 64
+      next_engine_tag = 64;
+      beats_before = downstream_beats;
+      engine_enable = 1'b1;
+      wait_core_back("short core reset");
+      wait_complete(id, 3000.0, "short core reset");
+      header_edge = int'((request_header_ns[id] - core_release_edge_ns) / core_period_ns);
+      note($sformatf("short core reset: header taken at edge R + %0d, %0d beats taken, tag %0d, status %0d", header_edge,
+                     downstream_beats - beats_before, request_tag[id], request_status[id]));
+      if (request_tag[id] != 64) fail($sformatf("short core reset: request took tag %0d, expected 64", request_tag[id]));
+      if (header_edge <= CORE_RESET_STREAM_AFTER)
+        fail($sformatf("short core reset: header taken at edge R + %0d, before the block left reset", header_edge));
+      if (downstream_beats - beats_before != request_beats[id])
+        fail($sformatf("short core reset: %0d beats taken on s_axis for a request of %0d", downstream_beats - beats_before,
+                       request_beats[id]));
+      if (request_state[id] == REQUEST_COMPLETED && request_status[id] != STATUS_GOOD
+          && request_status[id] != STATUS_LINK_RESET)
+        fail($sformatf("short core reset: request completed with status %0d", request_status[id]));
+      wait_idle(10000.0, "short core reset");
+
+      // m_axis_tvalid must fall with each reset, whatever m_axis_tready does
+      upstream_always_ready = 1'b0;
+      upstream_ready_mode = READY_RANDOM;
+      upstream_ready_percent = 50;
+      for (int cycles = 2; cycles <= 4; cycles++) begin
+        note($sformatf("short core reset: core reset of %0d cycles inside a 66-beat packet from port 3, m_axis_tready high half the time",
+                       cycles));
+        start = now_ns();
+        packet = device_packet(3, 264, TYPE_DP, ADDRESS_BULK_DATA);
+        while (!(upstream_in_packet && upstream_start_ns > start && upstream_data.size() >= 16)
+               && now_ns() - start < 5000.0)
+          core_cycles(1);
+        if (!upstream_in_packet) fail($sformatf("short core reset: packet %0d never reached m_axis", packet));
+        core_reset(cycles);
+        wait_core_back($sformatf("short core reset of %0d cycles", cycles));
+      end
+      upstream_ready_mode = READY_ALWAYS;
+      upstream_always_ready = 1'b1;
+    endtask
+
+    // Register accesses answered but not yet taken when a register reset of 2 axil cycles cuts them
+    task automatic short_register_reset();
+      access_reset_cycles = 2;
+      note("short register reset: a read of ID answered with rready low, cut by a register reset of 2 axil cycles");
+      register_access(ACCESS_READ_CUT, REG_ID);
+      note("short register reset: a write of TIMEOUT answered with bready low, cut by a register reset of 2 axil cycles");
+      register_access(ACCESS_WRITE_CUT, REG_TIMEOUT, 32'd33);
+      expect_register(REG_TIMEOUT, TIMEOUT_RESET_VALUE, "TIMEOUT after the cut write");
     endtask
 
     task automatic test_tags();
@@ -791,6 +936,49 @@ package rpm_tb_runs;
       if (request_complete_ns[id] > written_ns + 3.0 * tick_ns + 300.0)
         fail("timeouts: TIMEOUT 2 after 0 did not time the request out");
       write_register(REG_TIMEOUT, 32'd200);
+      timeout_zero_lapse();
+    endtask
+
+    // TIMEOUT raised from 0 to 2 shortly after a request was sent. The four trials send their last words 64
+    // core cycles apart in the tick, so that in at least one a tick falls between the slice learning that the
+    // packet was sent, up to 8 cycles after its last word, and the write 100 cycles after it.
+    task automatic timeout_zero_lapse();
+      localparam int TRIAL_CYCLES = 4 * TIMEOUT_TICK_CYCLES + 64;
+      int id;
+      real base_ns;
+      real sent_ns;
+      real written_ns;
+      base_ns = now_ns() + 400.0 * core_period_ns;
+      for (int trial = 0; trial < 4; trial++) begin
+        note($sformatf("timeout lapse: trial %0d, request to port 1 sent under TIMEOUT 0, TIMEOUT 2 written 100 core cycles after its last word",
+                       trial));
+        write_register(REG_TIMEOUT, 32'd0);
+        tx_ready_mode[1] = READY_HELD_LOW;
+        id = request(1, 16, CLASS_BULK, 1'b0, 1'b0, ANSWER_HOLD, 4);
+        while (request_state[id] != REQUEST_SENT && request_state[id] != REQUEST_COMPLETED) core_cycles(4);
+
+        // Release tx_ready at the trial's place in the tick
+        while (now_ns() < base_ns + trial * TRIAL_CYCLES * core_period_ns) core_cycles(1);
+        tx_ready_mode[1] = READY_ALWAYS;
+        wait_transmitted(id, 2000.0, "timeout lapse");
+        sent_ns = request_transmit_ns[id];
+        while (now_ns() < sent_ns + 96.0 * core_period_ns) core_cycles(1);
+        write_register(REG_TIMEOUT, 32'd2);
+        written_ns = axil_response_ns;
+        note($sformatf("timeout lapse: last word at %0.1f ns, TIMEOUT 2 answered %0.1f core cycles later, answer released",
+                       sent_ns, (written_ns - sent_ns) / core_period_ns));
+
+        // The age is 0 or 1, so the answer in the next tick must still match
+        release_held(1);
+        wait_complete(id, 3000.0, "timeout lapse");
+        if (request_state[id] == REQUEST_COMPLETED && request_status[id] == STATUS_TIMEOUT)
+          fail($sformatf("timeout lapse: request %0d timed out %0.1f core cycles after its last word and %0.1f after TIMEOUT 2 was answered, where %0d cycles must pass",
+                         id, (request_complete_ns[id] - sent_ns) / core_period_ns,
+                         (request_complete_ns[id] - written_ns) / core_period_ns, 2 * TIMEOUT_TICK_CYCLES));
+        else expect_status(id, STATUS_GOOD, "timeout lapse");
+      end
+      write_register(REG_TIMEOUT, 32'd200);
+      note("timeout lapse: four trials done");
     endtask
 
     task automatic test_classes();
@@ -1499,6 +1687,9 @@ package rpm_tb_runs;
         "sizes": test_sizes();
         "short_bursts": test_short_bursts();
         "timeouts": test_timeouts();
+        "short_core_reset": short_core_reset();
+        "short_register_reset": short_register_reset();
+        "timeout_zero_lapse": timeout_zero_lapse();
         "classes": test_classes();
         "registers": test_registers();
         "link_cases": test_link_cases();

@@ -21,15 +21,23 @@ module rpm_upstream_monitor
   logic previous_last = '0;
   logic [13:0] previous_user = '0;
 
+  int reset_reported = -1;
+  string position;
+
   always @(posedge core_clk) begin
     if (!upstream_always_ready) upstream_ready_since_ns = now_ns();
-    if (core_in_reset || now_ns() < core_reset_release_ns + 2.0 * core_period_ns) begin
+    if (core_reset_window()) begin
       in_packet = 1'b0;
       upstream_data.delete();
       upstream_keep.delete();
       previous_stalled = 1'b0;
-      if (core_in_reset && now_ns() > core_reset_assert_ns + RESET_SETTLE_NS && m_axis_tvalid)
-        fail("m_axis_tvalid high during a core reset");
+      if (core_reset_edges(CORE_RESET_FIRST_EDGE, CORE_RESET_STREAM_AFTER) && m_axis_tvalid
+          && reset_reported != core_reset_count) begin
+        position = reset_position("core", core_reset_edge, core_release_edge);
+        if (m_axis_tready) fail($sformatf("m_axis_tvalid high at %s, beat taken", position));
+        else fail($sformatf("m_axis_tvalid high at %s", position));
+        reset_reported = core_reset_count;
+      end
     end else begin
 
       // Check that a stalled beat holds still
@@ -68,6 +76,7 @@ module rpm_upstream_monitor
         end
       end
     end
+    upstream_in_packet = in_packet;
   end
 
   always @(negedge core_clk) begin
