@@ -12,6 +12,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
+# Give each tied pin a tie cell of its own beside it. Synthesis ties the
+# set pins of the flops with an asynchronous clear and the first stages of
+# the reset synchronizers to one cell, whose net would span the block.
+foreach master [lsort -unique [lmap inst [get_cells -quiet *] {get_property $inst ref_name}]] {
+  if {[regexp {^TIE(HI|LO)x1_ASAP7_75t_\w+$} $master -> level]} {
+    set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$master/[string index $level 0]
+  }
+}
+
 # Buffer ports and repair slew, capacitance and fanout. Case analysis
 # holds the test inputs constant in this mode, and buffer_ports and
 # repair_design skip a constant net, so it is lifted for the repair. Both

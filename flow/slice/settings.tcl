@@ -44,6 +44,7 @@ set m6_strap_offset 1.5
 # Placement
 set place_density 0.64
 set place_padding 1
+set tie_separation 1.0
 set setup_margin 10
 set repair_utilization 70
 set min_routing_layer M2

@@ -30,6 +30,36 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
+
+# Delay the staging slots' outputs where they miss hold into the grant
+# loop, so that hold repair leaves the loop's own inputs alone
+set slot_registers [get_cells $slot_register_patterns]
+set slot_endpoints [get_cells $slot_endpoint_patterns]
+if {![llength $slot_registers] || ![llength $slot_endpoints]} {
+    error "no staging slot register or grant-loop register matched"
+}
+set slot_delays 0
+for {set round 1} {$round <= $slot_delay_rounds} {incr round} {
+    set short {}
+    foreach register $slot_registers {
+        set worst [lindex [find_timing_paths -from $register -to $slot_endpoints -path_delay min -scenes FF] 0]
+        if {$worst ne "" && [$worst slack] * 1e12 < $hold_margin} {
+            lappend short $register
+        }
+    }
+    puts "slot hold round $round: [llength $short] of [llength $slot_registers] slot registers short of the hold margin"
+    if {![llength $short]} {
+        break
+    }
+    foreach register $short {
+        set output [get_pins -of_objects $register -filter "direction == output"]
+        insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $slot_delay_cell
+        incr slot_delays
+    }
+    estimate_parasitics -placement
+}
+puts "slot hold: $slot_delays delay cells on slot register outputs"
+
 set_port_hold_margin $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
     -max_buffer_percent $hold_buffer_percent

@@ -58,6 +58,7 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set place_padding 1
+set tie_separation 1.0
 set setup_margin 10
 set repair_utilization 70
 set arbiter_pattern *arbiter*
@@ -141,6 +142,14 @@ set scan_enable_buffer_slew 230
 set scan_enable_buffer BUFx8_ASAP7_75t_R
 set hold_buffer_percent 30
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Staging slot registers, clocked through their allocation clock gates,
+# and the grant-loop registers that their short paths reach. Run 035
+# read the slots 86.7 ps before those registers at FF, and hold repair
+# then delayed the loop itself at the registers' inputs.
+set slot_register_patterns {*u_dn_staging.g_port*.g_slot*.class_q* *u_dn_staging.g_port*.g_slot*.tag_q*}
+set slot_endpoint_patterns {*u_dn_staging.head_class* grant_engine_tag*}
+set slot_delay_cell HB4xp67_ASAP7_75t_L
+set slot_delay_rounds 3
 
 # Routing. With the chains ordered by leaf, global routing at an
 # adjustment of 0.25 no longer converged (over 50 extra iterations, clock
