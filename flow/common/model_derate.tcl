@@ -26,12 +26,14 @@ proc model_derate_arcs {text} {
         }
     }
 
-    # Every setup and hold arc of the model, with the spans of its values
-    set arc_pattern {timing\(\) \{\n\s+related_pin : "([^"]+)";\n\s+timing_type : (setup|hold)_rising;\n\s+rise_constraint\(scalar\) \{\n\s+values\("([-0-9.]+)"\);\n\s+\}\n\s+fall_constraint\(scalar\) \{\n\s+values\("([-0-9.]+)"\);}
+    # Every setup and hold arc of the model, with the spans of its values. An
+    # arc of an asynchronous clear (recovery and removal) has a rise
+    # constraint only.
+    set arc_pattern {timing\(\) \{\n\s+related_pin : "([^"]+)";\n\s+timing_type : (setup|hold)_rising;\n}
     set arcs {}
     set start 0
     set total 0
-    while {[regexp -start $start -indices -- $arc_pattern $text span related side rise fall]} {
+    while {[regexp -start $start -indices -- $arc_pattern $text span related side]} {
         incr total
         set pin_at [string last {pin("} $text [lindex $span 0]]
         if {$pin_at < 0 || ![regexp -start $pin_at -- {\Apin\("([^"]+)"\)} $text -> pin]} {
@@ -41,9 +43,20 @@ proc model_derate_arcs {text} {
         if {![dict exists $clock_of $related]} {
             error "model_derate_arcs: related pin $related of $pin is no clock port"
         }
-        lappend arcs [list $pin [dict get $clock_of $related] [string range $text {*}$side] \
-            [list rise $rise fall $fall]]
-        set start [lindex $span 1]
+        set spans [dict create]
+        set at [expr {[lindex $span 1] + 1}]
+        foreach edge {rise fall} {
+            if {[regexp -start $at -indices -- "\\A\\s+${edge}_constraint\\(scalar\\) \\{\\n\\s+values\\(\"(\[-0-9.\]+)\"\\);\\n\\s+\\}\\n" \
+                    $text block value]} {
+                dict set spans $edge $value
+                set at [expr {[lindex $block 1] + 1}]
+            }
+        }
+        if {![dict size $spans]} {
+            error "model_derate_arcs: $side arc of $pin to $related has no scalar constraint"
+        }
+        lappend arcs [list $pin [dict get $clock_of $related] [string range $text {*}$side] $spans]
+        set start $at
     }
     set listed [regexp -all -- {timing_type : (setup|hold)_rising;} $text]
     if {$total == 0 || $total != $listed} {
@@ -75,8 +88,8 @@ proc model_derate_arcs {text} {
     set_clock_uncertainty 0 [all_clocks]
     set derated {}
     foreach arc $arcs {
-        lassign $arc pin clock side
-        foreach edge {rise fall} {
+        lassign $arc pin clock side spans
+        foreach edge [dict keys $spans] {
             lappend derated [arc_figure $pin $clock $side $edge]
         }
     }
@@ -90,7 +103,7 @@ proc model_derate_arcs {text} {
     set worst 0.0
     foreach arc $arcs {
         lassign $arc pin clock side spans
-        foreach edge {rise fall} {
+        foreach edge [dict keys $spans] {
             set span [dict get $spans $edge]
             set model [string range $text {*}$span]
             set with [lindex $derated $index]
