@@ -376,6 +376,7 @@ module rpm_port
   logic [6:0]         desc_beats;
   logic [1:0]         desc_words;
   logic [TABLE_W-1:0] desc_slot;
+  logic               desc_cut;
 
   rpm_tx_strip u_tx_strip (
     .clk              (core_clk),
@@ -385,6 +386,7 @@ module rpm_port
     .dn_keep          (dn_keep),
     .dn_last          (dn_last),
     .dn_tag           (dn_tag),
+    .link_down        (link_down),
     .alloc_valid      (alloc_valid),
     .alloc_tag        (alloc_tag),
     .alloc_device     (alloc_device),
@@ -397,7 +399,8 @@ module rpm_port
     .desc_push        (desc_push),
     .desc_beats       (desc_beats),
     .desc_words       (desc_words),
-    .desc_slot        (desc_slot)
+    .desc_slot        (desc_slot),
+    .desc_cut         (desc_cut)
   );
 
   logic               left_valid;
@@ -420,6 +423,7 @@ module rpm_port
     .desc_beats (desc_beats),
     .desc_words (desc_words),
     .desc_slot  (desc_slot),
+    .desc_cut   (desc_cut),
     .link_down  (link_down),
     .left_valid (left_valid),
     .flush_valid(flush_valid),

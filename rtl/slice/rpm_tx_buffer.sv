@@ -16,6 +16,7 @@ module rpm_tx_buffer
   input  logic [6:0]         desc_beats,
   input  logic [1:0]         desc_words,
   input  logic [TABLE_W-1:0] desc_slot,
+  input  logic               desc_cut,
 
   // Port state and transaction events
   input  logic               link_down,
@@ -32,7 +33,7 @@ module rpm_tx_buffer
   output logic               beat_abort
 );
 
-  localparam int DESC_W = 9 + TABLE_W;
+  localparam int DESC_W = 10 + TABLE_W;
 
   logic [DESC_W-1:0]  desc_head;
   logic               desc_empty;
@@ -40,6 +41,7 @@ module rpm_tx_buffer
   logic [6:0]         head_beats;
   logic [1:0]         head_words;
   logic [TABLE_W-1:0] head_slot;
+  logic               head_cut;
 
   rpm_flop_fifo #(
     .WIDTH(DESC_W),
@@ -49,16 +51,17 @@ module rpm_tx_buffer
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (desc_push),
-    .push_data({desc_beats, desc_words, desc_slot}),
+    .push_data({desc_cut, desc_beats, desc_words, desc_slot}),
     .pop      (desc_pop),
     .head     (desc_head),
     .empty    (desc_empty),
     .count    ()
   );
 
-  assign {head_beats, head_words, head_slot} = desc_head;
+  assign {head_cut, head_beats, head_words, head_slot} = desc_head;
 
-  // Take the next packet: send it, or flush it while the link is down
+  // Take the next packet: send it, or flush it while the link is down or
+  // when the link was down while it came in
   logic       reader_active;
   logic [7:0] read_ptr;
   logic [7:0] packet_start;
@@ -70,8 +73,8 @@ module rpm_tx_buffer
   logic       read_before;
 
   assign desc_pop = !reader_active && !desc_empty;
-  assign left_valid = desc_pop && !link_down;
-  assign flush_valid = desc_pop && link_down;
+  assign left_valid = desc_pop && !link_down && !head_cut;
+  assign flush_valid = desc_pop && (link_down || head_cut);
   assign event_slot = head_slot;
 
   // Read in cycles the switch leaves free, at most every other cycle

@@ -14,6 +14,7 @@ module rpm_tx_strip
   input  logic [15:0]        dn_keep,
   input  logic               dn_last,
   input  logic [6:0]         dn_tag,
+  input  logic               link_down,
 
   // New outstanding transaction
   output logic               alloc_valid,
@@ -30,7 +31,8 @@ module rpm_tx_strip
   output logic               desc_push,
   output logic [6:0]         desc_beats,
   output logic [1:0]         desc_words,
-  output logic [TABLE_W-1:0] desc_slot
+  output logic [TABLE_W-1:0] desc_slot,
+  output logic               desc_cut
 );
 
   logic               in_request;
@@ -130,8 +132,22 @@ module rpm_tx_strip
     end
   end
 
+  // Mark a request that the link was down for before its last beat, so that
+  // it is flushed even when that beat comes after the link is up again. A
+  // link that is down at the last beat is seen when the descriptor is taken.
+  logic cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || desc_push) begin
+      cut <= 1'b0;
+    end else if ((in_request || header) && link_down) begin
+      cut <= 1'b1;
+    end
+  end
+
   // Queue a descriptor with the last beat
   assign desc_push = dn_valid && !dropping && last;
+  assign desc_cut = cut;
   assign desc_beats = header ? 7'd1 : (empty_last ? written : written + 7'd1);
   assign desc_words = (header || empty_last) ? 2'd0 : kept_count[1:0];
   assign desc_slot = header ? alloc_slot : slot;
