@@ -87,12 +87,9 @@ foreach port {0 1} {
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks link_clk$port] -to $sync_inputs
     set_false_path -hold -from [get_clocks link_clk$port] -to $sync_inputs
 
-    # Bound the raw link reset to its synchronizers in both domains alike.
-    # It is asynchronous at the pin.
-    set_max_delay $max_crossing -ignore_clock_latency -from [get_ports p${port}_link_rst_n] -to $sync_inputs
-    set_false_path -hold -from [get_ports p${port}_link_rst_n] -to $sync_inputs
-    # It clears both flops of those synchronizers at once: bound it to
-    # the clears alike, with no removal check.
+    # Bound the raw link reset to the clears of both flops of its
+    # synchronizers in both domains alike, with no removal check. It is
+    # asynchronous at the pin.
     set reset_clears [get_pins {*_reset_sync.stage1*/RESETN *_reset_sync.rst_n*/RESETN}]
     set_max_delay $max_crossing -ignore_clock_latency -from [get_ports p${port}_link_rst_n] -to $reset_clears
     set_false_path -hold -from [get_ports p${port}_link_rst_n] -to $reset_clears

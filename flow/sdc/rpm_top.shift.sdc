@@ -88,15 +88,10 @@ for {set chain 0} {$chain < 40} {incr chain} {
 
 # Asynchronous resets, bounded as in functional mode
 set max_crossing 1176
-set sync_inputs [get_pins *_sync.stage1*/D]
 
-# Bound the raw core and register resets to their synchronizers to one
-# core period, with no hold check. Both are asynchronous at the pins.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}] -to $sync_inputs
-set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}] -to $sync_inputs
-
-# The same raw resets clear both flops of their synchronizers at once: bound
-# them to those clears alike, with no removal check.
+# Bound the raw core and register resets to the clears of both flops of
+# their synchronizers to one core period, with no removal check. Both
+# are asynchronous at the pins.
 set reset_clears [get_pins {*_reset_sync.stage1*/RESETN *_reset_sync.rst_n*/RESETN}]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {core_rst_n axil_rst_n}] -to $reset_clears
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}] -to $reset_clears
