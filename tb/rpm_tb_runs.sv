@@ -43,6 +43,28 @@ package rpm_tb_runs;
       if (!request_transmitted[id]) fail($sformatf("%s: request %0d not sent after %0.0f ns", what, id, limit_ns));
     endtask
 
+    task automatic wait_held(int port, int count, real limit_ns, string what);
+      real start;
+      start = now_ns();
+      while (held_answers[port].size() < count && now_ns() - start < limit_ns) core_cycles(8);
+      if (held_answers[port].size() < count)
+        fail($sformatf("%s: device of port %0d holds %0d answers, expected %0d, after %0.0f ns", what, port,
+                       held_answers[port].size(), count, limit_ns));
+    endtask
+
+    // Poll PORT_STATUS until every port shows its link up, because a port whose FIFOs are still in their
+    // reset handshake flushes a request and ends it with a link-reset completion
+    task automatic wait_ports_up(real limit_ns, string what);
+      logic [31:0] value;
+      real start;
+      start = now_ns();
+      for (int port = 0; port < PORTS; port++) begin
+        do read_register(port_register(REG_PORT_STATUS, port), value);
+        while (!value[0] && now_ns() - start < limit_ns);
+        if (!value[0]) fail($sformatf("%s: PORT_STATUS shows port %0d down after %0.0f ns", what, port, limit_ns));
+      end
+    endtask
+
     task automatic expect_status(int id, int status, string what);
       if (request_state[id] != REQUEST_COMPLETED) fail($sformatf("%s: request %0d did not complete", what, id));
       else if (request_status[id] != status)
@@ -392,6 +414,7 @@ package rpm_tb_runs;
       foreach (queued[port, index]) wait_complete(queued[port][index], 3000.0, "flushed OUT");
       foreach (queued[port, index]) expect_status(queued[port][index], STATUS_LINK_RESET, "flushed OUT");
       note("reset cases: the engine retries the three OUTs of every port");
+      wait_ports_up(1000.0, "retried OUT");
       foreach (retry[port, index]) retry[port][index] = request(port, (index == 0) ? 1024 : 256, CLASS_BULK);
       foreach (retry[port, index]) wait_complete(retry[port][index], 5000.0, "retried OUT");
       foreach (retry[port, index]) expect_status(retry[port][index], STATUS_GOOD, "retried OUT");
@@ -400,6 +423,7 @@ package rpm_tb_runs;
       // while the packet's beat is still being unpacked into the Tx FIFO
       note("reset cases: link reset of every port 8 to 40 ns after a single-beat OUT's header, in 1 ns steps");
       for (int offset = 8; offset <= 40; offset++) begin
+        wait_ports_up(1000.0, $sformatf("OUT meeting a link reset %0d ns after its header", offset));
         for (int port = 0; port < PORTS; port++) tail_held[port] = request(port, 0, CLASS_ISOCHRONOUS, 1'b1);
         for (int port = 0; port < PORTS; port++)
           fork
@@ -418,10 +442,10 @@ package rpm_tb_runs;
 
       // Completions racing a link reset
       note("reset cases: link reset of every port while the fourth of its eight 264-word answers arrives");
+      wait_ports_up(1000.0, "answer racing a link reset");
       foreach (answered[port, index])
         answered[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 264);
-      for (int port = 0; port < PORTS; port++)
-        while (held_answers[port].size() < DESC_DEPTH) core_cycles(8);
+      for (int port = 0; port < PORTS; port++) wait_held(port, DESC_DEPTH, 3000.0, "answer racing a link reset");
       for (int port = 0; port < PORTS; port++) release_held(port);
       for (int port = 0; port < PORTS; port++) begin
         start = now_ns();
@@ -454,12 +478,13 @@ package rpm_tb_runs;
       // Shortest link reset
       note($sformatf("reset cases: link reset of every port for 4 link cycles with %0d transactions outstanding on each",
                      DESC_DEPTH));
+      wait_ports_up(1000.0, "shortest link reset");
       foreach (outstanding[port, index]) outstanding[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
-      for (int port = 0; port < PORTS; port++)
-        while (held_answers[port].size() < DESC_DEPTH) core_cycles(8);
+      for (int port = 0; port < PORTS; port++) wait_held(port, DESC_DEPTH, 3000.0, "shortest link reset");
       for (int port = 0; port < PORTS; port++) link_reset(port, 4);
       foreach (outstanding[port, index]) wait_complete(outstanding[port][index], 3000.0, "shortest link reset");
       foreach (outstanding[port, index]) expect_status(outstanding[port][index], STATUS_LINK_RESET, "shortest link reset");
+      wait_ports_up(1000.0, "traffic after the shortest link reset");
       for (int port = 0; port < PORTS; port++) retry_all[port] = request(port, 64, CLASS_BULK);
       foreach (retry_all[port]) wait_complete(retry_all[port], 3000.0, "traffic after the shortest link reset");
 
@@ -506,6 +531,7 @@ package rpm_tb_runs;
 
       // Shortest core reset
       note("reset cases: core reset of 2 cycles with transactions outstanding and Tx packets queued");
+      wait_ports_up(1000.0, "shortest core reset");
       tx_ready_mode[6] = READY_HELD_LOW;
       for (int port = 0; port < PORTS; port++)
         for (int index = 0; index < 2; index++) void'(request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 8));
@@ -693,7 +719,7 @@ package rpm_tb_runs;
       // A full partition granted while another port's request streams, so the grant waits its turn at the switch
       note("tags: port 0's credit comes back while a 65-beat request to port 1 streams with engine gaps");
       foreach (credit_held[index]) credit_held[index] = request(0, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
-      while (held_answers[0].size() < DESC_DEPTH) core_cycles(8);
+      wait_held(0, DESC_DEPTH, 3000.0, "tags grant during a stream");
       waiting = request(0, 16 * (PARTITION_BEATS - 1), CLASS_BULK, 1'b0, 1'b0, ANSWER_FINAL, 4, 0, 40.0, 0, 1'b1);
       while (request_state[waiting] != REQUEST_SENT) core_cycles(1);
       engine_gap_percent = 80;
@@ -713,8 +739,7 @@ package rpm_tb_runs;
       // requests waiting in its partition
       note("tags: every port's credit out with three requests waiting for each returned credit");
       foreach (credit_out[port, index]) credit_out[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
-      for (int port = 0; port < PORTS; port++)
-        while (held_answers[port].size() < DESC_DEPTH) core_cycles(8);
+      for (int port = 0; port < PORTS; port++) wait_held(port, DESC_DEPTH, 3000.0, "tags completion to grant");
       foreach (reuse[port, index])
         reuse[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4, 0, 40.0, 0, 1'b1);
       foreach (reuse[port, index])
