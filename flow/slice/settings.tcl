@@ -64,6 +64,7 @@ set spare_dense_clusters 2
 set core_chains 6
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+set scan_port_buffer BUFx2_ASAP7_75t_L
 # Flops with an asynchronous clear stay out of the chains, since no scan
 # flop of the kit has one: the reset synchronizers and the registered
 # copies of the core reset that assert with them

@@ -132,6 +132,24 @@ proc output_net {inst} {
     return $net
 }
 
+# Buffer a scan input port beside the chain's first flop. The port has no
+# load before stitching, so the placement's port buffering passed it by.
+set port_buffers {}
+proc port_buffer {net x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set name "[$net getName]_buffer"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::port_buffers $name
+    return $out
+}
+
 # Stitch each chain from scan_in to scan_out. A chain must not end on a
 # synchronizer's first stage, so the last flop that is not one is moved to
 # the end.
@@ -152,6 +170,10 @@ for {set number 0} {$number < [llength $chain_plan]} {incr number} {
     }
 
     set net [input_net "scan_in\[$bit\]"]
+    if {$net eq [[$block findBTerm "scan_in\[$bit\]"] getNet]} {
+        lassign [lindex $chain 0] x y
+        set net [port_buffer $net $x $y]
+    }
     set wire 0.0
     set previous {}
     foreach flop $chain {
@@ -195,6 +217,14 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+
+# Legalize the scan input buffers
+if {[llength $port_buffers]} {
+    puts "scan input buffers: [join $port_buffers {, }]"
+    global_connect
+    detailed_placement
+    check_placement -verbose
 }
 
 write_db $build/3_4_stitch.odb

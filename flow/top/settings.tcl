@@ -43,6 +43,7 @@ set first_top_chain 32
 set core_chains 7
 set max_chain_length 1000
 set sync_first_stage_pattern {*_sync.stage1*}
+set scan_port_buffer BUFx2_ASAP7_75t_L
 # Flops with an asynchronous clear stay out of the chains, since no scan
 # flop of the kit has one: the reset synchronizers and the registered
 # copies of the core reset that assert with them
@@ -147,7 +148,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # read the slots 86.7 ps before those registers at FF, and hold repair
 # then delayed the loop itself at the registers' inputs.
 set slot_register_patterns {*u_dn_staging.g_port*.g_slot*.class_q* *u_dn_staging.g_port*.g_slot*.tag_q*}
-set slot_endpoint_patterns {*u_dn_staging.head_class* grant_engine_tag*}
+set slot_endpoint_patterns {*u_dn_staging.head_class* *u_arbiter.grant_engine_tag*}
 set slot_delay_cell HB4xp67_ASAP7_75t_L
 set slot_delay_rounds 3
 
