@@ -47,7 +47,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
