@@ -53,7 +53,8 @@ for {set round 1} {$round <= $slot_delay_rounds} {incr round} {
     }
     foreach register $short {
         set output [get_pins -of_objects $register -filter "direction == output"]
-        insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $slot_delay_cell
+        insert_buffer -net [get_full_name [get_nets -of_objects $output]] -buffer_cell $slot_delay_cell \
+            -buffer_name slot_hold_$slot_delays -net_name slot_hold_net_$slot_delays
         incr slot_delays
     }
     estimate_parasitics -placement
