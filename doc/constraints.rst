@@ -170,10 +170,11 @@ Exceptions
 There are no clock groups and no full false paths. Every path between two
 asynchronous clocks that is not listed here is timed as a synchronous path,
 and an unsynchronized crossing then shows as a setup or hold failure. Every
-crossing ends at the first stage of an ``rpm_sync2`` or ``rpm_reset_sync``
-(instances named ``*_sync``, first stage ``stage1``), and is bounded to
-one core period with ``-ignore_clock_latency``, with its hold check removed.
-The same bounds hold in both modes.
+crossing ends at the first stage of an ``rpm_sync2`` (instances named
+``*_sync``, first stage ``stage1``), and every raw reset at the
+asynchronous clears of both flops of an ``rpm_reset_sync``. Each is bounded
+to one core period with ``-ignore_clock_latency``, with its hold or removal
+check removed. The same bounds hold in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +202,8 @@ The same bounds hold in both modes.
      - Gray pointers and sent-packet counts, and FIFO handshake states
    * - slice
      - ``pN_link_rst_n``
-     - synchronizer first stages
-     - 1176 ps, no hold
+     - reset synchronizer clears
+     - 1176 ps, no removal
      - the raw link reset, asynchronous at the pin, synchronized in both the
        link and the core domain
    * - slice
@@ -213,8 +214,8 @@ The same bounds hold in both modes.
        delay before the other half reads them, behind the Gray write pointer
    * - top
      - ``core_rst_n``, ``axil_rst_n``
-     - synchronizer first stages
-     - 1176 ps, no hold
+     - reset synchronizer clears
+     - 1176 ps, no removal
      - raw resets, asynchronous at the pins
    * - top
      - ``pN_link_rst_n``

@@ -10,22 +10,65 @@ the staging buffers and the register file. The south edge carries the eight
 link ports and faces the PHY row. The north edge carries the engine streams,
 the AXI4-Lite port, the core clock and the test controls.
 
-The block is not signed off. The latest routed top is run 015, which was
-routed on run 014's slice views. The top's LEF and Liberty were last written
-from run 014's layout, and the slice's views now come from run 017. A top
-routed on run 017's slice views (run 019) is being built. Every figure below
-names its run, and figures from an earlier layout than run 015 (top) or run
-017 (slice) are marked as such.
+Layouts in the hand-off
+-----------------------
+
+The hand-off (section Hand-off files) holds one layout of each level for
+each stepping. Every measured figure in these notes is of these layouts and
+names its run. The block is signed off only when one run of ``make signoff``
+from a clean checkout gives SIGNOFF PASS at every level and the project's
+own checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - level
+     - run
+     - sign-off
+   * - A0
+     - ``rpm_slice``
+     - 036
+     - SIGNOFF OPEN, 27 passed; open: clock pin slew at TT, 60.7 ps
+       against 60 ps on one pin
+   * - A0
+     - ``rpm_top``
+     - not read yet
+     - not read yet
+   * - B0
+     - ``rpm_slice``
+     - 037
+     - SIGNOFF OPEN, 28 passed; open: the same clock pin slew at TT
+   * - B0
+     - ``rpm_top``
+     - not read yet
+     - not read yet
+
+No top of the current RTL has been routed yet: run 038 took it to global
+route. So no top layout is handed off, and a figure of the top below reads
+"not read yet" until its first routed layout of this RTL. The last routed
+tops (runs 031 and 035) predate the reset mends and are withdrawn. ``make
+signoff`` from a clean checkout has not run on these layouts.
+
+The SRAMs have a typical Liberty view only, derated by 10%, and the top is
+timed on the slice's timing models. Every timing figure below rests on
+them and is an estimate: the slack, the models' arcs, the clock-tree-path
+values, the port skew and the flat timing. The pin capacitances, the static
+drops and the scan and spare figures do not rest on the SRAM views. The
+drops take each SRAM at the fixed power given under Power.
 
 Pins
 ----
 
 Every signal pin is on M5 and 0.024 um wide, 0.24 um deep on the south edge
 and 0.084 um deep on the north edge (``core_clk`` 0.24 um). Bits ascend from
-west to east. The positions below are pin centres in run 015's layout, which
-match the LEF of run 014 pin for pin. The abstract obstructs M1 to M9 over
-the whole block apart from 1.08 um at its west and east edges, so no chip
-wiring can cross it.
+west to east. The positions below are pin centres in the A0 top's layout.
+The abstract obstructs M1 to M9 over the whole block apart from 1.08 um at
+its west and east edges, so no chip wiring can cross it.
+
+The positions come from the top's floorplan stage, which places the pins
+by script. They were last read from a routed top's LEF in run 015 and have
+not been read from a layout of the current RTL.
 
 Link ports, south edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -123,8 +166,8 @@ Resets
    * - ``core_rst_n``
      - 2 core cycles
      - Every packet, tag, credit, outstanding transaction and counter is
-       cleared, and every rate FIFO is emptied. The configuration registers
-       keep their values.
+       cleared, and so are LAST_ERROR_LO and LAST_ERROR_HI. Every rate FIFO
+       is emptied. The configuration registers keep their values.
    * - ``axil_rst_n``
      - 2 register cycles
      - The configuration registers return to their reset values, and an
@@ -137,22 +180,29 @@ Resets
        ports carry on.
 
 All three are active low and asynchronous at the pins. Each is synchronized
-by two flip-flops in its own domain, and the core side synchronizes each raw
-link reset itself, so a port goes down even when its link clock has stopped.
-The block's constraints bound each raw reset to one core period (1176 ps)
-from its pin to the first synchronizer stage and check no hold on it, so the
-models give the resets setup arcs only.
+by two flops in its own domain, which the pin clears at once and which
+release on the clock, and the core side synchronizes each raw link reset
+itself. The block's constraints bound each raw reset to one core period
+(1176 ps) from its pin to the asynchronous clears of both synchronizer
+stages, and check no removal on it.
+
+The arcs that the top's models give the three resets are not read yet.
+The slice's models give ``core_rst_n`` a recovery and a removal arc against
+``core_clk``, and each link reset a setup arc under its bound (run 036).
 
 The interface specification sets no order between the resets. The core
 reset is synchronized once in the top and registered on its way to the
 slices, so every level leaves reset on the same edge. Each rate FIFO brings
 its two halves out of reset together through a handshake, whichever reset
-ends first, so a port comes up only once its link clock runs. A port whose
-link clock is stopped stays down, with ``pN_rx_ready``, ``pN_rx_credit`` and
-``pN_tx_valid`` low. ``s_axis_tready`` and ``m_axis_tvalid`` are low while
-the core is in reset, and AXI4-Lite transfers are not accepted then. An
-access in the first cycle after any reset ends is served normally. The full
-rules are in *Palomara-RPM interface*, section Clocks and resets.
+ends first. The block cannot see a stopped link clock, so a port whose link
+clock is stopped stays down only while its link reset is asserted. Hold
+``pN_link_rst_n`` asserted while ``pN_link_clk`` is stopped, from power-up
+on, and release it only once the clock has run for the 4 cycles in the
+table. A port whose clock stops while its link reset is released can stay
+up, or come up, and its requests then wait until you assert its link reset,
+which ends them with link-reset completions. When each port output leaves
+reset, and the rule for an access in the first cycle after a reset, are
+given in *Palomara-RPM interface*, section Clocks and resets.
 
 Power
 -----
@@ -178,22 +228,29 @@ slice M6      each slice's straps and pins, 38 a net      0.288, 5.4
 
 The requirement is a static drop of at most 3% a rail for the block, shared
 as 1.5% in the slice and 1.5% in the top. The top's figure counts each slice
-at its own run's power, SRAMs included, so the two levels' figures add.
+at its own run's power, SRAMs included, so the two levels' figures add. SRAM
+power is taken as 3 mW per ``fakeram_256x128`` and 1.5 mW per other SRAM.
+Both drops assume an ideal supply at the level's pins, so your grid's drop
+down to the M9 straps comes on top of them.
 
-=====================================  =====  ==========================  ========
-figure                                 limit  measured                    run
-=====================================  =====  ==========================  ========
-drop in the slice, from its M6 pins    1.5%   1.35% (8.5 mV), 46.7 mW     011
-drop in the top, from its M9 pins      1.5%   1.47%                       015
-both levels, the sum                   3%     2.82%                       011, 015
-block power at SS                             231.6 mW (about 368 mA)     015
-=====================================  =====  ==========================  ========
+.. list-table::
+   :header-rows: 1
 
-The slice's drop is from run 011's layout. Run 017's slice draws 46.7 mW at
-SS, but its drop was not recorded. Both drops assume an ideal supply at the
-level's pins, so your grid's drop down to the M9 straps comes on top of
-them. SRAM power is taken as 3 mW per ``fakeram_256x128`` and 1.5 mW
-per other SRAM.
+   * - figure
+     - limit
+     - measured
+   * - drop in the slice, from its M6 pins
+     - 1.5%
+     - 1.35% (8.5 mV), 46.7 mW (run 036)
+   * - drop in the top, from its M9 pins
+     - 1.5%
+     - not read yet
+   * - both levels, the sum
+     - 3%
+     - not read yet
+   * - block power at SS
+     -
+     - not read yet
 
 Timing views
 ------------
@@ -211,17 +268,21 @@ FF      0.77 V, 0 C             hold
 
 The models hold setup and hold arcs on the inputs and clock-to-output arcs
 on the outputs, and no arc through the block. The arcs are referenced to the
-clock pins and include the block's clock insertion. The clock-tree-path
-values, against which your clock tree can balance, are below (rising edge,
-run 014's layout).
+clock pins, include the block's clock insertion and carry its 5% OCV
+derates. The clock-tree-path values, against which your clock tree can
+balance, are below (rising edge, estimates).
 
-===================  ==============  ==============  ==============
-clock                SS              TT              FF
-===================  ==============  ==============  ==============
-``core_clk``         664.7 ps        503.9 ps        414.4 ps
-``axil_clk``         566.6 ps        421.8 ps        335.5 ps
-``pN_link_clk``      0.7 to 1.3 ps   0.7 to 1.3 ps   0.7 to 1.4 ps
-===================  ==============  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, TT, FF
+   * - ``core_clk``
+     - not read yet
+   * - ``axil_clk``
+     - not read yet
+   * - ``pN_link_clk``
+     - not read yet
 
 The link clocks reach registers only inside the slices, whose insertion the
 slice models carry in their arcs, so the top's model shows only the wire to
@@ -238,13 +299,8 @@ What the models leave out
   slow edge into ``rpm_top``.
 - A slow input edge. The input arcs are scalar, taken with a
   ``BUFx2_ASAP7_75t_L`` driving each data input.
-- SRAM corners. The SRAMs have a typical Liberty view only, derated by 10%,
-  so every figure that rests on them is an estimate.
-- The flat miss. Run 015's top was built on slice views that set no slew
-  limit at the slice inputs, and the miss this leaves inside the block
-  (section Open items) does not show in the models.
-- Run 015's layout. The top's models have not been written again since run
-  014.
+- SRAM corners. The models time the SRAMs on their typical view (section
+  Layouts in the hand-off).
 
 Input slew and load
 ~~~~~~~~~~~~~~~~~~~
@@ -255,26 +311,35 @@ slower than that buffer gives, since no check in the models holds you to
 it. The output arcs are tabulated from 1.44 to 92.16 fF, but the block's own
 slew limit of 320 ps was checked at 5 fF.
 
-The slice's models of run 017 give each of its 401 data inputs a
-``max_transition`` of 50 ps, about three times the edge of that buffer, and
-the capacitance of the whole net inside the slice, wire included. The top's
-repair and sign-off read that limit. It concerns you only if you time the
-block flat from both levels' files.
+The slice's models give each of its 401 data inputs a ``max_transition`` of
+50 ps, about three times the edge of that buffer, and the capacitance of the
+whole net inside the slice, wire included. The top's repair and sign-off
+read that limit. It concerns you only if you time the block flat from both
+levels' files.
 
-Pin capacitance in the SS model (run 014's layout):
+Pin capacitance in the SS model:
 
-=======================================  ===========================
-pins                                     capacitance
-=======================================  ===========================
-``core_clk``, ``axil_clk``               9.53 fF, 4.97 fF
-``pN_link_clk``                          10.75 to 12.12 fF
-link inputs                              0.75 to 0.80 fF
-``s_axis_*`` inputs, ``m_axis_tready``   0.84 to 5.78 fF
-``s_axil_*`` inputs                      at most 1.23 fF
-``scan_in``                              0.65 to 11.96 fF
-``scan_en``, ``test_mode``               1.25 fF, 0.84 fF
-resets                                   0.59 to 2.10 fF
-=======================================  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - capacitance
+   * - ``core_clk``, ``axil_clk``
+     - not read yet
+   * - ``pN_link_clk``
+     - not read yet
+   * - link inputs
+     - not read yet
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - not read yet
+   * - ``s_axil_*`` inputs
+     - not read yet
+   * - ``scan_in``
+     - not read yet
+   * - ``scan_en``, ``test_mode``
+     - not read yet
+   * - resets
+     - not read yet
 
 Port budgets
 ~~~~~~~~~~~~
@@ -298,68 +363,106 @@ scan chains ``8k+6``, ``8k+7``          link clocks      1500 ps             300
 ======================================  ===============  ==================  =========
 
 The registers on port paths must lie within 5% of the period (58.8 ps for
-the core clock) of their mean clock arrival at every corner. Run 015 gives
-30.2 ps for ``core_clk`` at SS.
+the core clock) of their mean clock arrival at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``core_clk`` port skew at SS
+   * - ``rpm_slice``
+     - 36.4 ps (run 036)
+   * - ``rpm_top``
+     - not read yet
 
 Scan
 ----
 
-Scan is full. Every flop is a scan flop, each chain stays within one clock
-domain, so no lockup latch is needed, and every clock gate takes its test
-enable from ``scan_en``. The 40 chains run from ``scan_in[i]`` to
-``scan_out[i]``.
+Scan is full apart from the reset synchronizers and the registered copies
+of the core reset. These are flops with an asynchronous clear
+(``DFFASRHQNx1``) and are left out of the scan chains, since the kit has no
+scan flop with an asynchronous clear. Every other flop is a scan flop, each
+chain stays within one clock domain, so no lockup latch is needed, and every
+clock gate takes its test enable from ``scan_en``. The 40 chains run from
+``scan_in[i]`` to ``scan_out[i]``.
 
-==================  ================  ==============================  ============================
-chains              level             clock                           flops a chain
-==================  ================  ==============================  ============================
-``8k`` to ``8k+5``  ``u_slice<k>``    ``core_clk``                    592 to 943 (run 011)
-``8k+6``            ``u_slice<k>``    link clock of port ``2k``       592 to 943 (run 011)
-``8k+7``            ``u_slice<k>``    link clock of port ``2k+1``     592 to 943 (run 011)
-32 to 38            top               ``core_clk``                    119 to 943, all 40 (run 014)
-39                  top               ``axil_clk``                    119 to 943, all 40 (run 014)
-==================  ================  ==============================  ============================
+Each slice leaves 9 such flops out of its chains (the boundary register of
+the core reset and the two synchronizers of each port's link reset in both
+domains, run 036), and the top's netlist of the current RTL leaves 6 (the
+core and register synchronizers and the two registered copies of the core
+reset, run 038).
 
-Run 017 reordered the slice chains by clock leaf and kept their lengths. The
-lengths of run 015's top chains were not recorded, and no chain is longer
-than 1,000 flops. A load of the longest chain (943 flops in runs 011 and 014)
-takes 9.43 us at 100 MHz. The chains are stitched from each flop's ``QN`` to the next
-flop's scan input, so a chain inverts once per flop, and none ends on a
-synchronizer's first stage. Take the order and polarity of each chain from
-the netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flops a chain
+   * - ``8k`` to ``8k+5``
+     - ``u_slice<k>``
+     - ``core_clk``
+     - 945 to 946 (run 036)
+   * - ``8k+6``
+     - ``u_slice<k>``
+     - link clock of port ``2k``
+     - 594 (run 036)
+   * - ``8k+7``
+     - ``u_slice<k>``
+     - link clock of port ``2k+1``
+     - 594 (run 036)
+   * - 32 to 38
+     - top
+     - ``core_clk``
+     - not read yet
+   * - 39
+     - top
+     - ``axil_clk``
+     - not read yet
+
+No chain is longer than 1,000 flops, so a load of the longest chain takes at
+most 10 us at 100 MHz. The chains are stitched from each flop's ``QN`` to
+the next flop's scan input, so a chain inverts once per flop, and none ends
+on a synchronizer's first stage. Take the order and polarity of each chain
+from the netlist.
 
 You hold ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1 in
-``shift``. ``test_mode`` reaches only the slices, where it drives nothing, because
-``scan_en`` alone holds the clock gates and synchronizers in ``shift``. Only
-``shift`` is constrained. No capture mode is timed, and neither is a change
-of ``scan_en``.
+``shift``. ``test_mode`` reaches only the slices, where it drives nothing,
+because ``scan_en`` alone holds the clock gates and synchronizers in
+``shift``. Only ``shift`` is constrained. No capture mode is timed, and
+neither is a change of ``scan_en``.
 
-A shift simulation of run 015's routed top passes 128 pattern bits through
-all 40 chains intact, and the top's sign-off finds no setup or hold miss in
-``shift`` (run 015). Hold in ``shift`` timed flat across both levels misses
-by 3.3 ps at FF (run 015).
+The scan shift simulation has not run on a routed top of the current
+RTL.
 
 Spares
 ------
 
 Each level carries at least 2% of its instances as spares, placed in
 clusters before the clock tree and scan stitching, so spare flops hang on
-clock leaves and sit in chains. Stepping B0 is built from them.
+clock leaves and sit in chains. Each cluster mixes ``NAND2x1``,
+``NOR2x1``, ``INVx1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and the scan
+flop ``SDFHx1``, all LVT, on a 14 um pitch. In the top a cluster takes flops
+only where a register stands within 15 um. The arbiter's round-robin logic
+gets six clusters of its own for the B0 arbiter change, each with the whole
+mix of twelve cells, and the Rx credit logic of each slice gets two for the
+B0 credit change. Stepping B0 is built from these spares.
 
-=============  =====================  ============================  =====
-level          share                  farthest cell from a spare    run
-=============  =====================  ============================  =====
-``rpm_slice``  2.31%                  11.5 um                       011
-``rpm_top``    2.81% (1,274 spares)   12.9 um                       015
-=============  =====================  ============================  =====
+.. list-table::
+   :header-rows: 1
 
-The slice's figures are from run 011's layout and were not recorded for run
-017. Each cluster mixes ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``,
-``OAI21x1``, ``AO22x1`` and the scan flop ``SDFHx1``, all LVT, on a 14 um
-pitch. In the top a cluster takes flops only where a register stands within
-15 um. The arbiter's round-robin logic gets six clusters of its own for
-the B0 arbiter change, each with two gates of most kinds (from run 033),
-and the Rx credit logic of each slice gets its own for the B0 credit
-change.
+   * - level
+     - share
+     - farthest cell from a spare
+     - spare gates that B0 takes
+   * - ``rpm_slice``
+     - 2.61%, 1,010 spares (run 036)
+     - 10.6 um (run 036)
+     - 14 (run 037)
+   * - ``rpm_top``
+     - not read yet
+     - not read yet
+     - not read yet
 
 Stepping B0
 -----------
@@ -385,18 +488,13 @@ What changes at the ports (*Palomara-RPM interface*, section Stepping B0):
   layer sees credit fall one maximum-size packet earlier.
 
 Each change is proved equivalent to its patched RTL and signed off again
-with A0's limits. B0's slice is routed on A0's final slice from 14 of its
-spare gates, with every other wire as A0 has it outside the patch's
-neighbourhood (four A0 nets near the patch rerouted), and its sign-off
-passes; its abstract and its SS, TT and FF models come from ``make
-b0-views-slice``. Its pins, outline, placement, clock tree and every layer
-below M1 equal A0's, so the chip places it as A0's slice. B0's top is
-routed from 29 spare gates with every other wire as A0 has it, and passes
-B0's checks against A0, but it misses setup in the arbiter's grant loop by
-413.2 ps at SS, so it is not signed off and is not for the chip. A0's top
-now presents each head's class from a register (run 033) and B0's arbiter
-change takes 23 spare gates; that top is being rebuilt, and until it is
-signed off, no top of either stepping at the current commit is.
+with A0's limits. B0's slice is A0's slice with the credit patch routed from
+its spares and every other wire as A0 has it, and its abstract and its SS,
+TT and FF models come from ``make b0-views-slice``. Its pins, outline,
+placement, clock tree and every layer below M1 equal A0's, so the chip
+places it as A0's slice. B0's top is A0's top with the arbiter patch routed
+in the same way, on B0's slice views. Take B0's top for the chip only once
+its sign-off passes (section Layouts in the hand-off).
 
 Hand-off files
 --------------
@@ -437,10 +535,7 @@ functional SDC that drives no clock pin.
 Take both levels from one hand-off, in which the top was routed on the slice
 views that ship with it. The top's stages read the slice's LEF and models
 from the slice's build folder, so a hand-off taken after the slice changes
-rebuilds the top on its new views. At present the slice's views are run
-017's and the top on them (run 019) is still being routed, while the last
-routed top (run 015) was built on run 014's views. The top's own views have
-not been written from run 015's layout.
+rebuilds the top on its new views.
 
 Open items
 ----------
@@ -449,29 +544,16 @@ Open items
    :header-rows: 1
 
    * - item
-     - figure
-     - run
-   * - slew inside the top
-     - 25 pins over 320 ps at SS (worst 466.6 ps), 7 at TT, 6 at FF
-     - 015
-   * - flat timing across both levels
-     - setup -312.0 ps at SS on paths into the slices through the broadcast
-       ``cfg_timeout`` nets, hold -4.8 ps (``func``) and -3.3 ps
-       (``shift``) at FF
-     - 015
-   * - slice port skew
-     - 61.5 ps against 58.8 ps, 2 of 636 port registers
-     - 017
-   * - slice utilization
-     - 57.1% against 56%
-     - 017
-   * - rebuild of the top from a clean checkout
-     - did not repeat run 014 (setup +5.5 ps, hold -2.8 ps at FF). The
-       cause found in run 017 was taken out, and two complete top builds
-       have not been compared since.
-     - 016, 017
-
-The top's own sign-off of run 015 passes 26 checks, with setup +11.1 ps at
-SS, hold +6.9 ps at FF and clock pin slew 43.0 ps at TT. The flat setup miss
-lies on paths inside the block and leaves the port arcs as they are, but the
-block is not closed until it is cleared.
+     - state
+   * - the top of the current RTL
+     - not routed (run 038 reached global route), so neither stepping's
+       top is handed off
+   * - B0's top
+     - its arbiter patch missed setup at SS by -96.5 ps on the last routed
+       top (run 035, RTL before the reset mends)
+   * - slice utilization, against 56%
+     - 57.1% at the final stage (run 036)
+   * - ``make signoff`` from a clean checkout, and two complete builds of
+       each level compared output by output
+     - not run on these layouts (the slice's last comparison, run 034, was
+       of RTL before the reset mends)

@@ -369,3 +369,33 @@ estimates. A record of each run stands beside this table.
      - 0
      - A0: DRC passes
      - 23 spare gates
+   * - 036
+     - RTL: resets from the pin, timeout lapse, cut requests flushed; slice rebuilt on it
+     - ``84bdfdc``
+     - GDS, ``signoff run``
+     - +84.2 (flow's report)
+     - 0
+     - +5.3 (SS), +8.3 (FF), flow's report
+     - 0
+     - 0 (router)
+     - 5,336.7 um2 (flow's report)
+   * - 037
+     - B0's slice on run 036
+     - ``84bdfdc``
+     - held route in 3 rounds, B0 checks pass, ``signoff run``
+     -
+     -
+     -
+     - 0
+     - 0 (held route)
+     - 14 spare gates
+   * - 038
+     - top of the current RTL on run 036's slice views
+     - ``d0e0f2c``
+     - global route (detailed route not started)
+     - -74.0
+     - -4,528.3
+     - -20.2 (SS), -24.1 (FF), before the routed repair
+     - 0
+     - not run
+     - 6,382.5 um2

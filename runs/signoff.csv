@@ -4,37 +4,37 @@ rpm_slice,bench_down_gbps,79.78
 rpm_slice,bench_switch_down_gbps,108.84
 rpm_slice,bench_switch_up_gbps,108.84
 rpm_slice,bench_up_gbps,79.37
-rpm_slice,cell_area_um2,5353.95
+rpm_slice,cell_area_um2,5352.93
 rpm_slice,core_area_um2,21030.7
 rpm_slice,die_area_um2,21701.1
-rpm_slice,excepted_endpoints,496
+rpm_slice,excepted_endpoints,512
 rpm_slice,exceptions,20
-rpm_slice,hold_slack_ns,0.006972
+rpm_slice,hold_slack_ns,0.005092
 rpm_slice,max_delays_ns,1.176
 rpm_slice,period_ns,1.176
-rpm_slice,power_mw,46.728
-rpm_slice,setup_slack_ns,0.097322
-rpm_slice,synth_cells,25492
-rpm_slice,timed_endpoints,29752
-rpm_slice,wire_length_um,228353
+rpm_slice,power_mw,46.6565
+rpm_slice,setup_slack_ns,0.084226
+rpm_slice,synth_cells,25565
+rpm_slice,timed_endpoints,29842
+rpm_slice,wire_length_um,230494
 rpm_slice_b0,bench_completion_to_ready_cycles,4
 rpm_slice_b0,bench_down_gbps,80
 rpm_slice_b0,bench_switch_down_gbps,108.84
 rpm_slice_b0,bench_switch_up_gbps,108.84
 rpm_slice_b0,bench_up_gbps,79.44
-rpm_slice_b0,cell_area_um2,5353.95
+rpm_slice_b0,cell_area_um2,5352.93
 rpm_slice_b0,core_area_um2,21030.7
 rpm_slice_b0,die_area_um2,21701.1
-rpm_slice_b0,excepted_endpoints,496
+rpm_slice_b0,excepted_endpoints,512
 rpm_slice_b0,exceptions,20
-rpm_slice_b0,hold_slack_ns,0.006972
+rpm_slice_b0,hold_slack_ns,0.005092
 rpm_slice_b0,max_delays_ns,1.176
 rpm_slice_b0,period_ns,1.176
-rpm_slice_b0,power_mw,46.7121
-rpm_slice_b0,setup_slack_ns,0.097327
+rpm_slice_b0,power_mw,46.6413
+rpm_slice_b0,setup_slack_ns,0.084226
 rpm_slice_b0,synth_cells,25514
-rpm_slice_b0,timed_endpoints,29752
-rpm_slice_b0,wire_length_um,228473
+rpm_slice_b0,timed_endpoints,29842
+rpm_slice_b0,wire_length_um,230627
 rpm_top,bench_completion_to_ready_cycles,4
 rpm_top,bench_down_gbps,79.78
 rpm_top,bench_switch_down_gbps,108.84

@@ -10,67 +10,56 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 ![routed rpm_slice](runs/img/rpm_slice_routed.png)
 
+The routed slice above is run 036's layout, of the current RTL. The routed
+top below is run 031's, of RTL before the reset mends; no top of the
+current RTL is routed yet.
+
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
-**Status: not signed off as a release.** The RTL was frozen at `cfe9197`
-(see the plan, Outlines at RTL freeze); since `975f25a` the top's staging
-presents each head's class from a register, so that B0's arbiter change
-can meet timing (run 033). Both levels of A0 and B0's slice gave SIGNOFF
-PASS on layouts built in this checkout's build folder by the flow at the
-commits named below, the A0 top on the RTL before `975f25a`; the top of
-the current RTL is being rebuilt (run 033) and is not signed off yet.
-`make signoff` from a clean checkout has not been run, so no release is
-declared, and every miss stands in `signoff/pending` with its cause.
+**Status: not signed off as a release.** Since `6c3dadc` every reset acts
+from its pin: the synchronizers are cleared from the raw reset and release
+on the clock, a timeout decided under one TIMEOUT value lapses when the
+value changes, and a request that the link was down for while it came in
+is flushed (`e5a51f1`). These change both levels, so every layout built
+before them is withdrawn from the hand-off, and both levels are being
+rebuilt on the current RTL. The status and the targets name the run and
+commit of each figure.
 
-- A0 slice (run 020, flow at `7ad7375`): SIGNOFF PASS, 28 checks; again
-  at `aefca90` on the same layout, 29 passed (run 035). Its
-  utilization stays at 57.1% against 56% (pending), and its timing views
-  carry the OCV derates (up to 60.1 ps at SS).
-- A0 top (run 031, flow at `5d32c75`, RTL before `975f25a`): SIGNOFF PASS, 29 checks, DRC, LVS
-  and slew among them; setup +17.9 ps at SS, hold +7.2, +12.8 and
-  +5.1 ps at SS, TT and FF, clock pin slew at TT 39.0 ps, port skew
-  38.2 ps, drop 1.31%. It is run 025's layout with the routed slew ECO
-  (`5_5_slew`): 21 buffers on the 11 nets whose loads came within 6% of
-  their slew limits, routed with every other wire held. The held route now
-  converges: a place where a routed wire comes too close to a held wire
-  gets a keep-out on the held net, and each round starts from the wires of
-  the round before (run 030).
-- B0 slice (run 030, flow at `1a3bd0f`): SIGNOFF PASS, 29 checks, routed
-  again by the new held route; no layer below M1 differs from A0's, 14
-  spare gates, clock tree unchanged.
-- B0 top (run 032, flow at `83fedd6`): routed by the held route in seven rounds on run 031's
-  layout from 29 spare gates, and it passes B0's own checks (no layer
-  below M1 differs, 29 spare gates, clock tree unchanged), but it is not
-  signed off: setup at SS misses by -413.2 ps on 81 arbiter endpoints, and
-  every other sign-off check passes (29, DRC and LVS among them). The
-  arbiter patch chains six x1 spare gates into the grant loop, which A0
-  leaves +349.4 ps, so the change costs more than the plan's 250 ps
-  reserve; and it read the class through the slot multiplexer, which
-  reached it too late for any patch ahead of the pick.
-- A0 top of the current RTL (run 033, `975f25a`): the head's class comes
-  from a register at the staging's output, and the arbiter has six spare
-  clusters of the whole mix. On its database after the clock tree, B0's
-  new arbiter patch (23 spare gates, five levels, inputs from registers
-  only) proves equal to B0's netlist and keeps +182.4 ps of A0's +374.6 ps
-  grant loop at SS on placement parasitics. Routed (flow at `975f25a`
-  and `94bd236`), the flow's final report reads setup +8.6 ps at SS, hold
-  +10.7 ps at SS and +1.2 ps at FF, 42,770 cells, and the grant loop
-  +329.3 ps at SS. Sign-off (run 035): SIGNOFF FAIL, 26 passed; slack,
-  DRC and LVS pass (setup +5.7 ps, hold +1.2 ps); electrical misses on one
-  slew ECO buffer's input (323.5 ps against 320; the fix, `14a38e8`, puts
-  the buffer of a one-cluster net halfway and has not run), clocks on
-  clock pin slew at TT (63.3 ps against 60, 7 pins), and levels because the
-  slice's sign-off record predated the RTL change (renewed since, SIGNOFF
-  PASS at `aefca90`).
-- B0 top on run 033 (run 035): 23 spare gates, routed in five held-route
-  rounds, XOR, spares and clock tree pass; setup at SS -96.5 ps on 9
-  endpoints (run 032: -413.2 ps). The worst path ends at the staging's
-  class register, whose input takes the grant and carries two hold buffers
-  (198.6 ps) against the gated slot clocks' skew; the loop into the grant
-  keeps +102.2 ps. Not signed off.
+- A0 slice (run 036, flow at `84bdfdc`, configuration at `d6190fb`):
+  SIGNOFF OPEN, 27 passed; open only on the clock pin slew at TT, 60.7 ps
+  against 60 ps on one of 6,871 clock pins (`signoff/pending`). Setup
+  +84.2 ps at SS, hold +5.1 ps at FF, port skew 36.4 ps, drop 1.35%,
+  utilization 57.1% (pending, against 56%).
+- B0 slice (run 037, on run 036): the credit patch from 14 spare gates,
+  proved, routed by the held route in three rounds; B0's checks pass (no
+  layer below M1 differs, clock tree unchanged); SIGNOFF OPEN, 28 passed,
+  open only on A0's clock pin slew at TT.
+- A0 top (run 038, flow at `d0e0f2c`): taken to global route on run
+  036's slice views;
+  no overflow, grant loop +291.7 ps at SS, setup -74.0 ps at SS at the
+  engine's input registers (cause not found yet; see What is open). Not
+  routed, not signed off.
+- B0 top: not built on the current RTL. On the last routed top (run 035,
+  RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
+  at SS at the staging's class register, whose input carried two hold
+  buffers against the skew of the gated slot registers' clocks; the top's
+  repair now delays those slot registers' outputs ahead of hold repair
+  (`1db3882`), which run 038 exercises.
 
 What is done:
 
+- resets that act from their pins (the synchronizers and the registered
+  copies of the core reset are cleared at once and release on the clock),
+  the port latency of each reset in the interface specification, and a
+  bench that judges them from the pin, with the shortest legal resets in
+  traffic (run 036); a timeout decision that lapses with its TIMEOUT
+  value; a request that the link was down for while it came in is flushed
+- the top's repair delays the staging slot registers' outputs where they
+  miss hold into the grant loop, ahead of hold repair, so no hold buffer
+  lands on the class or engine-tag registers' inputs (run 038: 64 delay
+  cells, none of the 23 registers with a hold buffer at its input)
+- tie cells beside their pins, and a buffer on each scan input port, at
+  both levels
 - the specification and its design review, the Murphi models of the tag
   and credit protocol, and the reference model
 - the RTL of both levels (`DESC_DEPTH` 8) with the completion-to-grant
@@ -158,87 +147,76 @@ What is done:
 
 What is open:
 
-- `make signoff` from a clean checkout: not run. The sign-off figures of
-  both levels come from layouts built stage by stage in this checkout's
-  build folder (A0 slice run 020, A0 top run 031, B0 slice run 030, B0
-  top run 032). The slew misses of the top's global route (run 025: the
-  global-route estimate of a 59-load scan-enable net was 196.5 ps where
-  the routed net read 335.4 ps at FF) are answered after routing, by the
-  routed slew ECO; a slow-load step at global route that would prevent
-  them was not built
+- the top of the current RTL: routed, signed off, with its views and hand-off,
+  and B0's top on it. Run 038 took it to global route with no overflow and
+  the grant loop at +291.7 ps, but setup at -74.0 ps at SS: the engine's
+  input registers (`u_dn_staging.main_data`) sit on a clock branch about
+  100 ps before the core clock's mean arrival, against which their port
+  budget counts, and carry hold buffers for the same reason; the top's
+  register spread after the tree is 165.4 ps against the plan's 150. The
+  cause is not yet found. A full top build and sign-off take longer than
+  one session from an empty build folder (slice about 50 min at eight
+  threads, top about 6 h at twelve, sign-off about 1 h 25 min)
+- the slice's clock pin slew at TT: 60.7 ps against 60 ps on one pin (run
+  036, `signoff/pending`)
+- the slice's utilization, 57.1% against 56% (runs 020 and 036). The link
+  clocks' 100 ps of shift hold uncertainty needs about 3,400 hold buffers on
+  their scan paths, about 340 um2, and neither the leaf order nor power
+  recovery freed enough
+- flat timing and the scan shift simulation of a routed top of the current
+  RTL: not run (the last, run 031, passed flat timing with 0.2 ps of hold
+  margin at FF, where the slice models read hold 5.0 ps better than flat)
+- `make signoff` from a clean checkout, and two complete builds of each
+  level compared output by output, at the current RTL: not run (run 034
+  compared the slice's at RTL before the reset mends)
+- the timing of a reset's assertion from its pin to the port registers:
+  the constraints bound each raw reset to its synchronizers' clears, and
+  the recovery and removal of every flop that the synchronized resets
+  clear are timed, but the path from the pin through the cleared flops to
+  the registers that drive `s_axis_tready`, `m_axis_tvalid` and the
+  AXI4-Lite readies is not; the interface specification counts on it
+  settling within one core cycle (edge 2)
 - the held route spends a round of the full iteration count wherever a
-  keep-out on M2 blocks the router's only way to a pin (run 030: five of
-  six keep-outs on the slice, one of twenty on the top's slew ECO; run
-  032: two rounds of 48 iterations); giving M2 places back at once was
-  not tried
+  keep-out on M2 blocks the router's only way to a pin (run 030); giving M2
+  places back at once was not tried
 - the ECO round with rerouting has not run to the end on either level's
-  real layout: its detailed route visits every net again and took as long
-  as a first route (34 minutes for the slice's first iteration at four
-  threads), so the slice's proof was stopped unfinished and the top's
-  `5_4_eco` was left out of run 021. B0 no longer uses it (run 026)
-- the Rx buffer clears the hold of a non-final matched result written into
-  a full result queue in the cycle another is read at the same position
-  (`make formal-rx-results` fails on the unit). The port never holds more
-  than four of its five results (proved), so no input reaches it
-- the slice's utilization, 57.1% against 56%. The link clocks' 100 ps of
-  shift hold uncertainty needs about 3,400 hold buffers on their scan
-  paths, about 340 um2, and neither the leaf order nor power recovery
-  freed enough
-- flat timing: run 031 passes in both modes (`make flat-timing`: func
-  setup +17.9 ps at SS and hold +0.2 ps at FF flat, as run 025; run 023
-  missed by -4.0 and -9.9 ps). The slice models read the top's hold 5.0 ps
-  better than flat (+5.2 against +0.2 ps), so they do not bound it yet,
-  and the flat hold margin is 0.2 ps
-- the spread of the top's registers: the plan sets 150 ps at SS. Run 023
-  had 148.1 ps after the tree and 156.4 ps routed; run 025 has 188.5 ps
-  after the tree, from four late registers on two leaves that also carry
-  SRAM clock pins until each SRAM gets its own clock buffer
-  (`4_3_clock`), and 152.5 ps routed (flow's report)
-- two complete top builds of one commit have not been compared (the
-  slice's have, run 034). `make
-  handoff` wrote the hand-off files of A0 (runs 020 and 031) and B0 (runs
-  030 and 032) into `build/handoff/a0` and `build/handoff/b0` at
-  `278e983`; B0's top among them is not signed off
-- the top of the current RTL (runs 033 and 035): not signed off (slew on
-  one pin, clock pin slew at TT, the slice's record to renew); B0's top on
-  it misses setup by -96.5 ps at the class register's input. Next: the
-  class registers of head and next slot chosen by the registered grant,
-  so that no grant enters a class register's input, or the gated slot
-  clocks brought to the register leaves; the slew ECO fix; the slice's
-  sign-off again; then the top rebuilt and both steppings signed off
-- B0's top of run 032 (RTL before `975f25a`) misses setup in the arbiter's grant loop: -413.2 ps
-  at SS, 81 endpoints, all arbiter registers; the worst path runs from
-  `grant_ptr[7]` through the class decode, six spare gates of the patch
-  (0.38 ns) and A0's grant logic; the grant loop proper (arbiter register
-  to arbiter register, `make b0-grant-loop`) falls from +349.4 ps in A0 to
-  -43.0 ps in B0. Every other check of B0's top sign-off passes,
-  routing, DRC, LVS and frozen among them (SIGNOFF FAIL, 29 passed,
-  failed: slack). The answer, a class register in A0 and a patch of five
-  levels from registers, is run 033
+  real layout (its detailed route took as long as a first route); B0 no
+  longer uses it (run 026)
 - a latent defect in the slice's Rx buffer: a result written into its full
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
   so no input reaches it, and the check of the buffer alone stays a miss
-- two surviving mutants at the top (rpm_tx_unpack.sv line 42, and since
-  `975f25a` a new draw in the staging, bit 3 of a slot's beat count at
-  reset, read only while the slot waits, after its allocation writes it)
-  and two in the slice (a final answer's timer hold and a FIFO macro's
-  write clock), which no input can reach, as the testbench guide and run
-  033 explain
+- the spread of the top's registers (plan 150 ps at SS): 165.4 ps after
+  the tree in run 038; runs 023 and 025 had 156.4 and 152.5 ps routed
+- surviving mutants: two at the top (`rpm_tx_unpack.sv` line 42, and a slot
+  beat count's reset value in `rpm_dn_staging.sv` line 285, read only while
+  the slot waits, after its allocation writes it) and two in the slice (a
+  final answer's timer hold and a FIFO macro's write clock), which no input
+  can reach, as the testbench guide explains
+- weaknesses of the bench, found while adding the reset checks: the
+  `reset_cases` step that resets each link 8 to 40 ns after a single-beat
+  OUT's header mostly takes the request while the port is still down from
+  the step before (every step ends with status 3, and only offsets 38 to 40
+  reach the Tx link), so it does not reach the unpacking race its comment
+  names; three held-answer waits in `link_cases` and `scenarios`, and
+  several waits for a request to be sent, have no time limit; the link
+  ports under a core reset are judged only from 20 ns after its pin, since
+  the specification gives no latency for them, and the link agent starts
+  no Rx packet for 20 ns after a core reset ends
 
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of runs 017 and 020 and the top of runs 019, 023, 025 and 031
-(run 025: flow at `afb77e9`; run 031: run 025's layout with the slew ECO,
-flow at `5d32c75`). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
+the slice of runs 017 and 036, the top of runs 019, 023, 025 and 031 (RTL
+before the reset mends; run 031: run 025's layout with the slew ECO, flow at
+`5d32c75`) and of run 038 (current RTL, to global route). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +97.3 ps, TNS 0 (`signoff`) | 020 |
-| core clock, top | 850 MHz | routed WNS +17.9 ps, TNS 0 (`signoff`) | 031 |
-| hold | no negative slack at FF | slice +7.0 ps; top +5.1 ps at FF, +12.8 ps at TT, +7.2 ps at SS (`signoff`) | 020, 031 |
+| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 036 |
+| core clock, top | 850 MHz | current RTL: -74.0 ps at global route (flow's report, run 038); last routed top, RTL before the reset mends: WNS +17.9 ps, TNS 0 (`signoff`, run 031) | 038, 031 |
+| hold | no negative slack at FF | slice +5.1 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 036); top of run 031 +5.1 ps at FF | 036, 031 |
 | flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
 | top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
@@ -248,21 +226,21 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 017, 019 |
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 020 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 036 |
 | arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +182.4 ps with B0's patch | 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
-| slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 020 |
-| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.38%, 11.4 um; top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains | 017, 023 |
+| slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 036 |
+| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.61%, 10.6 um (run 036); top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains (run 023) | 036, 023 |
 | SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.3 ps, core_clk port skew 41.7 ps at SS (58.8 ps); top clock pin slew 39.0 ps at TT, core_clk port skew 38.2 ps at SS (run 031); top registers 567.4 to 720.0 ps, spread 152.5 ps (run 025, flow's report; plan 150 ps) | 020, 025, 031 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 60.7 ps at TT (miss, `signoff/pending`), core_clk port skew 36.4 ps at SS (58.8 ps), run 036; top clock pin slew 39.0 ps at TT, port skew 38.2 ps (run 031); top registers 561.8 to 727.3 ps after the tree, spread 165.4 ps (run 038, flow's report; plan 150 ps) | 036, 031, 038 |
 | congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
-| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 017 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 020); top 1.31% (8.3 mV, sign-off's `ir`) | 020, 031 |
+| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 036 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 036); top 1.31% (8.3 mV, sign-off's `ir`, run 031) | 036, 031 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 020's layout, flow at `7ad7375`, config at `93fc97a`); A0 top: SIGNOFF PASS, 29 passed (run 031, flow at `5d32c75`, RTL before `975f25a`; the current RTL's top, run 033, SIGNOFF FAIL on clocks, electrical and levels, run 035); B0 slice: SIGNOFF PASS, 29 passed (run 030, flow at `1a3bd0f`); B0 top: not signed off, setup -413.2 ps at SS in the grant loop (run 032), -96.5 ps with the class register (run 035); `make signoff` from a clean checkout not run | 020, 030, 031, 032 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF OPEN, 27 passed, open: clocks (run 036, flow at `84bdfdc`, configuration at `d6190fb`); B0 slice: SIGNOFF OPEN, 28 passed, open: clocks (run 037); A0 and B0 tops of the current RTL: not routed (run 038 reached global route); `make signoff` from a clean checkout not run | 036, 037, 038 |
 
 ## Using the repository
 
