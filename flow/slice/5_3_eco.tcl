@@ -5,7 +5,24 @@ source $::env(SLICE_FLOW)/reports.tcl
 set build $::env(SLICE_BUILD)
 read_db $build/5_2_route.odb
 set ::clock_tree_built 1
-source $::env(SLICE_FLOW)/corners.tcl
+
+# The slow and fast corners, as corners.tcl loads them, and the typical
+# one, at which the clock pins' slew is judged
+define_corners SS FF TT
+foreach corner {SS FF TT} {
+  foreach lib $::env(SLICE_${corner}_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(ASAP7_DIR)/setRC.tcl
+proc read_parasitics {} {
+  if {[info exists ::spef_file]} {
+    foreach corner {SS FF TT} {
+      read_spef -corner $corner $::spef_file
+    }
+  }
+}
+read_sdc $::env(SLICE_SDC)
 
 # Time with the routed wires
 define_process_corner -ext_model_index 0 X
@@ -114,6 +131,56 @@ foreach clock {core_clk link_clk0 link_clk1} {
       replace_cell $inst_name $faster
       dict set swaps $inst_name $faster
     }
+  }
+}
+
+# Bring each clock pin's slew at TT, the corner at which its limit is
+# judged, under the limit less a margin, by swapping the buffer that drives
+# it to the next faster flavour. A leaf that drives an SRAM's clock pin
+# beside its registers left one register 60.7 ps at TT against 60 (run 036).
+set clock_limit [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}]
+for {set round 1} {$round <= 2} {incr round} {
+  set buffers {}
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    # slew_max covers every corner, and the slow one bounds the typical
+    if {[get_property $pin slew_max] <= $clock_limit} {
+      continue
+    }
+    with_output_to_variable text [list report_slews -scenes TT -digits 2 $pin]
+    set line [string trim $text]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)$} $line -> rise fall]} {
+      error "unparsed slew report for [get_full_name $pin]: $line"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= $clock_limit} {
+      continue
+    }
+    incr over
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] != 1} {
+      error "[get_full_name $pin]: no single clock driver"
+    }
+    puts [format "round %d: %s %.2f ps at TT, driven by %s (%s)" $round [get_full_name $pin] $slew \
+      [get_full_name $driver] [get_property $driver ref_name]]
+    dict set buffers [get_full_name $driver] [get_property $driver ref_name]
+  }
+  puts [format "clock pin slew round %d: %d pins over %.1f ps at TT" $round $over $clock_limit]
+  if {$over == 0} {
+    break
+  }
+  if {$round == 2} {
+    error "clock pins still over $clock_limit ps at TT after a swap"
+  }
+  dict for {inst_name master} $buffers {
+    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
+    if {$suffix eq "_ASAP7_75t_SL"} {
+      error "$inst_name ($master) drives a clock pin over its slew limit and has no faster flavour"
+    }
+    set target [string map [list $suffix [dict get $slvt $suffix]] $master]
+    puts "  $inst_name $master -> $target"
+    replace_cell $inst_name $target
+    dict set swaps $inst_name $target
   }
 }
 
