@@ -142,7 +142,14 @@ set slice_pin_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_buffer_slew 230
 set scan_enable_buffer BUFx8_ASAP7_75t_R
 set hold_buffer_percent 30
-set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold cells of the LVT flavour alone. The resizer chose RVT ones, whose
+# delay at SS is about twice that at FF, and put two or three HB4xp67_R on
+# engine inputs (run 038: 394 ps at SS for about 60 ps needed at FF), since
+# each port register and the register at the mean arrival that its budget
+# counts from are on separate trees from the clock port, so that the
+# derates act on the whole insertion. The LVT cells give about 40 ps at FF
+# for 72 at SS, and finer steps.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Staging slot registers, clocked through their allocation clock gates,
 # and the grant-loop registers that their short paths reach. Run 035
 # read the slots 86.7 ps before those registers at FF, and hold repair
