@@ -43,6 +43,24 @@ package rpm_tb_runs;
       if (!request_transmitted[id]) fail($sformatf("%s: request %0d not sent after %0.0f ns", what, id, limit_ns));
     endtask
 
+    task automatic wait_started(int id, real limit_ns, string what, int step_cycles = 4);
+      real start;
+      start = now_ns();
+      while (request_state[id] == REQUEST_QUEUED && now_ns() - start < limit_ns) core_cycles(step_cycles);
+      if (request_state[id] == REQUEST_QUEUED)
+        fail($sformatf("%s: request %0d to port %0d not started on s_axis after %0.0f ns", what, id, request_port[id],
+                       limit_ns));
+    endtask
+
+    task automatic wait_sent(int id, real limit_ns, string what, int step_cycles = 4);
+      real start;
+      start = now_ns();
+      while (request_state[id] != REQUEST_SENT && now_ns() - start < limit_ns) core_cycles(step_cycles);
+      if (request_state[id] != REQUEST_SENT)
+        fail($sformatf("%s: request %0d to port %0d not taken whole on s_axis after %0.0f ns (%s)", what, id,
+                       request_port[id], limit_ns, request_state[id].name()));
+    endtask
+
     task automatic wait_held(int port, int count, real limit_ns, string what);
       real start;
       start = now_ns();
@@ -322,7 +340,9 @@ package rpm_tb_runs;
       // Register reset cutting a read, with a disabled port
       note("resets: register reset in mid-traffic, cutting a read");
       background_ports[5] = 1'b0;
-      while (!port_idle(5)) core_cycles(16);
+      start = now_ns();
+      while (!port_idle(5) && now_ns() - start < 5000.0) core_cycles(16);
+      if (!port_idle(5)) fail("resets: port 5 still busy 5000 ns after its background traffic stopped");
       write_register(port_register(REG_PORT_CONTROL, 5), 32'd0);
       core_cycles(8);
       held[0] = request(5, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 8);
@@ -396,6 +416,10 @@ package rpm_tb_runs;
       int tail_held [PORTS];
       int outstanding [PORTS][DESC_DEPTH];
       int retry_all [PORTS];
+      int pulses_placed;
+      int pulsed_outs;
+      int taken_whole;
+      int status_count [4];
       bit credit_any;
       real start;
       watchdog_ns = 60000.0;
@@ -404,8 +428,7 @@ package rpm_tb_runs;
       note("reset cases: link reset of every port with tx_ready low and three 65-beat OUTs queued on each");
       for (int port = 0; port < PORTS; port++) tx_ready_mode[port] = READY_HELD_LOW;
       foreach (queued[port, index]) queued[port][index] = request(port, 1024, CLASS_BULK);
-      for (int port = 0; port < PORTS; port++)
-        while (request_state[queued[port][2]] != REQUEST_SENT) core_cycles(8);
+      for (int port = 0; port < PORTS; port++) wait_sent(queued[port][2], 5000.0, "OUTs held by tx_ready", 8);
       #300.0;
       for (int port = 0; port < PORTS; port++)
         expect_register(port_register(REG_DN_REQUESTS, port), 32'd3, $sformatf("three OUTs granted to port %0d", port));
@@ -419,26 +442,49 @@ package rpm_tb_runs;
       foreach (retry[port, index]) wait_complete(retry[port][index], 5000.0, "retried OUT");
       foreach (retry[port, index]) expect_status(retry[port][index], STATUS_GOOD, "retried OUT");
 
-      // Link resets at every offset from a single-beat OUT's header, on all ports at once, so that some land
-      // while the packet's beat is still being unpacked into the Tx FIFO
-      note("reset cases: link reset of every port 8 to 40 ns after a single-beat OUT's header, in 1 ns steps");
-      for (int offset = 8; offset <= 40; offset++) begin
+      // Link resets at every offset from a single-beat OUT's header, on all ports at once. The early ones land
+      // while the packet's beat is being unpacked into the Tx FIFO, the late ones while the link takes the
+      // packet, where its completion may be good or a link reset.
+      note("reset cases: link reset of every port 8 to 56 ns after a single-beat OUT's header, in 1 ns steps");
+      pulsed_outs = 0;
+      taken_whole = 0;
+      status_count = '{default: 0};
+      for (int offset = 8; offset <= 56; offset++) begin
         wait_ports_up(1000.0, $sformatf("OUT meeting a link reset %0d ns after its header", offset));
         for (int port = 0; port < PORTS; port++) tail_held[port] = request(port, 0, CLASS_ISOCHRONOUS, 1'b1);
+        pulses_placed = 0;
         for (int port = 0; port < PORTS; port++)
           fork
             automatic int pulsed = port;
             begin
               real wait_ns;
-              while (request_header_ns[tail_held[pulsed]] == 0.0) core_cycles(1);
-              wait_ns = request_header_ns[tail_held[pulsed]] + offset - now_ns();
-              if (wait_ns > 0.0) #(wait_ns);
-              link_pulse_pending[pulsed] = 1'b1;
+              real begun;
+              begun = now_ns();
+              while (request_header_ns[tail_held[pulsed]] == 0.0 && now_ns() - begun < 1000.0) core_cycles(1);
+              if (request_header_ns[tail_held[pulsed]] == 0.0)
+                fail($sformatf("OUT meeting a link reset: header of request %0d not taken after 1000 ns",
+                               tail_held[pulsed]));
+              else begin
+                wait_ns = request_header_ns[tail_held[pulsed]] + offset - now_ns();
+                if (wait_ns > 0.0) #(wait_ns);
+                link_pulse_pending[pulsed] = 1'b1;
+              end
+              pulses_placed++;
             end
           join_none
         foreach (tail_held[port]) wait_complete(tail_held[port], 3000.0, "OUT meeting a link reset");
+
+        // Wait for every pulse to be placed, because a good completion can come before its pulse
+        while (pulses_placed < PORTS) core_cycles(1);
         for (int port = 0; port < PORTS; port++) wait (!link_pulse_pending[port]);
+        foreach (tail_held[port]) begin
+          pulsed_outs++;
+          taken_whole += request_transmitted[tail_held[port]];
+          status_count[request_status[tail_held[port]]]++;
+        end
       end
+      note($sformatf("reset cases: %0d of %0d OUTs taken whole by the Tx link, completions good %0d, link reset %0d",
+                     taken_whole, pulsed_outs, status_count[STATUS_GOOD], status_count[STATUS_LINK_RESET]));
 
       // Completions racing a link reset
       note("reset cases: link reset of every port while the fourth of its eight 264-word answers arrives");
@@ -537,7 +583,7 @@ package rpm_tb_runs;
         for (int index = 0; index < 2; index++) void'(request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 8));
       void'(request(6, 1024, CLASS_BULK));
       void'(request(6, 1024, CLASS_BULK));
-      while (engine_queue[6].size() != 0 || request_state[request_count - 1] != REQUEST_SENT) core_cycles(8);
+      wait_sent(request_count - 1, 3000.0, "shortest core reset", 8);
       #300.0;
       core_reset(2);
       tx_ready_mode[6] = READY_ALWAYS;
@@ -721,12 +767,12 @@ package rpm_tb_runs;
       foreach (credit_held[index]) credit_held[index] = request(0, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
       wait_held(0, DESC_DEPTH, 3000.0, "tags grant during a stream");
       waiting = request(0, 16 * (PARTITION_BEATS - 1), CLASS_BULK, 1'b0, 1'b0, ANSWER_FINAL, 4, 0, 40.0, 0, 1'b1);
-      while (request_state[waiting] != REQUEST_SENT) core_cycles(1);
+      wait_sent(waiting, 2000.0, "tags grant during a stream", 1);
       engine_gap_percent = 80;
       streaming = request(1, 1024, CLASS_BULK);
-      while (request_state[streaming] == REQUEST_QUEUED) core_cycles(1);
+      wait_started(streaming, 2000.0, "tags grant during a stream", 1);
       release_one_held(0);
-      while (request_state[streaming] != REQUEST_SENT) core_cycles(1);
+      wait_sent(streaming, 5000.0, "tags grant during a stream", 1);
       engine_gap_percent = 0;
       if (request_state[credit_held[0]] != REQUEST_COMPLETED)
         note("tags: the returned credit came after the streaming request had ended");
@@ -742,8 +788,7 @@ package rpm_tb_runs;
       for (int port = 0; port < PORTS; port++) wait_held(port, DESC_DEPTH, 3000.0, "tags completion to grant");
       foreach (reuse[port, index])
         reuse[port][index] = request(port, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4, 0, 40.0, 0, 1'b1);
-      foreach (reuse[port, index])
-        while (request_state[reuse[port][index]] != REQUEST_SENT) core_cycles(4);
+      foreach (reuse[port, index]) wait_sent(reuse[port][index], 3000.0, "tags completion to grant");
       #100.0;
       for (int port = 0; port < PORTS; port++)
         for (int index = 0; index < 3; index++) begin
@@ -761,10 +806,10 @@ package rpm_tb_runs;
       note("tags: a request beyond credit to port 4, behind three 65-beat OUTs held by tx_ready");
       tx_ready_mode[4] = READY_HELD_LOW;
       foreach (first[index]) first[index] = request(4, 1024, CLASS_BULK);
-      while (request_state[first[2]] != REQUEST_SENT) core_cycles(4);
+      wait_sent(first[2], 3000.0, "tags request beyond credit");
       beyond = request(4, 1024, CLASS_BULK, 1'b0, 1'b0, ANSWER_FINAL, 4, 0, 40.0, 0, 1'b1);
       behind = request(0, 0, CLASS_CONTROL);
-      while (request_state[beyond] == REQUEST_QUEUED) core_cycles(4);
+      wait_started(beyond, 2000.0, "tags request beyond credit");
       #300.0;
       beats_held = downstream_beats;
       for (int step = 0; step < 80; step++) begin
@@ -980,7 +1025,7 @@ package rpm_tb_runs;
         write_register(REG_TIMEOUT, 32'd0);
         tx_ready_mode[1] = READY_HELD_LOW;
         id = request(1, 16, CLASS_BULK, 1'b0, 1'b0, ANSWER_HOLD, 4);
-        while (request_state[id] != REQUEST_SENT && request_state[id] != REQUEST_COMPLETED) core_cycles(4);
+        wait_sent(id, 2000.0, "timeout lapse");
 
         // Release tx_ready at the trial's place in the tick
         while (now_ns() < base_ns + trial * TRIAL_CYCLES * core_period_ns) core_cycles(1);
@@ -1203,7 +1248,10 @@ package rpm_tb_runs;
       upstream_always_ready = 1'b0;
       upstream_ready_mode = READY_HELD_LOW;
       answered = request(4, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_FINAL, 16);
-      while (request_answer_ns[answered] < 0.0) core_cycles(8);
+      start = now_ns();
+      while (request_answer_ns[answered] < 0.0 && now_ns() - start < 2000.0) core_cycles(8);
+      if (request_answer_ns[answered] < 0.0)
+        fail($sformatf("link cases: device of port 4 has no answer to request %0d after 2000 ns", answered));
       #600.0;
       link_reset(4, 10);
       #200.0;
@@ -1218,10 +1266,10 @@ package rpm_tb_runs;
       background_ports = 8'b0100_0001;
       before_stop[0] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
       before_stop[1] = request(2, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 16);
-      while (held_answers[2].size() < 2) core_cycles(8);
+      wait_held(2, 2, 3000.0, "port 2 before its link clock stops");
       tx_ready_mode[2] = READY_HELD_LOW;
       before_stop[2] = request(2, 1024, CLASS_BULK);
-      while (request_state[before_stop[2]] != REQUEST_SENT) core_cycles(4);
+      wait_sent(before_stop[2], 3000.0, "port 2 before its link clock stops");
       cut_by_stop = device_packet(2, 264, TYPE_DP, ADDRESS_BULK_DATA);
       start = now_ns();
       while (!(rx_current[2] == cut_by_stop && rx_word_index[2] >= 100) && now_ns() - start < 3000.0) core_cycles(2);
@@ -1380,7 +1428,10 @@ package rpm_tb_runs;
       // Core reset in the middle of an Rx packet
       note("link cases: core reset while every port is in the middle of a 264-word packet");
       foreach (cut[port]) cut[port] = device_packet(port, 264, TYPE_DP, ADDRESS_BULK_DATA);
-      while (!(rx_current[2] == cut[2] && rx_word_index[2] >= 100)) core_cycles(2);
+      start = now_ns();
+      while (!(rx_current[2] == cut[2] && rx_word_index[2] >= 100) && now_ns() - start < 3000.0) core_cycles(2);
+      if (!(rx_current[2] == cut[2] && rx_word_index[2] >= 100))
+        fail("link cases: port 2's 264-word packet not past word 100 after 3000 ns");
       core_reset(10);
       start = now_ns();
       for (int port = 0; port < PORTS; port++) begin
@@ -1498,7 +1549,8 @@ package rpm_tb_runs;
       held[0] = request(0, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 8);
       held[1] = request(1, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 8);
       held[2] = request(0, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 8);
-      while (held_answers[0].size() < 2 || held_answers[1].size() < 1) core_cycles(8);
+      wait_held(0, 2, 3000.0, "search_skips_one_candidate");
+      wait_held(1, 1, 3000.0, "search_skips_one_candidate");
       expect_register(REG_TAGS, 32'd125, "free tags with three outstanding");
       release_held(1);
       release_held(0);
@@ -1509,10 +1561,10 @@ package rpm_tb_runs;
       note($sformatf("scenario returned_tag_waits_for_search: port 1's credit out, %0d requests waiting, one comes back",
                      PARTITION_REQUESTS + 1));
       foreach (credit_held[index]) credit_held[index] = request(1, 0, CLASS_BULK, 1'b0, 1'b1, ANSWER_HOLD, 4);
-      while (held_answers[1].size() < DESC_DEPTH) core_cycles(8);
+      wait_held(1, DESC_DEPTH, 3000.0, "returned_tag_waits_for_search");
       foreach (waiting[index])
         waiting[index] = request(1, 0, CLASS_CONTROL, 1'b0, 1'b0, ANSWER_FINAL, 4, 0, 40.0, 0, 1'b1);
-      while (request_state[waiting[PARTITION_REQUESTS]] == REQUEST_QUEUED) core_cycles(1);
+      wait_started(waiting[PARTITION_REQUESTS], 2000.0, "returned_tag_waits_for_search", 1);
       #200.0;
       expect_register(port_register(REG_PORT_STATUS, 1), port_status(0, PORT_BEAT_CREDIT - DESC_DEPTH),
                       "credit of port 1 with every request out");
@@ -1602,7 +1654,10 @@ package rpm_tb_runs;
       #(2.5 * tick_ns);
       if (!rx_credit_seen[0]) fail($sformatf("notice_takes_rx_descriptor: rx_credit of port 0 low with %0d notices waiting", DESC_DEPTH));
       packet = answer_packet(0, 4, 112, 0, 1'b1);
-      while (rx_state[packet] != RX_SENT) core_cycles(8);
+      start = now_ns();
+      while (rx_state[packet] != RX_SENT && now_ns() - start < 2000.0) core_cycles(8);
+      if (rx_state[packet] != RX_SENT)
+        fail($sformatf("notice_takes_rx_descriptor: answer %0d not sent on port 0's Rx link after 2000 ns", packet));
       release_upstream();
       wait_idle(5000.0, "notice_takes_rx_descriptor");
       notice.delete();

@@ -193,16 +193,12 @@ What is open:
   the slot waits, after its allocation writes it) and two in the slice (a
   final answer's timer hold and a FIFO macro's write clock), which no input
   can reach, as the testbench guide explains
-- weaknesses of the bench, found while adding the reset checks: the
-  `reset_cases` step that resets each link 8 to 40 ns after a single-beat
-  OUT's header mostly takes the request while the port is still down from
-  the step before (every step ends with status 3, and only offsets 38 to 40
-  reach the Tx link), so it does not reach the unpacking race its comment
-  names; three held-answer waits in `link_cases` and `scenarios`, and
-  several waits for a request to be sent, have no time limit; the link
-  ports under a core reset are judged only from 20 ns after its pin, since
-  the specification gives no latency for them, and the link agent starts
-  no Rx packet for 20 ns after a core reset ends
+- weaknesses of the bench: the link ports under a core reset are judged
+  only from 20 ns after its pin, since the specification gives no latency
+  for them, and the link agent starts no Rx packet for 20 ns after a core
+  reset ends; B0's bench patch adds two waits without a time limit (in
+  `release_after` and `periodic_without_credit`), which end only at the
+  run's watchdog
 
 ## Targets
 
