@@ -61,10 +61,7 @@ for {set round 1} {$round <= $slot_delay_rounds} {incr round} {
 }
 puts "slot hold: $slot_delays delay cells on slot register outputs"
 
-set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
-    -max_buffer_percent $hold_buffer_percent
-set_port_hold_margin 0
+repair_hold
 
 # Legalize the new cells
 detailed_placement

@@ -36,10 +36,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $tree_repair_utilization
 unset_dont_use $hold_cells
-set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
-    -max_buffer_percent $hold_buffer_percent
-set_port_hold_margin 0
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
@@ -47,10 +44,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Repair hold once more, because legalizing the new buffers took 7 ps of
 # the margin at FF
 estimate_parasitics -global_routing
-set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
-    -max_buffer_percent $hold_buffer_percent
-set_port_hold_margin 0
+repair_hold
 
 # Buffer the nets that the hold buffers left over the slew limit, and
 # the slice inputs and test-tree loads over their tighter limits.

@@ -46,10 +46,7 @@ set_case_analysis 0 $test_ports
 
 # Repair hold at both corners
 unset_dont_use $hold_cells
-set_port_hold_margin $port_hold_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $tree_repair_utilization \
-    -max_buffer_percent $hold_buffer_percent
-set_port_hold_margin 0
+repair_hold
 
 # Legalize, reroute and check the route
 eco_unroute_blocked $build/reports

@@ -44,6 +44,24 @@ proc set_port_hold_margin {margin} {
     }
 }
 
+# Repair hold with the input ports' extra margin and the hold cells alone.
+# With regular buffers free too, the resizer chose BUFx2_R over the LVT
+# hold cells and doubled their number (9,133 at run 039's global route),
+# and the legalizer then pushed about 800 of them 20 to 45 um from their
+# nets beside the engine ports, where their wires cost setup at SS.
+proc repair_hold {} {
+    set buffers [get_lib_cells -quiet {*/BUF* */INV*}]
+    set_dont_use $buffers
+    unset_dont_use $::hold_cells
+    set_port_hold_margin $::port_hold_margin
+    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::tree_repair_utilization \
+        -max_buffer_percent $::hold_buffer_percent
+    set_port_hold_margin 0
+    unset_dont_use $buffers
+    set_dont_use $::env(DONT_USE_CELLS)
+    unset_dont_use $::hold_cells
+}
+
 # Buffer the loads whose slew at the global route's estimate exceeds a
 # tighter limit, on the slice inputs and on the scan-enable and test-mode
 # trees. Their routed wires came out slower than global routing estimated
