@@ -9,10 +9,10 @@ rpm_slice,core_area_um2,21030.7
 rpm_slice,die_area_um2,21701.1
 rpm_slice,excepted_endpoints,512
 rpm_slice,exceptions,20
-rpm_slice,hold_slack_ns,0.005092
+rpm_slice,hold_slack_ns,0.005177
 rpm_slice,max_delays_ns,1.176
 rpm_slice,period_ns,1.176
-rpm_slice,power_mw,46.6565
+rpm_slice,power_mw,46.6577
 rpm_slice,setup_slack_ns,0.084226
 rpm_slice,synth_cells,25565
 rpm_slice,timed_endpoints,29842
@@ -27,10 +27,10 @@ rpm_slice_b0,core_area_um2,21030.7
 rpm_slice_b0,die_area_um2,21701.1
 rpm_slice_b0,excepted_endpoints,512
 rpm_slice_b0,exceptions,20
-rpm_slice_b0,hold_slack_ns,0.005092
+rpm_slice_b0,hold_slack_ns,0.005177
 rpm_slice_b0,max_delays_ns,1.176
 rpm_slice_b0,period_ns,1.176
-rpm_slice_b0,power_mw,46.6413
+rpm_slice_b0,power_mw,46.6424
 rpm_slice_b0,setup_slack_ns,0.084226
 rpm_slice_b0,synth_cells,25514
 rpm_slice_b0,timed_endpoints,29842
