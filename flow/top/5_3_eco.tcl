@@ -198,6 +198,55 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 }
 
+# Swap the clock driver above each clock pin over the slew limit at TT,
+# where sign-off judges it, to its next faster flavour. Run 035 had 7 pins
+# at up to 63.3 ps on one gated leaf.
+set clock_limit [expr {$clock_pin_slew_limit - $clock_pin_slew_margin}]
+for {set round 1} {$round <= 2} {incr round} {
+    set drivers [dict create]
+    set over 0
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_limit} {
+            continue
+        }
+        with_output_to_variable text [list report_slews -scenes TT -digits 2 $pin]
+        set line [string trim $text]
+        if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)$} $line -> rise fall]} {
+            error "unparsed slew report for [get_full_name $pin]: $line"
+        }
+        set slew [expr {max($rise, $fall)}]
+        if {$slew <= $clock_limit} {
+            continue
+        }
+        incr over
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[llength $driver] != 1} {
+            error "[get_full_name $pin]: no single clock driver"
+        }
+        puts [format "clock pin slew round %d: %s %.2f ps at TT, driven by %s (%s)" $round [get_full_name $pin] $slew \
+            [get_full_name $driver] [get_property $driver ref_name]]
+        dict set drivers [get_full_name $driver] [get_property $driver ref_name]
+    }
+    puts [format "clock pin slew round %d: %d pins over %.1f ps at TT" $round $over $clock_limit]
+    if {$over == 0 || $round == 2} {
+        break
+    }
+    dict for {name master} $drivers {
+        set target [faster_master $master]
+        if {$target eq ""} {
+            puts "  $name ($master) has no faster flavour"
+            continue
+        }
+        puts "  $name $master -> $target"
+        replace_cell $name $target
+        if {[dict exists $swaps $name]} {
+            dict set swaps $name [list [lindex [dict get $swaps $name] 0] $target]
+        } else {
+            dict set swaps $name [list $master $target]
+        }
+    }
+}
+
 release_grant_loop
 report_corners eco
 report_grant_loop eco

@@ -176,6 +176,10 @@ set image_width 1200
 # Setup ECO on the routed top: rounds of Vt swaps on the paths that miss
 # setup at SS, and the hold slack at FF below which a swap is undone (ps)
 set eco_rounds 6
+# Sign-off's limit of the clock slew at register and macro clock pins,
+# judged at TT for ASAP7, and the routed ECO's margin below it
+set clock_pin_slew_limit 60
+set clock_pin_slew_margin 2
 set eco_hold_guard 5
 
 # Slew ECO on the routed database (5_5_slew, slew_eco.tcl). The limits are
