@@ -78,13 +78,47 @@ foreach inst [$block getInsts] {
     set sum_x 0
     set sum_y 0
     set loads 0
+    set block_pin ""
     foreach iterm [[$output getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
             incr sum_x $x
             incr sum_y $y
             incr loads
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set block_pin [list $x $y]
+            }
         }
+    }
+
+    # Put a buffer that drives a slice's or an SRAM's clock pin just
+    # outside the macro's keep-out at that pin. Moved to the centre of its
+    # two loads, delaybuf_90_core_clk left 45 um of wire to a slice's
+    # 17.7 fF clock pin, 74 ps at TT at global route (run 039).
+    if {$block_pin ne ""} {
+        lassign $block_pin pin_x pin_y
+        foreach box $keepouts {
+            lassign $box left bottom right top
+            if {$pin_x >= $left && $pin_x <= $right && $pin_y >= $bottom && $pin_y <= $top} {
+                set steps [list [expr {$pin_x - $left}] [list [expr {$left - 1}] $pin_y] \
+                    [expr {$right - $pin_x}] [list [expr {$right + 1}] $pin_y] \
+                    [expr {$pin_y - $bottom}] [list $pin_x [expr {$bottom - [[$inst getMaster] getHeight]}]] \
+                    [expr {$top - $pin_y}] [list $pin_x [expr {$top + 1}]]]
+                set best ""
+                foreach {distance point} $steps {
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $point]
+                    }
+                }
+                lassign [lindex $best 1] pin_x pin_y
+            }
+        }
+        lassign [$output getAvgXY] found x y
+        puts [format "moving %-36s %5.1f um to the macro clock pin that it drives" [$inst getName] \
+            [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+        $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $pin_y
+        incr moved
+        continue
     }
     if {$loads < 2} {
         continue
@@ -285,20 +319,33 @@ foreach net [$block getNets] {
     if {$driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
     }
+    # A leaf that drives a clock gate sits a gated branch's insertion
+    # earlier than a register leaf, so registers and gates keep to their
+    # own kind of leaf
+    set kind register
+    foreach iterm $sinks {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set kind gate
+        }
+    }
     set root [tree_root $net]
     lassign [[$driver findITerm Y] getAvgXY] found x y
-    dict lappend tree_leaves $root [list $net $x $y]
+    dict lappend tree_leaves [list $root $kind] [list $net $x $y]
     foreach iterm $sinks {
         lassign [$iterm getAvgXY] found pin_x pin_y
         set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
         if {$distance > $sink_reach} {
-            lappend far_sinks [list $iterm $root $distance]
+            set sink_kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+            lappend far_sinks [list $iterm [list $root $sink_kind] $distance]
         }
     }
 }
 set far_moved 0
 foreach entry $far_sinks {
     lassign $entry iterm root distance
+    if {![dict exists $tree_leaves $root]} {
+        continue
+    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
     foreach leaf [dict get $tree_leaves $root] {

@@ -94,18 +94,21 @@ set clock_cluster_size 16
 set clock_cluster_diameter 12
 set clock_buffer_reach 20
 # A register farther than this (um) from its leaf buffer goes to the
-# nearest leaf of its own tree. The tree builder left one register 110 um
-# from its leaf, whose clock pin then saw 87.4 ps of slew at TT against
-# 60 ps (run 023).
-set clock_sink_reach 60
+# nearest leaf of its own tree, when that leaf is at most half as far. The
+# tree builder left one register 110 um from its leaf, whose clock pin then
+# saw 87.4 ps of slew at TT against 60 ps (run 023), and four registers 32
+# um from theirs, 91.6 ps at TT at global route (run 039).
+set clock_sink_reach 25
 # The core clock's delay buffers, which switch every cycle, are kept this
 # far (um) below the core's top edge and padded by this many sites on each
 # side. Run 023 stacked seven BUFx16f in the top row, where its VSS drop
 # peaked at 1.52% against 1.5%.
 set delay_buffer_edge 6
 set delay_buffer_padding 20
-# Each SRAM's own clock buffer, added before detailed routing
-set sram_clock_buffer BUFx12_ASAP7_75t_L
+# Each SRAM's own clock buffer, added before detailed routing. Its two
+# clock pins take 50 fF, and a BUFx12 gave them 71.3 ps at TT at global
+# route (run 039).
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
 # Mean core_clk insertion inside the routed slice at SS, which its models
 # carry in their arcs
 set slice_insertion 364
