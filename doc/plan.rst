@@ -174,6 +174,17 @@ of the clock's mean. The slice's routed ECO swaps the clock buffers above
 any port register more than 4% late to SLVT, which took the slice from
 61.5 ps to 41.7 ps (run 020).
 
+The tree builder splits the top's register tree from its macro tree at the
+clock port. A port register and the register at the mean arrival that its
+budget counts from then share no clock path, so the derates act on the
+whole insertion, and each engine input needs about 36 ps of hold at every
+corner before repair. Hold is repaired with the LVT hold cells alone,
+whose delay at SS is about 1.8 times that at FF (run 039). The clock pin
+slew at TT is held under 60 ps by placing a tree buffer that drives a
+slice's clock pin at that pin, by moving a register more than 25 um from
+its leaf to a nearer leaf of its own kind, and by a BUFx16f for each
+SRAM's two clock pins.
+
 Every crossing between a link clock and ``core_clk`` passes a two-stage
 synchronizer: the FIFO pointers and the returned Rx space and sent counts as
 Gray codes, and the resets. Each is bounded by a maximum delay of one core

@@ -399,3 +399,33 @@ estimates. A record of each run stands beside this table.
      - 0
      - not run
      - 6,382.5 um2
+   * - 039
+     - slice: clock leaf buffer swapped at TT; B0's slice on it
+     - ``5108cb6``
+     - ``signoff run``: SIGNOFF PASS at A0 and B0
+     - +84.2 (sign-off)
+     - 0
+     - +5.2 (FF), sign-off
+     - 0
+     - 0 (sign-off)
+     - 5,352.9 um2 (sign-off)
+   * - 039
+     - top: LVT hold cells alone, on run 039's slice views
+     - ``35ed66f``
+     - global route; detailed route stopped in its second iteration
+     - -20.0 (after global route's repair)
+     - -38.2
+     - +10.0 (SS, FF), +14.8 (TT), flow's report
+     - 0
+     - not run
+     - 6,433.9 um2
+   * - 039
+     - top: clock tree mends for clock pin slew
+     - ``ed3ca66``
+     - global route; detailed route running
+     - -25.5 (after global route's repair)
+     - -102.3
+     - +10.2 (SS), +13.9 (TT), +10.0 (FF), flow's report
+     - 0
+     - not run
+     - 6,442.1 um2

@@ -10,7 +10,8 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 ![routed rpm_slice](runs/img/rpm_slice_routed.png)
 
-The routed slice above is run 036's layout, of the current RTL. The routed
+The routed slice above is run 036's layout, of the current RTL, which run
+039 signs off with one clock leaf buffer in its SLVT flavour. The routed
 top below is run 031's, of RTL before the reset mends; no top of the
 current RTL is routed yet.
 
@@ -25,26 +26,28 @@ before them is withdrawn from the hand-off, and both levels are being
 rebuilt on the current RTL. The status and the targets name the run and
 commit of each figure.
 
-- A0 slice (run 036, flow at `84bdfdc`, configuration at `d6190fb`):
-  SIGNOFF OPEN, 27 passed; open only on the clock pin slew at TT, 60.7 ps
-  against 60 ps on one of 6,871 clock pins (`signoff/pending`). Setup
-  +84.2 ps at SS, hold +5.1 ps at FF, port skew 36.4 ps, drop 1.35%,
-  utilization 57.1% (pending, against 56%).
-- B0 slice (run 037, on run 036): the credit patch from 14 spare gates,
-  proved, routed by the held route in three rounds; B0's checks pass (no
-  layer below M1 differs, clock tree unchanged); SIGNOFF OPEN, 28 passed,
-  open only on A0's clock pin slew at TT.
-- A0 top (run 038, flow at `d0e0f2c`): taken to global route on run
-  036's slice views;
-  no overflow, grant loop +291.7 ps at SS, setup -74.0 ps at SS at the
-  engine's input registers (cause not found yet; see What is open). Not
-  routed, not signed off.
+- A0 slice (run 039, run 036's layout with the routed ECO's clock pin
+  step of `5108cb6`; sign-off at `000bf82`): SIGNOFF PASS, 28 passed.
+  Setup +84.2 ps at SS, hold +5.2 ps at FF, clock pin slew 57.9 ps at TT,
+  port skew 36.4 ps, drop 1.35%, mutants 93.3% and 100% in control. The
+  project's own utilization target is missed (57.1% against 56%,
+  `signoff/pending`).
+- B0 slice (run 039, on A0's run 039): the credit patch from 14 spare
+  gates, proved, routed by the held route in three rounds; B0's checks
+  pass (no layer below M1 differs, 14 spare gates, clock tree unchanged);
+  SIGNOFF PASS, 29 passed.
+- A0 top (run 039, flow at `ed3ca66`, on run 039's slice views): at
+  global route no overflow, setup -25.5 ps at SS after repair (TNS
+  -102.3 ps, at the engine's input registers), hold at least +10.0 ps at
+  every corner, grant loop +295.9 ps, no clock pin over 58 ps at TT on
+  global-route parasitics; the detailed route is running. Not routed yet,
+  not signed off.
 - B0 top: not built on the current RTL. On the last routed top (run 035,
   RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
   at SS at the staging's class register, whose input carried two hold
   buffers against the skew of the gated slot registers' clocks; the top's
   repair now delays those slot registers' outputs ahead of hold repair
-  (`1db3882`), which run 038 exercises.
+  (`1db3882`), which runs 038 and 039 exercise.
 
 What is done:
 
@@ -147,18 +150,17 @@ What is done:
 
 What is open:
 
-- the top of the current RTL: routed, signed off, with its views and hand-off,
-  and B0's top on it. Run 038 took it to global route with no overflow and
-  the grant loop at +291.7 ps, but setup at -74.0 ps at SS: the engine's
-  input registers (`u_dn_staging.main_data`) sit on a clock branch about
-  100 ps before the core clock's mean arrival, against which their port
-  budget counts, and carry hold buffers for the same reason; the top's
-  register spread after the tree is 165.4 ps against the plan's 150. The
-  cause is not yet found. A full top build and sign-off take longer than
-  one session from an empty build folder (slice about 50 min at eight
-  threads, top about 6 h at twelve, sign-off about 1 h 25 min)
-- the slice's clock pin slew at TT: 60.7 ps against 60 ps on one pin (run
-  036, `signoff/pending`)
+- the top of the current RTL: routed, signed off, with its views and
+  hand-off, and B0's top on it. Run 039 took it to global route with
+  setup at -25.5 ps at SS, which the routed Vt-swap ECO is to recover.
+  The engine's input registers and the register at the mean arrival that
+  their budget counts from sit on separate trees from the clock port, so
+  the derates act on the whole insertion and each engine input needs
+  about 36 ps of hold at every corner before repair; the hold cells are
+  now of the LVT flavour alone (run 039). A full top build and sign-off
+  take longer than one session from an empty build folder (slice about
+  50 min at eight threads, top about 6 h at twelve, sign-off about 1 h
+  25 min)
 - the slice's utilization, 57.1% against 56% (runs 020 and 036). The link
   clocks' 100 ps of shift hold uncertainty needs about 3,400 hold buffers on
   their scan paths, about 340 um2, and neither the leaf order nor power
@@ -186,8 +188,11 @@ What is open:
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
   so no input reaches it, and the check of the buffer alone stays a miss
-- the spread of the top's registers (plan 150 ps at SS): 165.4 ps after
-  the tree in run 038; runs 023 and 025 had 156.4 and 152.5 ps routed
+- the spread of the top's registers (plan 150 ps at SS): 138.1 ps after
+  the tree in run 039, not yet read routed (runs 023 and 025 had 156.4
+  and 152.5 ps routed)
+- the routed ECO's clock pin step repeats between the slice's and the
+  top's scripts, since each level keeps its own stage scripts
 - surviving mutants: two at the top (`rpm_tx_unpack.sv` line 42, and a slot
   beat count's reset value in `rpm_dn_staging.sv` line 285, read only while
   the slot waits, after its allocation writes it) and two in the slice (a
@@ -203,16 +208,16 @@ What is open:
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of runs 017 and 036, the top of runs 019, 023, 025 and 031 (RTL
+the slice of runs 017, 036 and 039, the top of runs 019, 023, 025 and 031 (RTL
 before the reset mends; run 031: run 025's layout with the slew ECO, flow at
-`5d32c75`) and of run 038 (current RTL, to global route). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
+`5d32c75`) and of runs 038 and 039 (current RTL, to global route). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 036 |
-| core clock, top | 850 MHz | current RTL: -74.0 ps at global route (flow's report, run 038); last routed top, RTL before the reset mends: WNS +17.9 ps, TNS 0 (`signoff`, run 031) | 038, 031 |
-| hold | no negative slack at FF | slice +5.1 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 036); top of run 031 +5.1 ps at FF | 036, 031 |
+| core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
+| core clock, top | 850 MHz | current RTL: -25.5 ps after global route's repair (flow's report, run 039); last routed top, RTL before the reset mends: WNS +17.9 ps, TNS 0 (`signoff`, run 031) | 039, 031 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of run 031 +5.1 ps at FF | 039, 031 |
 | flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
 | slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
 | top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
@@ -222,7 +227,7 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 017, 019 |
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone) | 036 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone, run 036) | 039 |
 | arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +182.4 ps with B0's patch | 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 036 |
@@ -230,13 +235,13 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 60.7 ps at TT (miss, `signoff/pending`), core_clk port skew 36.4 ps at SS (58.8 ps), run 036; top clock pin slew 39.0 ps at TT, port skew 38.2 ps (run 031); top registers 561.8 to 727.3 ps after the tree, spread 165.4 ps (run 038, flow's report; plan 150 ps) | 036, 031, 038 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; top clock pin slew 39.0 ps at TT, port skew 38.2 ps (run 031); top registers 583.5 to 721.7 ps after the tree, spread 138.1 ps (run 039, flow's report; plan 150 ps) | 039, 031 |
 | congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
-| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 036 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 036); top 1.31% (8.3 mV, sign-off's `ir`, run 031) | 036, 031 |
+| coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 039 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.3 mV, sign-off's `ir`, run 031) | 039, 031 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF OPEN, 27 passed, open: clocks (run 036, flow at `84bdfdc`, configuration at `d6190fb`); B0 slice: SIGNOFF OPEN, 28 passed, open: clocks (run 037); A0 and B0 tops of the current RTL: not routed (run 038 reached global route); `make signoff` from a clean checkout not run | 036, 037, 038 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 039, at `000bf82`); B0 slice: SIGNOFF PASS, 29 passed (run 039); A0 and B0 tops of the current RTL: not routed (run 039 reached global route, detailed route running); `make signoff` from a clean checkout not run | 039, 038 |
 
 ## Using the repository
 
