@@ -13,9 +13,9 @@ the AXI4-Lite port, the core clock and the test controls.
 Layouts in the hand-off
 -----------------------
 
-The hand-off (section Hand-off files) holds one layout of each level for
-each stepping. Every measured figure in these notes is of these layouts and
-names its run. The block is signed off only when one run of ``make signoff``
+The hand-off (section Hand-off files) holds the slice of each stepping; no
+top of the current RTL is handed off yet. Every measured figure in these
+notes names its run. The block is signed off only when one run of ``make signoff``
 from a clean checkout gives SIGNOFF PASS at every level and the project's
 own checks pass.
 
@@ -32,16 +32,16 @@ own checks pass.
      - SIGNOFF PASS, 28 passed
    * - A0
      - ``rpm_top``
-     - not read yet
-     - not read yet
+     - none routed (run 039 reached global route)
+     - not signed off
    * - B0
      - ``rpm_slice``
      - 039
      - SIGNOFF PASS, 29 passed
    * - B0
      - ``rpm_top``
-     - not read yet
-     - not read yet
+     - not built on the current RTL
+     - not signed off
 
 Run 039's slice is run 036's layout with one clock leaf buffer in its SLVT
 flavour, so the slice's figures that the swap cannot change name run 036.
@@ -49,7 +49,8 @@ flavour, so the slice's figures that the swap cannot change name run 036.
 No top of the current RTL has been routed yet: run 039 took it to global
 route. So no top layout is handed off, and a figure of the top below reads
 "not read yet" until its first routed layout of this RTL. The last routed
-tops (runs 031 and 035) predate the reset mends and are withdrawn. ``make
+tops (runs 031 and 033, and B0's top of run 035) predate the reset mends
+and are withdrawn. ``make
 signoff`` from a clean checkout has not run on these layouts.
 
 The SRAMs have a typical Liberty view only, derated by 10%, and the top is
@@ -64,7 +65,8 @@ Pins
 
 Every signal pin is on M5 and 0.024 um wide, 0.24 um deep on the south edge
 and 0.084 um deep on the north edge (``core_clk`` 0.24 um). Bits ascend from
-west to east. The positions below are pin centres in the A0 top's layout.
+west to east. The positions below are pin centres as the top's floorplan
+stage places them.
 The abstract obstructs M1 to M9 over the whole block apart from 1.08 um at
 its west and east edges, so no chip wiring can cross it.
 
@@ -123,7 +125,8 @@ and ``scan_en`` at 230.220 um.
 The register file decodes word addresses only, so ``s_axil_araddr[1:0]`` and
 ``s_axil_awaddr[1:0]`` are not read. It answers OKAY or SLVERR only, so
 ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are always 0. The ports, formats
-and registers themselves are given in *Palomara-RPM interface*.
+and registers themselves are given in *Palomara-RPM interface*, section
+Registers.
 
 Clocks
 ------
@@ -189,8 +192,10 @@ itself. The block's constraints bound each raw reset to one core period
 stages, and check no removal on it.
 
 The arcs that the top's models give the three resets are not read yet.
-The slice's models give ``core_rst_n`` a recovery and a removal arc against
-``core_clk``, and each link reset a setup arc under its bound (run 036).
+The slice's models give ``core_rst_n`` a setup and a hold arc against
+``core_clk`` (the recovery and removal of the flops that it clears), and
+each link reset a setup arc against ``core_clk`` and one against its own
+link clock (run 039).
 
 The interface specification sets no order between the resets. The core
 reset is synchronized once in the top and registered on its way to the
@@ -307,11 +312,11 @@ What the models leave out
 Input slew and load
 ~~~~~~~~~~~~~~~~~~~
 
-The top was signed off with a ``BUFx2_ASAP7_75t_L`` driving every input,
-clocks included, and 5 fF on every output. Drive each input with an edge no
+The top's sign-off configuration drives every input with a
+``BUFx2_ASAP7_75t_L``, clocks included, and loads every output with 5 fF. Drive each input with an edge no
 slower than that buffer gives, since no check in the models holds you to
 it. The output arcs are tabulated from 1.44 to 92.16 fF, but the block's own
-slew limit of 320 ps was checked at 5 fF.
+slew limit of 320 ps is checked at 5 fF.
 
 The slice's models give each of its 401 data inputs a ``max_transition`` of
 50 ps, about three times the edge of that buffer, and the capacitance of the
@@ -458,9 +463,9 @@ B0 credit change. Stepping B0 is built from these spares.
      - farthest cell from a spare
      - spare gates that B0 takes
    * - ``rpm_slice``
-     - 2.61%, 1,010 spares (run 036)
-     - 10.6 um (run 036)
-     - 14 (run 037)
+     - 2.61%, 1,010 spares (run 039)
+     - 10.6 um (run 039)
+     - 14 (run 039)
    * - ``rpm_top``
      - not read yet
      - not read yet

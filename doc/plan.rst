@@ -166,7 +166,8 @@ also at FF. In ``shift`` every clock runs at 100 MHz from its own port.
 The core clock's tree at the top is balanced to the slices' own insertion
 at their clock pins (364 ps at SS), so the top's registers are clocked
 about 650 ps after the port. Their spread at SS is held to 150 ps (run
-019: 144.3 ps; run 021: 148.1 ps after the tree). It is limited by the
+039: 138.1 ps after the tree; run 038 read 165.4 ps before the clock
+mends). It is limited by the
 clock gates, each of which the tree builder balances as one sink with its
 own subtree, and by the long trunks across the 436 um strip. Sign-off
 judges the spread only at registers on port paths, within 5% of the period
@@ -178,12 +179,13 @@ The tree builder splits the top's register tree from its macro tree at the
 clock port. A port register and the register at the mean arrival that its
 budget counts from then share no clock path, so the derates act on the
 whole insertion, and each engine input needs about 36 ps of hold at every
-corner before repair. Hold is repaired with the LVT hold cells alone,
-whose delay at SS is about 1.8 times that at FF (run 039). The clock pin
-slew at TT is held under 60 ps by placing a tree buffer that drives a
-slice's clock pin at that pin, by moving a register more than 25 um from
-its leaf to a nearer leaf of its own kind, and by a BUFx16f for each
-SRAM's two clock pins.
+corner before repair. Hold is repaired with the LVT hold cells alone, and
+the regular buffers and inverters are kept out of hold repair (run 039).
+The clock pin slew at TT is kept under 60 ps by placing a tree buffer that
+drives a slice's clock pin at that pin, by moving a register more than 25
+um from its leaf to a nearer leaf of its own kind, and by a BUFx16f for
+each SRAM's two clock pins. At run 039's global route no clock pin read
+over 58 ps; the routed figure is not read yet.
 
 Every crossing between a link clock and ``core_clk`` passes a two-stage
 synchronizer: the FIFO pointers and the returned Rx space and sent counts as

@@ -61,11 +61,13 @@ SIGNOFF_STEPS = signoff-run-slice signoff-run-top check-sram-tracks-top check-sr
   signoff-run-slice-b0 signoff-run-top-b0 b0-checks b0-xor-negative b0-spares-negative b0-fill-negative \
   b0-clocks-negative b0-directed b0-directed-negative b0-prove b0-grant-loop
 
+# Each level's sign-off reads its GDS, which views-slice alone does not
+# write again (run 039's first sign-off read a stale GDS and failed LVS)
 .PHONY: signoff signoff-run-slice signoff-run-top
-signoff-run-slice:
+signoff-run-slice: route-slice views-slice
 	signoff run signoff/rpm_slice.toml --record -j 8 --out build/signoff/rpm_slice
 
-signoff-run-top:
+signoff-run-top: route-top views-top
 	signoff run signoff/rpm_top.toml --record -j 8 --out build/signoff/rpm_top
 
 .PHONY: signoff-run-slice-b0 signoff-run-top-b0

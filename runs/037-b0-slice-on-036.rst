@@ -44,6 +44,6 @@ Sign-off
 
 The open item is A0's: the clock pin slew at TT, 60.694 ps on
 ``u_port0.u_rx_fifo.rd_eop``, which the patch leaves as it is. Its first
-run read the pending row for the slice alone and failed on it; the row now
-covers both steppings (``rpm_slice*``). Frozen passes (7 of 7): the patch
+run read the pending row for the slice alone and failed on it; the row was
+widened to both steppings (``rpm_slice*``), and run 039 closed it. Frozen passes (7 of 7): the patch
 moved no cell and changed no layer below M1.

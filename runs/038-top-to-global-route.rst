@@ -52,9 +52,13 @@ plan sets 150). The same registers then need hold buffers at FF and lose
 setup at SS. Not yet understood: why the input registers sit on an early
 branch with these slice views, where run 033's top met setup (+8.6 ps).
 
+Run 039 read the same tree at each corner alone: the input registers are
+15 to 23 ps after the mean arrival at every corner. The 549.3 ps is the
+setup read, with the capture clock derated early, against a launch
+reference on the macro tree derated late; the two share no clock path.
+
 Not run
 -------
 
 The detailed route (about three hours at twelve threads) was not started,
-since the session could not finish it, and a route with setup at -74 ps
-would not have been judged ready.
+since a route with setup at -74 ps would not have been judged ready.

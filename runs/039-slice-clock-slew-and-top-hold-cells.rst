@@ -19,14 +19,22 @@ it on run 036's routed database::
     clock pin slew round 2: 0 pins over 58.0 ps at TT
 
 The ECO's extraction reads the same 60.69 ps as sign-off. A first try with
-a 3 ps margin stopped with an error, since the swap gives 57.3 ps at that
-pin, and the margin is 2 ps. The leaf also drives the Rx FIFO macro's read
+a 3 ps margin (57 ps) stopped with an error, since after the swap
+``rd_eop`` still read 57.3 ps and the SLVT buffer has no faster flavour,
+and the margin is 2 ps. The worst clock pin then reads 57.9 ps at
+``u_port1.u_rx_fifo.flags[25][1]`` (the TT model's log), as sign-off does. The leaf also drives the Rx FIFO macro's read
 clock (25 fF), which is why its far register saw the slow edge.
 
 The first sign-off run failed LVS, because ``make views-slice`` does not
 stream the GDS again and sign-off read run 036's GDS with the old buffer
 (``gds/cells``: 38 cells differ). ``make route-slice`` wrote it, and the
 run was repeated.
+
+``signoff run signoff/rpm_slice.toml --record`` at ``000bf82``, and the
+same for B0's configuration::
+
+    SIGNOFF PASS rpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpm_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +51,15 @@ run was repeated.
    * - setup at SS
      - +84.2 ps
      - +84.2 ps
-   * - hold at FF
-     - +5.1 ps
-     - +5.2 ps
+   * - hold at FF, TT, SS
+     - +5.1 ps at FF
+     - +5.2, +7.3, +5.3 ps
+   * - mutants, in control
+     - 93.3%, 100%
+     - 93.3%, 100%
+   * - coverage, lines and branches
+     - 100%, 99.7%
+     - 100%, 99.7%
    * - port skew
      - 36.4 ps
      - 36.4 ps
@@ -69,7 +83,9 @@ Top: hold cells
 ---------------
 
 Run 038's repair put two or three ``HB4xp67_R`` on each engine input
-(394 ps at SS), where about 60 ps of hold was needed at FF. The engine's
+(394 ps at SS), where about 60 ps of hold was needed at FF: a miss of
+about 36 ps before repair, plus the repair's 10 ps margin and the input
+ports' 15 ps. The engine's
 input registers are on the register tree, which the tree builder splits
 from the macro tree at the clock port, and the register at the mean
 arrival that the input budget counts from is a gated one on the macro
@@ -78,6 +94,8 @@ of insertion and every engine input misses hold by about 36 ps at each
 corner before repair. Nominally the input registers are 15 to 23 ps after
 the mean at every corner, within the port skew target.
 
+In the kit's Liberty at 20 ps and 2 fF, the RVT hold cells are 1.94 to
+1.97 times slower at SS than at FF and the LVT ones 1.78 to 1.87 times.
 Three settings were judged on this placement:
 
 .. list-table::
@@ -109,7 +127,7 @@ buffers and inverters dont_use around each hold repair (``35ed66f``).
 
 At global route, with hold at least +10.0 ps at every corner, no
 overflow and the grant loop at 280.4 ps against its 250 ps reserve, the
-top went on to detailed routing.
+top went on to detailed routing (stopped below).
 
 Top: clock pins over the slew limit
 -----------------------------------
@@ -166,4 +184,37 @@ took the spread to 282.9 ps. Leaves are now matched by kind.
 
 The detailed route of ``35ed66f``, in its second iteration after an hour,
 was stopped, and ``make route-top`` started again at ``ed3ca66`` at twelve
-threads.
+threads. Its stages to global route read exactly as the trial's::
+
+    core_clk    6450 flops, insertion 583.5 to 721.7 ps, mean 631.5, spread 138.1
+    repair     SS           -25.5     -102.3       10.2        0.0
+    repair     TT           151.0        0.0       13.9        0.0
+    repair     FF           243.1        0.0       10.0        0.0
+    grt: 42985 cells (1925 clock tree, 4527 hold buffers, 5168 other buffers, 1325 spares), 10 macros, 6442.1 um2 of cells
+    grant loop slack 295.9 ps at SS at grt, against the 250 ps reserve
+
+Global routing needed extra iterations and ended with no overflow (15.4%
+of resources, 515,516 um of wire).
+
+Bench
+-----
+
+Waits of the top bench for a request to start or be taken whole, for held
+answers, for a port to go idle and for an Rx packet's progress now have
+time limits (``df5009e``). Each limit was seen failing once, on a copy of
+the bench with a fault forced at its site (the engine or a port's Rx agent
+stopped, a stream stalled, ``tx_ready`` held), 21 runs in all, each ending
+at its limit with its own message. The link resets after a single-beat OUT
+already started with every port up. Their resets at about 12 to 16 ns
+land while the beat is unpacked into the Tx FIFO, and a copy of
+``rpm_tx_unpack`` without the FIFO-run term in its reset fails the step.
+The offsets now run to 56 ns, so that resets also meet the packet on the
+link: 141 of 392 OUTs are taken whole, 40 complete good and 352 with the
+link reset status, both allowed. ``make bench``: 11 of 11 runs pass.
+
+Not run
+-------
+
+The top's detailed route, its routed ECOs and sign-off, B0's top, flat
+timing and the scan shift of a routed top of this RTL, ``make signoff``
+from a clean checkout, and a second build compared output by output.

@@ -372,7 +372,7 @@ estimates. A record of each run stands beside this table.
    * - 036
      - RTL: resets from the pin, timeout lapse, cut requests flushed; slice rebuilt on it
      - ``84bdfdc``
-     - GDS, ``signoff run``
+     - GDS, SIGNOFF OPEN, 27 passed (clock pin slew)
      - +84.2 (flow's report)
      - 0
      - +5.3 (SS), +8.3 (FF), flow's report
@@ -382,7 +382,7 @@ estimates. A record of each run stands beside this table.
    * - 037
      - B0's slice on run 036
      - ``84bdfdc``
-     - held route in 3 rounds, B0 checks pass, ``signoff run``
+     - held route in 3 rounds, B0 checks pass, SIGNOFF OPEN, 28 passed (A0's clock pin slew)
      -
      -
      -
@@ -401,7 +401,7 @@ estimates. A record of each run stands beside this table.
      - 6,382.5 um2
    * - 039
      - slice: clock leaf buffer swapped at TT; B0's slice on it
-     - ``5108cb6``
+     - ``5108cb6`` (ECO), ``000bf82`` (sign-off)
      - ``signoff run``: SIGNOFF PASS at A0 and B0
      - +84.2 (sign-off)
      - 0
@@ -415,10 +415,10 @@ estimates. A record of each run stands beside this table.
      - global route; detailed route stopped in its second iteration
      - -20.0 (after global route's repair)
      - -38.2
-     - +10.0 (SS, FF), +14.8 (TT), flow's report
+     - +10.0 or more at every corner, flow's report
      - 0
      - not run
-     - 6,433.9 um2
+     -
    * - 039
      - top: clock tree mends for clock pin slew
      - ``ed3ca66``

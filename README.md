@@ -72,12 +72,14 @@ What is done:
 - constraints of both levels in both modes
 - scan stitching by placement, then ordering by clock leaf once the trees
   stand (`flow/common/scan_order.tcl`), and the scan shift simulation,
-  which passes on both routed levels (run 017: 8 chains of 592 to 943
-  flops; run 019: 40 chains of 120 to 943 flops) and fails on a broken
-  chain
-- both levels routed to GDS, each with a scripted Vt-swap ECO on the
-  routed database (`5_3_eco`); the top with each SRAM on a clock buffer of
-  its own (`4_3_clock`) and its SRAM pins on the M4 tracks
+  which passes on the routed slice (run 039: 8 chains of 594 to 946
+  flops) and fails on a broken chain; on a top of the current RTL it has
+  not run (run 019's top of earlier RTL passed with 40 chains)
+- the slice routed to GDS with a scripted Vt-swap ECO on the routed
+  database (`5_3_eco`), which also swaps clock buffers for the clock pins'
+  slew at TT; the top's flow to GDS with the same ECO, each SRAM on a
+  clock buffer of its own (`4_3_clock`) and its SRAM pins on the M4 tracks,
+  routed only on RTL before the reset mends (runs 031 and 033)
 - the slice's timing models with a 50 ps slew limit and the whole net
   capacitance on each data input, which the top's repair and sign-off
   read
@@ -101,28 +103,30 @@ What is done:
 - stepping B0 in RTL and bench: both changes as patches in `eco/` with
   their directed cases, each failing on A0 and passing on B0 (`make
   b0-directed`); the patches from A0's spares, 14 gates in the slice and
-  29 in the top, proved against B0's netlist on the changed cones; the
+  23 in the top (run 035), proved against B0's netlist on the changed cones; the
   route of each patch with every other net held as special wiring (`make
   b0-route`, `flow/b0/held_*.tcl`), in rounds whose last step runs the
   router's own rule check around the routed nets; a place where a routed
   wire comes too close to a held wire gets a keep-out on the held net for
   the next round, a held net that blocks the router is given back, and
   each round starts from the wires of the round before (run 030: the
-  slice in three rounds, B0's top in seven); B0's sign-off
+  slice in three rounds, B0's top in seven; run 035: B0's top in five); B0's sign-off
   configurations (`signoff/rpm_slice_b0.toml`, `rpm_top_b0.toml`); and
   B0's own checks (layer XOR, spare use, clock trees),
   each failing on a bad input (`make b0-checks`), which the routed B0
-  slice passes (run 030: no base layer differs, 14 spare gates, 979 clock
-  cells and 7,838 clock pins unchanged); B0's slice gives SIGNOFF PASS
-  (run 030); B0's hand-off views and sign-off in `make handoff` and `make
+  slice passes (run 039: no base layer differs, 14 spare gates, clock
+  tree unchanged); B0's slice gives SIGNOFF PASS (run 039); B0's hand-off views and sign-off in `make handoff` and `make
   signoff`
 - the top's routed slew ECO (`5_5_slew`, `flow/top/slew_eco.tcl`, on by
   default; `TOP_SLEW_ECO=0` leaves it out): nets with a load within 6% of
   its slew limit at any corner get their loads split into clusters of at
   most 12 behind buffers, each buffer moved where no other net's M1 or M2
   wire lies on its pins, and the touched nets routed by the held route
-  (run 031: 21 buffers on 11 nets, three rounds; the top's slew passes)
-- the integration notes (`doc/integration.rst`)
+  (run 031: 21 buffers on 11 nets, three rounds, and the top's slew
+  passed); run 035 found one buffer's input at 323.5 ps against 320 ps,
+  and the buffer of such a net now goes halfway along it (`14a38e8`), not
+  yet run on a routed top
+- the integration notes
 - the routed ECO's port-skew step in the slice (run 020): port registers
   more than 4% of the period after their clock's mean get SLVT clock
   buffers above them
@@ -157,8 +161,9 @@ What is open:
   their budget counts from sit on separate trees from the clock port, so
   the derates act on the whole insertion and each engine input needs
   about 36 ps of hold at every corner before repair; the hold cells are
-  now of the LVT flavour alone (run 039). A full top build and sign-off
-  take longer than one session from an empty build folder (slice about
+  now of the LVT flavour alone (run 039). Its clock pin slew at TT has
+  been read only on global-route parasitics. A full top build and sign-off
+  take several hours from an empty build folder (slice about
   50 min at eight threads, top about 6 h at twelve, sign-off about 1 h
   25 min)
 - the slice's utilization, 57.1% against 56% (runs 020 and 036). The link
@@ -197,7 +202,8 @@ What is open:
   beat count's reset value in `rpm_dn_staging.sv` line 285, read only while
   the slot waits, after its allocation writes it) and two in the slice (a
   final answer's timer hold and a FIFO macro's write clock), which no input
-  can reach, as the testbench guide explains
+  can reach, as the testbench guide explains (Top-level testbench,
+  section Mutants)
 - weaknesses of the bench: the link ports under a core reset are judged
   only from 20 ns after its pin, since the specification gives no latency
   for them, and the link agent starts no Rx packet for 20 ns after a core
@@ -208,35 +214,37 @@ What is open:
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of runs 017, 036 and 039, the top of runs 019, 023, 025 and 031 (RTL
-before the reset mends; run 031: run 025's layout with the slew ECO, flow at
-`5d32c75`) and of runs 038 and 039 (current RTL, to global route). Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
+the slice of runs 001, 011, 017, 036 and 039, the top of runs 019, 023,
+025, 031, 033 and 035 (RTL before the reset mends; run 031: run 025's
+layout with the slew ECO, flow at `5d32c75`) and of run 039 (current RTL,
+to global route). A row that names only runs before 036 is of RTL before
+the reset mends. Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
-| core clock, top | 850 MHz | current RTL: -25.5 ps after global route's repair (flow's report, run 039); last routed top, RTL before the reset mends: WNS +17.9 ps, TNS 0 (`signoff`, run 031) | 039, 031 |
-| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of run 031 +5.1 ps at FF | 039, 031 |
+| core clock, top | 850 MHz | current RTL: -25.5 ps after global route's repair (flow's report, run 039); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 039, 035 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); last routed top +1.2 ps at FF (run 035) | 039, 035 |
 | flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
-| slice cells | about 22,000 | 25,492 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,036 placed | 011, 017 |
-| top cells | about 16,000 | 32,552 at synthesis (sign-off's count); 42,685 placed besides the slices, 4,844 of them hold buffers | 019 |
+| slice cells | about 22,000 | 25,565 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,180 placed | 039 |
+| top cells | about 16,000 | current RTL: 42,985 at global route besides the slices, 4,527 of them hold buffers (run 039); RTL before the reset mends: 32,552 at synthesis (sign-off's count, run 019) | 039, 019 |
 | placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
 | upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
 | downstream links at line rate | at least 78 Gb/s | 79.78 Gb/s | 017, 019 |
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
-| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone, run 036) | 039 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | routed +349.4 ps (`make check-targets-top`, extracted SPEF); current RTL +374.6 ps after the clock tree on placement parasitics, +182.4 ps with B0's patch | 031, 033 |
+| mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone, runs 008 and 011) | 039 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | current RTL: +295.9 ps at global route (flow's report, run 039); RTL before the reset mends: routed +349.4 ps (`make check-targets-top`, extracted SPEF, run 031), +182.4 ps with B0's patch (run 033) | 039, 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
-| slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 036 |
-| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.61%, 10.6 um (run 036); top 2.78%, 12.9 um, all 113 spare flops on leaves and in whole chains (run 023) | 036, 023 |
-| SLVT share | at most 32% of cells | slice 6.27%, top 9.14% | 017, 019 |
+| slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 039 |
+| spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.61%, 10.6 um, all 202 spare flops on leaves and in whole chains (run 039); top 2.78%, 12.9 um, all 113 spare flops likewise (run 023) | 039, 023 |
+| SLVT share | at most 32% of cells | slice 5.27% (run 039), top 9.14% (run 019) | 039, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; top clock pin slew 39.0 ps at TT, port skew 38.2 ps (run 031); top registers 583.5 to 721.7 ps after the tree, spread 138.1 ps (run 039, flow's report; plan 150 ps) | 039, 031 |
-| congestion (R9) | no overflow | global route converged at an adjustment of 0.20, no overflow; over the strip and channels median 48.6%, 90th percentile 86.1% | 019 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; last routed top clock pin slew 63.3 ps at TT on 7 pins (miss, run 035; run 031 39.0 ps), port skew 38.2 ps (run 031); top of the current RTL no clock pin over 58 ps at TT on global-route parasitics (run 039); top registers 583.5 to 721.7 ps after the tree, spread 138.1 ps (run 039, flow's report; plan 150 ps) | 039, 031 |
+| congestion (R9) | no overflow | current RTL: no overflow at global route, 15.4% of resources (run 039); over the strip and channels median 48.6%, 90th percentile 86.1% (run 019) | 039, 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 039 |
 | static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.3 mV, sign-off's `ir`, run 031) | 039, 031 |
@@ -260,7 +268,7 @@ the floorplan and scan check.
 | `make ci-flow-slice` | the slice from synthesis to stitched placement |
 | `make place-top` | the top from synthesis to placement |
 | `make route-slice views-slice` | the slice to GDS, with its abstract and its SS, TT and FF models |
-| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), with `TOP_SLEW_ECO=1` a routed slew ECO (`5_5_slew`, held route), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
+| `make route-top` | the top to GDS on the slice's views, with the SRAM clock buffers, its routed Vt-swap ECO (setup, slew and hold), a routed slew ECO (`5_5_slew`, held route; `TOP_SLEW_ECO=0` leaves it out), and with `TOP_ECO_ROUTE=1` a slew and hold ECO with rerouting (`5_4_eco`) |
 | `make eco-proof-slice`, `eco-proof-slice-negative` | the ECO round with rerouting (`flow/common/eco_route.tcl`) on a copy of the routed slice, and its bad input, a register pin under an obstruction |
 | `make check-sram-tracks-top`, `check-sram-tracks-negative` | the top's SRAM pins on M4 tracks, and the check's bad input |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels of A0 and B0 in `build/handoff/a0` and `build/handoff/b0` |
