@@ -182,7 +182,10 @@ What is open:
   clear are timed, but the path from the pin through the cleared flops to
   the registers that drive `s_axis_tready`, `m_axis_tvalid` and the
   AXI4-Lite readies is not; the interface specification counts on it
-  settling within one core cycle (edge 2)
+  settling within one core cycle (edge 2). With OpenSTA's preset and clear
+  arcs enabled, the path from `core_rst_n` to `s_axis_tready` reads 556 ps
+  at SS on run 039's global-route parasitics; the paths to `m_axis_tvalid`
+  and the AXI4-Lite readies were not traced
 - the held route spends a round of the full iteration count wherever a
   keep-out on M2 blocks the router's only way to a pin (run 030); giving M2
   places back at once was not tried
