@@ -429,3 +429,13 @@ estimates. A record of each run stands beside this table.
      - 0
      - not run
      - 6,442.1 um2
+   * - 040
+     - second slice build from a clean checkout, compared; top's detailed route
+     - ``e30356a``, ``ed3ca66``
+     - slice: 23 of 24 outputs equal (global route's database differs, its DEF and guides equal); top: detailed route at 127 violations after 11 iterations
+     -
+     -
+     -
+     -
+     -
+     -

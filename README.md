@@ -40,8 +40,9 @@ commit of each figure.
   global route no overflow, setup -25.5 ps at SS after repair (TNS
   -102.3 ps, at the engine's input registers), hold at least +10.0 ps at
   every corner, grant loop +295.9 ps, no clock pin over 58 ps at TT on
-  global-route parasitics; the detailed route is running. Not routed yet,
-  not signed off.
+  global-route parasitics; the detailed route (run 040) is converging
+  slowly, 127 violations after eleven iterations. Not routed yet, not
+  signed off.
 - B0 top: not built on the current RTL. On the last routed top (run 035,
   RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
   at SS at the staging's class register, whose input carried two hold
@@ -173,9 +174,11 @@ What is open:
 - flat timing and the scan shift simulation of a routed top of the current
   RTL: not run (the last, run 031, passed flat timing with 0.2 ps of hold
   margin at FF, where the slice models read hold 5.0 ps better than flat)
-- `make signoff` from a clean checkout, and two complete builds of each
-  level compared output by output, at the current RTL: not run (run 034
-  compared the slice's at RTL before the reset mends)
+- `make signoff` from a clean checkout: not run. A second build of the
+  slice from a clean checkout (run 040) equals run 039's in 23 of its 24
+  outputs; the global route's database differs in bytes while its DEF,
+  its guides and every later output are equal, and the cause is not
+  found. The top's two builds have not been compared at the current RTL
 - the timing of a reset's assertion from its pin to the port registers:
   the constraints bound each raw reset to its synchronizers' clears, and
   the recovery and removal of every flop that the synchronized resets
