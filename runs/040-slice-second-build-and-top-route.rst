@@ -23,12 +23,31 @@ The top's detailed route
 ------------------------
 
 ``make route-top`` at ``ed3ca66`` (twelve threads) finished global route
-as in run 039 and started the detailed route at 16:08. The router's
-violations after each iteration::
+as in run 039, started the detailed route at 16:08 and ended it at 19:10
+with no violation, after 22 iterations::
 
-    17169 4764 3719 876 587 502 357 279 206 201 127
+    violations by iteration: 17169 4764 3719 876 587 502 357 279 206 201 127 51 16 16 1 1 1 1 1 1 1 0
 
-Its first iteration took 40 minutes, the second 30, and the later ones
-about 7 each; run 025's route of earlier RTL ended at 0 after eight
-iterations (20009 4216 3154 254 92 20 20 0). At the time of this record the
-route is still running, so no routed figure of the top is read.
+The first iteration took 40 minutes, the second 30 and the later ones 5 to
+7; run 025's route of earlier RTL ended after eight.
+
+The routed ECO (``5_3_eco``) read the extracted top at three corners, then
+swapped 40 cells to faster flavours (59 swapped, 19 undone for hold at TT
+or FF). Its clock pin step found no pin over 58 ps at TT on the extracted
+wires, where global route's estimate had read 92.2 ps before the clock
+mends of ``ed3ca66``::
+
+    routed     SS           -15.8      -45.0        5.9        0.0
+    routed     TT           167.6        0.0        6.2        0.0
+    routed     FF           267.5        0.0        2.0        0.0
+    clock pin slew round 1: 0 pins over 58.0 ps at TT
+    eco        SS            12.1        0.0        5.9        0.0
+    eco        TT           186.4        0.0        6.2        0.0
+    eco        FF           276.9        0.0        2.0        0.0
+    grant loop slack 276.3 ps at SS at eco, against the 250 ps reserve
+
+The figures are the flow's, on its own extraction, with the slices by
+their models. The slew ECO's held route (``5_5_slew``) followed; the final
+stages, the top's sign-off, its views and hand-off, flat timing, the scan
+shift of the routed top and B0's top had not run when this record was
+written.

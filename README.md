@@ -40,9 +40,11 @@ commit of each figure.
   global route no overflow, setup -25.5 ps at SS after repair (TNS
   -102.3 ps, at the engine's input registers), hold at least +10.0 ps at
   every corner, grant loop +295.9 ps, no clock pin over 58 ps at TT on
-  global-route parasitics; the detailed route (run 040) is converging
-  slowly, 127 violations after eleven iterations. Not routed yet, not
-  signed off.
+  global-route parasitics. Routed in run 040 (22 iterations, no
+  violation); after the routed Vt-swap ECO the flow's report reads setup
+  +12.1 ps at SS (TNS 0), hold +5.9, +6.2 and +2.0 ps at SS, TT and FF,
+  grant loop +276.3 ps, and no clock pin over 58 ps at TT. The slew ECO,
+  the final stages and sign-off had not run at this commit.
 - B0 top: not built on the current RTL. On the last routed top (run 035,
   RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
   at SS at the staging's class register, whose input carried two hold
