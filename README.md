@@ -232,8 +232,8 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
-| core clock, top | 850 MHz | current RTL: -25.5 ps after global route's repair (flow's report, run 039); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 039, 035 |
-| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); last routed top +1.2 ps at FF (run 035) | 039, 035 |
+| core clock, top | 850 MHz | current RTL: routed, +12.1 ps after the routed ECO, TNS 0 (flow's report on its own extraction, run 040; -25.5 ps at global route, run 039); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 040, 039, 035 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of the current RTL +2.0 ps at FF, +6.2 ps at TT, +5.9 ps at SS after the routed ECO (flow's report, run 040); last routed top of earlier RTL +1.2 ps at FF (run 035) | 039, 040, 035 |
 | flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
 | slice cells | about 22,000 | 25,565 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,180 placed | 039 |
 | top cells | about 16,000 | current RTL: 42,985 at global route besides the slices, 4,527 of them hold buffers (run 039); RTL before the reset mends: 32,552 at synthesis (sign-off's count, run 019) | 039, 019 |
