@@ -47,7 +47,49 @@ mends of ``ed3ca66``::
     grant loop slack 276.3 ps at SS at eco, against the 250 ps reserve
 
 The figures are the flow's, on its own extraction, with the slices by
-their models. The slew ECO's held route (``5_5_slew``) followed; the final
-stages, the top's sign-off, its views and hand-off, flat timing, the scan
-shift of the routed top and B0's top had not run when this record was
-written.
+their models.
+
+Slew ECO
+--------
+
+The slew ECO (``5_5_slew``) added 26 buffers on 38 nets and routed them by
+the held route, which failed in its second round::
+
+    b0: held route violations: 0
+    b0: check: 540 violations, 28 touch a routed net, 0 among routed nets alone
+    b0: held route violations: 0
+    b0: check: 518 violations, 6 touch a routed net, 4 among routed nets alone
+    held route: FAIL in build/flow_top/5_5_slew, round 2
+
+The router itself reported no violation in either round. The check, which
+runs the router's rule check around the routed nets, found an end-of-line
+spacing on M4 at ``slew_eco_net_515267`` (four markers) among the routed
+nets alone, which keep-outs on held nets cannot clear, so the stage stops
+there by design. Its cause is not yet found.
+
+The final database was then written from the routed ECO's database alone
+(``make TOP_SLEW_ECO=0``), so that the top's final report and picture could
+be read. That database lacks the slew ECO, and run 035's sign-off found a
+slew miss that the ECO is there to mend.
+
+Final database without the slew ECO
+-----------------------------------
+
+``6_report`` on that database, SS and FF loaded::
+
+    final      SS           -14.2      -24.5        5.9        0.0
+    final      FF           255.8        0.0        2.0        0.0
+    grant loop slack 276.3 ps at SS at final, against the 250 ps reserve
+
+Read with SS alone, as sign-off reads each corner, four engine inputs miss
+setup, worst ``u_dn_staging.main_data[31]`` at -20.1 ps. The routed ECO had
+read +12.1 ps with SS, TT and FF loaded in one session. The input budgets
+count from the register nearest the mean arrival at every loaded corner,
+and the ECO's reading of these paths is not sign-off's; the ECO must judge
+the engine inputs with one corner loaded. The final report also lists 18
+slew misses at SS, on scan-enable pins of the staging slots and the arbiter
+(up to 341.5 ps against 320 ps), which are the loads the slew ECO buffers.
+
+So this database would not pass sign-off, and sign-off was not run on it.
+The picture ``runs/img/rpm_top_routed.png`` shows it.
+

@@ -432,9 +432,9 @@ estimates. A record of each run stands beside this table.
    * - 040
      - second slice build from a clean checkout, compared; top's detailed route
      - ``e30356a``, ``ed3ca66``
-     - slice: 23 of 24 outputs equal (global route's database differs, its DEF and guides equal); top: routed in 22 iterations, routed ECO
-     - +12.1 (top after the routed ECO, flow's report)
-     - 0
+     - slice: 23 of 24 outputs equal (global route's database differs, its DEF and guides equal); top: routed in 22 iterations, routed ECO, slew ECO's held route failed in round 2, final database without it
+     - top: -14.2 (final report, SS and FF), -20.1 with SS alone; +12.1 in the routed ECO's own session
+     - -24.5
      - +5.9 (SS), +6.2 (TT), +2.0 (FF), flow's report
      - 0
      - 0 (router)

@@ -41,10 +41,13 @@ commit of each figure.
   -102.3 ps, at the engine's input registers), hold at least +10.0 ps at
   every corner, grant loop +295.9 ps, no clock pin over 58 ps at TT on
   global-route parasitics. Routed in run 040 (22 iterations, no
-  violation); after the routed Vt-swap ECO the flow's report reads setup
-  +12.1 ps at SS (TNS 0), hold +5.9, +6.2 and +2.0 ps at SS, TT and FF,
-  grant loop +276.3 ps, and no clock pin over 58 ps at TT. The slew ECO,
-  the final stages and sign-off had not run at this commit.
+  violation), with no clock pin over 58 ps at TT on the extracted wires.
+  The slew ECO's held route failed in its second round (an end-of-line
+  spacing among the routed nets), and the final database written without
+  it reads setup -14.2 ps at SS with SS and FF loaded, -20.1 ps with SS
+  alone at four engine inputs (the routed ECO, with three corners loaded,
+  had read +12.1 ps), hold +5.9 ps at SS and +2.0 ps at FF, grant loop
+  +276.3 ps, and 18 slew misses on scan-enable pins. Not signed off.
 - B0 top: not built on the current RTL. On the last routed top (run 035,
   RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
   at SS at the staging's class register, whose input carried two hold
@@ -157,8 +160,13 @@ What is done:
 
 What is open:
 
-- the top of the current RTL: routed, signed off, with its views and
-  hand-off, and B0's top on it. Run 039 took it to global route with
+- the top of the current RTL: signed off, with its views and hand-off,
+  and B0's top on it. Run 040 routed it; three misses stand between it and
+  sign-off: four engine inputs at up to -20.1 ps at SS with that corner
+  alone, which the routed ECO must judge one corner a session; the slew
+  ECO's held route, which failed in round 2 on an end-of-line spacing
+  among its own routed nets; and hold at FF of +2.0 ps in the flow's
+  report, with little margin for sign-off's reading. Run 039 took it to global route with
   setup at -25.5 ps at SS, which the routed Vt-swap ECO is to recover.
   The engine's input registers and the register at the mean arrival that
   their budget counts from sit on separate trees from the clock port, so
@@ -232,8 +240,8 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
-| core clock, top | 850 MHz | current RTL: routed, +12.1 ps after the routed ECO, TNS 0 (flow's report on its own extraction, run 040; -25.5 ps at global route, run 039); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 040, 039, 035 |
-| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of the current RTL +2.0 ps at FF, +6.2 ps at TT, +5.9 ps at SS after the routed ECO (flow's report, run 040); last routed top of earlier RTL +1.2 ps at FF (run 035) | 039, 040, 035 |
+| core clock, top | 850 MHz | current RTL: routed, -20.1 ps at SS with that corner alone, -14.2 ps in the final report (run 040, without the slew ECO; flow's extraction); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 040, 039, 035 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of the current RTL +2.0 ps at FF and +5.9 ps at SS in the final report, +6.2 ps at TT in the routed ECO (flow's reports, run 040); last routed top of earlier RTL +1.2 ps at FF (run 035) | 039, 040, 035 |
 | flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
 | slice cells | about 22,000 | 25,565 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,180 placed | 039 |
 | top cells | about 16,000 | current RTL: 42,985 at global route besides the slices, 4,527 of them hold buffers (run 039); RTL before the reset mends: 32,552 at synthesis (sign-off's count, run 019) | 039, 019 |
