@@ -12,8 +12,8 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 The routed slice above is run 036's layout, of the current RTL, which run
 039 signs off with one clock leaf buffer in its SLVT flavour. The routed
-top below is run 031's, of RTL before the reset mends; no top of the
-current RTL is routed yet.
+top below is run 040's, of the current RTL, written without the slew ECO
+and not signed off.
 
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
