@@ -126,7 +126,8 @@ $(eval $(call top_stage,4_2_repair,4_1_cts,$(TOP_TIMING) $(TOP_TT_TIMING) flow/c
 $(eval $(call top_stage,4_3_clock,4_2_repair))
 $(eval $(call top_stage,5_1_grt,4_3_clock,$(TOP_TIMING) $(TOP_TT_TIMING) flow/common/hold_report.tcl))
 $(eval $(call top_stage,5_2_route,5_1_grt))
-$(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_FLOW)/5_3_apply.tcl))
+$(eval $(call top_stage,5_3_eco,5_2_route,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_FLOW)/5_3_apply.tcl $(TOP_FLOW)/5_3_corner.tcl \
+  $(TOP_FLOW)/eco_cells.tcl))
 $(eval $(call top_stage,5_4_eco,5_3_eco,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_BUILD)/5_3_eco.spef flow/common/eco_route.tcl \
   flow/common/hold_report.tcl))
 

@@ -7,13 +7,15 @@
 # (RVT to LVT, LVT to SLVT). The flavours share their layout, so the
 # routing stays as it is. A swap that takes a hold path at TT or FF below the
 # guard is undone, and that cell is not swapped again. The swaps are
-# written to 5_3_eco.swaps and applied by 5_3_apply.tcl to the routed
+# written to 5_3_eco.swaps, judged again one corner a session
+# (5_3_corner.tcl), and applied by 5_3_apply.tcl to the routed
 # database as read, since writing the extracted database would drop the
 # router's patches (as on the slice).
 
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/reports.tcl
 source $::env(TOP_FLOW)/reserve.tcl
+source $::env(TOP_FLOW)/eco_cells.tcl
 set build $::env(TOP_BUILD)
 read_db $build/5_2_route.odb
 
@@ -33,32 +35,8 @@ report_corners routed
 report_grant_loop routed
 reserve_grant_loop
 
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swaps [dict create]
 set frozen [dict create]
-
-# The cells that drive a path's data: every output pin on it, the launching
-# register's included, but no clock tree cell, clock gate or macro
-proc path_drivers {path_end} {
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-            continue
-        }
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        if {[regexp {^(clkbuf|delaybuf|clkload|clone_clk)} $name] || [string match ICG* $master]
-            || [get_property $cell is_macro]} {
-            continue
-        }
-        lappend cells $name
-    }
-    return $cells
-}
 
 # The drivers of the nets whose pins break the slew limit at SS
 proc slew_drivers {} {
@@ -88,18 +66,6 @@ proc slew_drivers {} {
         lappend drivers $name
     }
     return [lsort -unique $drivers]
-}
-
-proc faster_master {master} {
-    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
-    if {$suffix eq "" || ![dict exists $::faster $suffix]} {
-        return ""
-    }
-    set target [string map [list $suffix [dict get $::faster $suffix]] $master]
-    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
-        return ""
-    }
-    return $target
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -262,4 +228,37 @@ dict for {name pair} $swaps {
 }
 close $channel
 puts "[dict size $swaps] cells to swap"
+set channel [open $build/5_3_eco.frozen w]
+puts -nonewline $channel [join [dict keys $frozen] "\n"]
+close $channel
+file delete $build/5_3_eco.proposal
+
+# Then one corner a session, as sign-off times them (5_3_corner.tcl): the
+# paths within the setup margin at SS alone get faster cells, and each
+# proposed swap that takes a hold path below the guard at TT alone or at
+# FF alone is taken back. The accepted proposals join the swaps.
+proc corner_session {corner step} {
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_STEP) $step
+    exec openroad -no_init -exit $::env(TOP_FLOW)/5_3_corner.tcl >@ stdout 2>@ stderr
+}
+for {set round 1} {$round <= $corner_rounds} {incr round} {
+    corner_session SS propose
+    corner_session TT check
+    corner_session FF check
+    set channel [open $build/5_3_eco.proposal]
+    set accepted [split [string trim [read $channel]] "\n"]
+    close $channel
+    file delete $build/5_3_eco.proposal
+    puts "corner round $round: [llength $accepted] proposed swaps accepted"
+    if {![llength $accepted]} {
+        break
+    }
+    set channel [open $build/5_3_eco.swaps a]
+    puts $channel [join $accepted "\n"]
+    close $channel
+}
+foreach corner {SS TT FF} {
+    corner_session $corner report
+}
 exec openroad -no_init -exit $::env(TOP_FLOW)/5_3_apply.tcl >@ stdout 2>@ stderr

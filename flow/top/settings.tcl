@@ -179,6 +179,9 @@ set image_width 1200
 # Setup ECO on the routed top: rounds of Vt swaps on the paths that miss
 # setup at SS, and the hold slack at FF below which a swap is undone (ps)
 set eco_rounds 6
+# Rounds of the same ECO one corner a session (5_3_corner.tcl), as
+# sign-off times the corners
+set corner_rounds 4
 # Sign-off's limit of the clock slew at register and macro clock pins,
 # judged at TT for ASAP7, and the routed ECO's margin below it
 set clock_pin_slew_limit 60

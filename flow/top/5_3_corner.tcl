@@ -1,0 +1,169 @@
+# rpm_top routed ECO, one corner a session
+#
+# Sign-off times each corner in a session of its own, and the port
+# budgets count from the register nearest the mean clock arrival of the
+# corners loaded (at_mean_arrival). With SS, TT and FF loaded together,
+# that register is the one nearest all three means; with SS alone it is
+# another, so an input port's path can pass in the three-corner session
+# and miss at SS alone (run 040: +12.1 ps against -20.1 ps on four engine
+# inputs). This script loads one corner, as sign-off does, on the routed
+# database with the swaps so far (5_3_eco.swaps) and the ones proposed
+# this round (5_3_eco.proposal), and does one step:
+#   ECO_STEP=propose (SS): on every path within the setup margin, each
+#     data driver that is not frozen and has a faster flavour is proposed
+#     at its next faster flavour;
+#   ECO_STEP=check (TT or FF): while a hold path below the guard holds a
+#     proposed cell, one such cell is taken back and frozen
+#     (5_3_eco.frozen);
+#   ECO_STEP=report: worst slacks and the worst paths of the corner.
+# The extracted parasitics of the routed database serve every session,
+# since a swap between flavours keeps footprint and wires.
+
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/reports.tcl
+source $::env(TOP_FLOW)/reserve.tcl
+source $::env(TOP_FLOW)/eco_cells.tcl
+set build $::env(TOP_BUILD)
+set corner $::env(ECO_CORNER)
+set step $::env(ECO_STEP)
+if {$step ni {propose check report}} {
+    error "ECO_STEP must be propose, check or report, not $step"
+}
+if {$step eq "propose" && $corner ne "SS"} {
+    error "setup is proposed at SS, not at $corner"
+}
+read_db $build/5_2_route.odb
+
+proc read_list {file} {
+    set entries {}
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read -nonewline $channel] "\n"] {
+            if {[string trim $line] ne ""} {
+                lappend entries $line
+            }
+        }
+        close $channel
+    }
+    return $entries
+}
+
+proc write_list {file entries} {
+    set channel [open $file.new w]
+    foreach entry $entries {
+        puts $channel $entry
+    }
+    close $channel
+    file rename -force $file.new $file
+}
+
+set swaps [dict create]
+foreach line [read_list $build/5_3_eco.swaps] {
+    lassign $line name target
+    dict set swaps $name $target
+}
+set proposal [dict create]
+foreach line [read_list $build/5_3_eco.proposal] {
+    lassign $line name target
+    dict set proposal $name $target
+}
+set frozen [dict create]
+foreach name [read_list $build/5_3_eco.frozen] {
+    dict set frozen $name 1
+}
+
+proc dict_lines {pairs} {
+    set lines {}
+    dict for {name target} $pairs {
+        lappend lines [list $name $target]
+    }
+    return $lines
+}
+
+# The swaps so far and the proposal, on the routed database; before holds
+# each proposed cell's master ahead of its proposal
+set block [ord::get_db_block]
+set before [dict create]
+foreach kind {swaps proposal} {
+    dict for {name target} [set $kind] {
+        set inst [db_inst $block $name]
+        if {$kind eq "proposal"} {
+            dict set before $name [[$inst getMaster] getName]
+        }
+        set master [[ord::get_db] findMaster $target]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+            error "cannot swap $name to $target"
+        }
+    }
+}
+puts [format "%s %s: %d swaps, %d proposed, %d frozen" $corner $step [dict size $swaps] [dict size $proposal] \
+    [dict size $frozen]]
+
+set ::clock_tree_built 1
+set ::top_corners [list $corner]
+set spef_file $build/5_3_eco.spef
+source $::env(TOP_FLOW)/corners.tcl
+
+if {$step eq "propose"} {
+    reserve_grant_loop
+    set misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
+    set added 0
+    foreach path_end $misses {
+        foreach name [path_drivers $path_end] {
+            if {[dict exists $frozen $name] || [dict exists $proposal $name]} {
+                continue
+            }
+            set target [faster_master [get_property [get_cells $name] ref_name]]
+            if {$target eq ""} {
+                continue
+            }
+            dict set proposal $name $target
+            incr added
+        }
+    }
+    release_grant_loop
+    puts [format "SS propose: %d paths within %.0f ps of setup, %d cells proposed" [llength $misses] \
+        $setup_margin $added]
+    write_list $build/5_3_eco.proposal [dict_lines $proposal]
+} elseif {$step eq "check"} {
+    # Take proposed cells back one at a time, a hold cell first, then a
+    # low threshold cell, then a regular one, from the worst hold path
+    # below the guard, until no such path holds a proposed cell
+    set rejected 0
+    while {1} {
+        set holds [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $eco_hold_guard]
+        set undo ""
+        foreach path_end $holds {
+            set mine [lmap name [path_drivers $path_end] {
+                if {[dict exists $proposal $name]} {set name} else continue
+            }]
+            if {[llength $mine]} {
+                set undo [lindex [lsort -command {apply {{a b} {
+                    expr {[swap_rank $b] - [swap_rank $a]}
+                }}} $mine] 0]
+                break
+            }
+        }
+        if {$undo eq ""} {
+            break
+        }
+        replace_cell $undo [dict get $before $undo]
+        dict unset proposal $undo
+        dict set frozen $undo 1
+        incr rejected
+    }
+    puts [format "%s check: %d hold paths below %.0f ps, none on a proposed cell, after %d proposed cells frozen" \
+        $corner [llength $holds] $eco_hold_guard $rejected]
+    write_list $build/5_3_eco.proposal [dict_lines $proposal]
+    write_list $build/5_3_eco.frozen [dict keys $frozen]
+} else {
+    report_corners "routed eco"
+    if {$corner eq "SS"} {
+        report_grant_loop "routed eco"
+        report_checks -path_delay max -digits 1 -slack_max 0 -group_path_count 5
+    } else {
+        report_checks -path_delay min -digits 1 -slack_max 0 -group_path_count 5
+    }
+}
