@@ -307,6 +307,47 @@ proc held_keepouts_apply {out_dir} {
   return $added
 }
 
+# The signal nets, other than the routed ones (a dict of names), that have
+# a wire shape on the layer within the box (database units)
+proc held_wires_near {layer_name box routed_set} {
+  lassign $box x1 y1 x2 y2
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $routed_set [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hit 0
+    $iterator begin $wire
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+          continue
+        }
+        if {[$shape xMin] <= $x2 && $x1 <= [$shape xMax] && [$shape yMin] <= $y2 && $y1 <= [$shape yMax]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # Read a rule report of the router (detailed_route -output_drc or
 # check_drc): each violation is a type line, a sources line and a box line.
 # A violation among routed nets alone, or with a supply net, stops the
@@ -376,7 +417,7 @@ proc held_give_back {report names step} {
     puts "b0: $step: [string range $line 16 end] [join $nets { }] $where"
     set others [lmap n $nets {if {[dict exists $routed_set $n]} continue else {set n}}]
     if {![llength $others]} {
-      lappend alone [list $nets $layer $bx1 $by1 $bx2 $by2]
+      lappend alone [list $nets $layer $bx1 $by1 $bx2 $by2 [string range $line 16 end]]
       continue
     }
     if {![dict exists $::held_keepout_grow $layer]} {
@@ -418,7 +459,7 @@ proc held_give_back {report names step} {
   # the net given back moves the wire, and the round runs again. Any other
   # violation among routed nets alone stops the route.
   foreach violation $alone {
-    lassign $violation nets layer bx1 by1 bx2 by2
+    lassign $violation nets layer bx1 by1 bx2 by2 type
     set beside 0
     if {[llength $nets] == 1} {
       foreach conflict $conflicts {
@@ -431,6 +472,42 @@ proc held_give_back {report names step} {
     }
     if {$beside} {
       puts "b0: $step: [lindex $nets 0] on $layer at ($bx1, $by1) - ($bx2, $by2) lies at a held net's place"
+      continue
+    }
+    # An end-of-line rule of one routed net alone, whose parallel edges
+    # belong to held wires beside it (run 040's slew ECO: a 75 nm stub on
+    # M4 between two held nets' wires one track above and below it), which
+    # the router judged against special wiring as if they were not there:
+    # each held net with a wire on that layer within the keep-out
+    # distance of the place gets a keep-out there (or is given back, as
+    # above)
+    set near {}
+    if {$step eq "check" && [llength $nets] == 1 && [regexp {EndOfLine|Eol} $type]} {
+      if {![dict exists $::held_keepout_grow $layer]} {
+        error "b0: $step: no keep-out distance for layer $layer"
+      }
+      set grow [dict get $::held_keepout_grow $layer]
+      set box [list [expr {round(($bx1 - $grow) * $units)}] [expr {round(($by1 - $grow) * $units)}] \
+        [expr {round(($bx2 + $grow) * $units)}] [expr {round(($by2 + $grow) * $units)}]]
+      set near [held_wires_near $layer $box $routed_set]
+      foreach other $near {
+        set covered 0
+        foreach old $earlier {
+          lassign $old old_net old_layer ox1 oy1 ox2 oy2
+          if {$old_net eq $other && $old_layer eq $layer && $ox1 <= [lindex $box 2] && [lindex $box 0] <= $ox2 \
+            && $oy1 <= [lindex $box 3] && [lindex $box 1] <= $oy2} {
+            set covered 1
+          }
+        }
+        if {$covered} {
+          lappend back $other
+        } else {
+          lappend keepouts [list $other $layer {*}$box]
+        }
+      }
+    }
+    if {[llength $near]} {
+      puts "b0: $step: [lindex $nets 0] on $layer at ($bx1, $by1) - ($bx2, $by2) lies beside held nets [join $near { }]"
     } else {
       incr among
     }
