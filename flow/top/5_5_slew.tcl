@@ -26,7 +26,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -violators -digits 1
 
 eco_record
-set added [slew_eco_split $slew_eco_limits $slew_eco_margin $slew_eco_cluster $slew_eco_buffer]
+set added [slew_eco_split $slew_eco_limits $slew_eco_cluster $slew_eco_buffer]
 if {$added == 0} {
   error "slew ECO: no net comes near its limit; the stage has nothing to do"
 }

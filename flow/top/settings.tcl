@@ -190,12 +190,15 @@ set eco_hold_guard 5
 
 # Slew ECO on the routed database (5_5_slew, slew_eco.tcl). The limits are
 # the slice views' 50 ps on their inputs, the SRAM views' 227 ps and the
-# cell libraries' 320 ps. A net with a load within the margin (%) of its
-# limit at any corner on the routed parasitics has all its loads split into
-# clusters of at most this many, each behind a buffer. Run 025's routed
-# scan-enable nets of 43 to 70 loads, each on one BUFx24, reached 335 ps.
-set slew_eco_limits {rpm_slice 50 fake* 227 * 320}
-set slew_eco_margin 6
+# cell libraries' 320 ps, each with its margin (%). A net with a load
+# within the margin of its limit at any corner on the routed parasitics
+# has all its loads split into clusters of at most this many, each behind
+# a buffer. Run 025's routed scan-enable nets of 43 to 70 loads, each on
+# one BUFx24, reached 335 ps. A slice input is buffered only over its
+# limit: run 041's buffers ahead of eight slice inputs at 47.4 to 49.3 ps,
+# moved up to 29 um to clear their pins, left three of them at 54.2 to
+# 74.4 ps, and sign-off had passed all eight unbuffered (run 040).
+set slew_eco_limits {rpm_slice 50 0 fake* 227 6 * 320 6}
 set slew_eco_cluster 12
 set slew_eco_buffer BUFx4f_ASAP7_75t_R
 # A new buffer whose pins lie under other nets' wires is moved to the

@@ -26,20 +26,20 @@ proc slew_eco_clusters {loads size} {
 }
 
 # Find the signal nets with a load over its limit times (1 - margin/100).
-# limits is a list of {pattern limit}: the first pattern that matches the
-# load cell's master gives its limit. Nets driven by a tie cell hold a
+# limits is a list of {pattern limit margin}: the first pattern that
+# matches the load cell's master gives its limit and margin (%). Nets driven by a tie cell hold a
 # constant and have no transition; clock nets are left to the clock tree.
 # Returns {net {pin ...}} pairs, sorted by net.
-proc slew_eco_nets {limits margin} {
+proc slew_eco_nets {limits} {
   set nets [dict create]
-  set scale [expr {1.0 - $margin / 100.0}]
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     set slew [get_property $pin slew_max]
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set limit {}
-    foreach {pattern value} $limits {
+    foreach {pattern value margin} $limits {
       if {[string match $pattern $master]} {
         set limit $value
+        set scale [expr {1.0 - $margin / 100.0}]
         break
       }
     }
@@ -75,9 +75,9 @@ proc slew_eco_nets {limits margin} {
 # the new buffer's input against 320): its buffer stands halfway between
 # the driver and the loads' centre instead.
 # Returns the number of buffers added.
-proc slew_eco_split {limits margin cluster_size cell} {
+proc slew_eco_split {limits cluster_size cell} {
   set added 0
-  set found [slew_eco_nets $limits $margin]
+  set found [slew_eco_nets $limits]
   foreach {net over} $found {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
