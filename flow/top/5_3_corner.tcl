@@ -15,6 +15,12 @@
 #   ECO_STEP=check (TT or FF): while a hold path below the guard holds a
 #     proposed cell, one such cell is taken back and frozen
 #     (5_3_eco.frozen);
+#   ECO_STEP=slow (FF): on every hold path below the guard, or below the
+#     slice output margin where it starts at a slice's output, each data
+#     driver that is not frozen, not swapped faster and has a slower
+#     flavour is proposed at its next slower flavour;
+#   ECO_STEP=setup (SS): while a path within the setup margin holds a
+#     proposed cell, one such cell is taken back and frozen;
 #   ECO_STEP=report: worst slacks and the worst paths of the corner.
 # The extracted parasitics of the routed database serve every session,
 # since a swap between flavours keeps footprint and wires.
@@ -26,11 +32,14 @@ source $::env(TOP_FLOW)/eco_cells.tcl
 set build $::env(TOP_BUILD)
 set corner $::env(ECO_CORNER)
 set step $::env(ECO_STEP)
-if {$step ni {propose check report}} {
-    error "ECO_STEP must be propose, check or report, not $step"
+if {$step ni {propose check slow setup report}} {
+    error "ECO_STEP must be propose, check, slow, setup or report, not $step"
 }
-if {$step eq "propose" && $corner ne "SS"} {
-    error "setup is proposed at SS, not at $corner"
+if {$step in {propose setup} && $corner ne "SS"} {
+    error "setup is judged at SS, not at $corner"
+}
+if {$step eq "slow" && $corner ne "FF"} {
+    error "slower cells are proposed at FF, not at $corner"
 }
 read_db $build/5_2_route.odb
 
@@ -156,6 +165,67 @@ if {$step eq "propose"} {
     }
     puts [format "%s check: %d hold paths below %.0f ps, none on a proposed cell, after %d proposed cells frozen" \
         $corner [llength $holds] $eco_hold_guard $rejected]
+    write_list $build/5_3_eco.proposal [dict_lines $proposal]
+    write_list $build/5_3_eco.frozen [dict keys $frozen]
+} elseif {$step eq "slow"} {
+    set holds [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {max($eco_hold_guard, $slice_out_hold_margin)}]]
+    set paths 0
+    set added 0
+    foreach path_end $holds {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$slack >= $eco_hold_guard && ![from_slice $path_end]} {
+            continue
+        }
+        incr paths
+        foreach name [path_drivers $path_end] {
+            if {[dict exists $frozen $name] || [dict exists $proposal $name] || [dict exists $swaps $name]} {
+                continue
+            }
+            set target [slower_master [get_property [get_cells $name] ref_name]]
+            if {$target eq ""} {
+                continue
+            }
+            dict set before $name [get_property [get_cells $name] ref_name]
+            dict set proposal $name $target
+            incr added
+        }
+    }
+    puts [format "FF slow: %d hold paths below %.0f ps, or below %.0f ps from a slice output, %d cells proposed" \
+        $paths $eco_hold_guard $slice_out_hold_margin $added]
+    write_list $build/5_3_eco.proposal [dict_lines $proposal]
+} elseif {$step eq "setup"} {
+    # Take proposed cells back one at a time from the worst setup path
+    # within the margin, or within the grant loop's reserve, the last on
+    # the path first
+    reserve_grant_loop
+    set rejected 0
+    while {1} {
+        set misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $setup_margin]
+        set undo ""
+        foreach path_end $misses {
+            foreach name [lreverse [path_drivers $path_end]] {
+                if {[dict exists $proposal $name]} {
+                    set undo $name
+                    break
+                }
+            }
+            if {$undo ne ""} {
+                break
+            }
+        }
+        if {$undo eq ""} {
+            break
+        }
+        replace_cell $undo [dict get $before $undo]
+        dict unset proposal $undo
+        dict set frozen $undo 1
+        incr rejected
+    }
+    release_grant_loop
+    puts [format "SS setup: %d paths within %.0f ps, none on a proposed cell, after %d proposed cells frozen" \
+        [llength $misses] $setup_margin $rejected]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
     write_list $build/5_3_eco.frozen [dict keys $frozen]
 } else {

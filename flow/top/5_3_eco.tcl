@@ -120,7 +120,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # voltage, and undo a swap that takes a setup path at SS below its margin.
 # Run 019 missed hold by 24.8 ps at TT and 23.5 ps at FF on engine input
 # paths after routing.
-set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set holds [find_timing_paths -path_delay min -scenes {TT FF} -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max 0]
@@ -251,6 +250,24 @@ for {set round 1} {$round <= $corner_rounds} {incr round} {
     close $channel
     file delete $build/5_3_eco.proposal
     puts "corner round $round: [llength $accepted] proposed swaps accepted"
+    if {![llength $accepted]} {
+        break
+    }
+    set channel [open $build/5_3_eco.swaps a]
+    puts $channel [join $accepted "\n"]
+    close $channel
+}
+# Then slower flavours at FF alone on hold paths below the guard, and on
+# paths from a slice's outputs below the slice output margin, each taken
+# back if it brings a path within the setup margin at SS alone
+for {set round 1} {$round <= $corner_rounds} {incr round} {
+    corner_session FF slow
+    corner_session SS setup
+    set channel [open $build/5_3_eco.proposal]
+    set accepted [split [string trim [read $channel]] "\n"]
+    close $channel
+    file delete $build/5_3_eco.proposal
+    puts "slow round $round: [llength $accepted] proposed swaps accepted"
     if {![llength $accepted]} {
         break
     }

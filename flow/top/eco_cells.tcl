@@ -38,6 +38,34 @@ proc faster_master {master} {
     return $target
 }
 
+# The next slower flavour (SLVT to LVT, LVT to RVT)
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+proc slower_master {master} {
+    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
+    if {$suffix eq "" || ![dict exists $::slower $suffix]} {
+        return ""
+    }
+    set target [string map [list $suffix [dict get $::slower $suffix]] $master]
+    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+        return ""
+    }
+    return $target
+}
+
+# Does the path start at an output of a slice? The slice's timing model
+# reads hold on those paths better than flat timing does (run 041: 9.2 ps
+# by the model, -1.7 ps flat, on u_slice1's outputs at FF).
+proc from_slice {path_end} {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+            set cell [get_cells -quiet -of_objects $pin]
+            return [expr {$cell ne "" && [get_property $cell ref_name] eq "rpm_slice"}]
+        }
+    }
+    return 0
+}
+
 # The database's instance of a timer's name: the database keeps the
 # brackets of bus bits escaped, the timer does not
 proc db_inst {block name} {

@@ -182,6 +182,11 @@ set eco_rounds 6
 # Rounds of the same ECO one corner a session (5_3_corner.tcl), as
 # sign-off times the corners
 set corner_rounds 4
+# Hold margin (ps) at FF, in that ECO, of a path from a slice's output,
+# read by the slice's timing model. Flat timing read those paths 6.5 to
+# 10.9 ps worse than the models at FF (run 041: u_slice1, 9.2 ps by the
+# model and -1.7 ps flat).
+set slice_out_hold_margin 15
 # Sign-off's limit of the clock slew at register and macro clock pins,
 # judged at TT for ASAP7, and the routed ECO's margin below it
 set clock_pin_slew_limit 60
