@@ -18,7 +18,7 @@
 #   ECO_STEP=slow (FF): on every hold path below the guard, or below the
 #     slice output margin where it starts at a slice's output, each data
 #     driver that is not frozen, not swapped faster and has a slower
-#     flavour is proposed at its next slower flavour;
+#     flavour is proposed at its next slower flavour, a round at a time;
 #   ECO_STEP=setup (SS): while a path within the setup margin holds a
 #     proposed cell, one such cell is taken back and frozen;
 #   ECO_STEP=report: worst slacks and the worst paths of the corner.
@@ -93,11 +93,14 @@ proc dict_lines {pairs} {
 # each proposed cell's master ahead of its proposal
 set block [ord::get_db_block]
 set before [dict create]
+set routed [dict create]
 foreach kind {swaps proposal} {
     dict for {name target} [set $kind] {
         set inst [db_inst $block $name]
         if {$kind eq "proposal"} {
             dict set before $name [[$inst getMaster] getName]
+        } else {
+            dict set routed $name [[$inst getMaster] getName]
         }
         set master [[ord::get_db] findMaster $target]
         if {$master eq "NULL" || ![$inst swapMaster $master]} {
@@ -107,6 +110,37 @@ foreach kind {swaps proposal} {
 }
 puts [format "%s %s: %d swaps, %d proposed, %d frozen" $corner $step [dict size $swaps] [dict size $proposal] \
     [dict size $frozen]]
+
+# Take proposed cells back one at a time, each frozen, while a path of
+# the delay kind (min or max) below slack_max holds one: on the worst such
+# path, the cell that choose picks from its proposed cells in path order.
+# Returns the number of paths below slack_max at the end, and of cells
+# taken back.
+proc take_back {delay slack_max choose} {
+    global proposal before frozen
+    set rejected 0
+    while {1} {
+        set paths [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $slack_max]
+        set undo ""
+        foreach path_end $paths {
+            set mine [lmap name [path_drivers $path_end] {
+                if {[dict exists $proposal $name]} {set name} else continue
+            }]
+            if {[llength $mine]} {
+                set undo [{*}$choose $mine]
+                break
+            }
+        }
+        if {$undo eq ""} {
+            return [list [llength $paths] $rejected]
+        }
+        replace_cell $undo [dict get $before $undo]
+        dict unset proposal $undo
+        dict set frozen $undo 1
+        incr rejected
+    }
+}
 
 set ::clock_tree_built 1
 set ::top_corners [list $corner]
@@ -136,35 +170,12 @@ if {$step eq "propose"} {
         $setup_margin $added]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
 } elseif {$step eq "check"} {
-    # Take proposed cells back one at a time, a hold cell first, then a
-    # low threshold cell, then a regular one, from the worst hold path
-    # below the guard, until no such path holds a proposed cell
-    set rejected 0
-    while {1} {
-        set holds [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max $eco_hold_guard]
-        set undo ""
-        foreach path_end $holds {
-            set mine [lmap name [path_drivers $path_end] {
-                if {[dict exists $proposal $name]} {set name} else continue
-            }]
-            if {[llength $mine]} {
-                set undo [lindex [lsort -command {apply {{a b} {
-                    expr {[swap_rank $b] - [swap_rank $a]}
-                }}} $mine] 0]
-                break
-            }
-        }
-        if {$undo eq ""} {
-            break
-        }
-        replace_cell $undo [dict get $before $undo]
-        dict unset proposal $undo
-        dict set frozen $undo 1
-        incr rejected
-    }
+    # A hold cell first, then a low threshold cell, then a regular one
+    lassign [take_back min $eco_hold_guard {apply {{cells} {
+        lindex [lsort -command {apply {{a b} {expr {[swap_rank $b] - [swap_rank $a]}}}} $cells] 0
+    }}}] paths rejected
     puts [format "%s check: %d hold paths below %.0f ps, none on a proposed cell, after %d proposed cells frozen" \
-        $corner [llength $holds] $eco_hold_guard $rejected]
+        $corner $paths $eco_hold_guard $rejected]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
     write_list $build/5_3_eco.frozen [dict keys $frozen]
 } elseif {$step eq "slow"} {
@@ -179,7 +190,12 @@ if {$step eq "propose"} {
         }
         incr paths
         foreach name [path_drivers $path_end] {
-            if {[dict exists $frozen $name] || [dict exists $proposal $name] || [dict exists $swaps $name]} {
+            if {[dict exists $frozen $name] || [dict exists $proposal $name]} {
+                continue
+            }
+            # A cell swapped faster stays so; one slowed before may slow again
+            if {[dict exists $swaps $name]
+                && [vt_rank [dict get $swaps $name]] < [vt_rank [dict get $routed $name]]} {
                 continue
             }
             set target [slower_master [get_property [get_cells $name] ref_name]]
@@ -195,37 +211,12 @@ if {$step eq "propose"} {
         $paths $eco_hold_guard $slice_out_hold_margin $added]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
 } elseif {$step eq "setup"} {
-    # Take proposed cells back one at a time from the worst setup path
-    # within the margin, or within the grant loop's reserve, the last on
-    # the path first
+    # Within the grant loop's reserve too; the last cell on the path first
     reserve_grant_loop
-    set rejected 0
-    while {1} {
-        set misses [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max $setup_margin]
-        set undo ""
-        foreach path_end $misses {
-            foreach name [lreverse [path_drivers $path_end]] {
-                if {[dict exists $proposal $name]} {
-                    set undo $name
-                    break
-                }
-            }
-            if {$undo ne ""} {
-                break
-            }
-        }
-        if {$undo eq ""} {
-            break
-        }
-        replace_cell $undo [dict get $before $undo]
-        dict unset proposal $undo
-        dict set frozen $undo 1
-        incr rejected
-    }
+    lassign [take_back max $setup_margin {apply {{cells} {lindex $cells end}}}] paths rejected
     release_grant_loop
     puts [format "SS setup: %d paths within %.0f ps, none on a proposed cell, after %d proposed cells frozen" \
-        [llength $misses] $setup_margin $rejected]
+        $paths $setup_margin $rejected]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
     write_list $build/5_3_eco.frozen [dict keys $frozen]
 } else {

@@ -130,12 +130,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 continue
             }
             set master [get_property [get_cells $name] ref_name]
-            set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
-            if {$suffix eq "" || ![dict exists $slower $suffix]} {
-                continue
-            }
-            set target [string map [list $suffix [dict get $slower $suffix]] $master]
-            if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+            set target [slower_master $master]
+            if {$target eq ""} {
                 continue
             }
             dict set swaps $name [list $master $target]
@@ -241,40 +237,34 @@ proc corner_session {corner step} {
     set ::env(ECO_STEP) $step
     exec openroad -no_init -exit $::env(TOP_FLOW)/5_3_corner.tcl >@ stdout 2>@ stderr
 }
-for {set round 1} {$round <= $corner_rounds} {incr round} {
-    corner_session SS propose
-    corner_session TT check
-    corner_session FF check
-    set channel [open $build/5_3_eco.proposal]
-    set accepted [split [string trim [read $channel]] "\n"]
-    close $channel
-    file delete $build/5_3_eco.proposal
-    puts "corner round $round: [llength $accepted] proposed swaps accepted"
-    if {![llength $accepted]} {
-        break
+
+# Rounds of sessions, each a list of {corner step}; after each round the
+# proposals left join the swaps, until a round accepts none
+proc corner_rounds {label sessions} {
+    set build $::env(TOP_BUILD)
+    for {set round 1} {$round <= $::corner_rounds} {incr round} {
+        foreach session $sessions {
+            corner_session {*}$session
+        }
+        set channel [open $build/5_3_eco.proposal]
+        set accepted [split [string trim [read $channel]] "\n"]
+        close $channel
+        file delete $build/5_3_eco.proposal
+        puts "$label round $round: [llength $accepted] proposed swaps accepted"
+        if {![llength $accepted]} {
+            break
+        }
+        set channel [open $build/5_3_eco.swaps a]
+        puts $channel [join $accepted "\n"]
+        close $channel
     }
-    set channel [open $build/5_3_eco.swaps a]
-    puts $channel [join $accepted "\n"]
-    close $channel
 }
+corner_rounds corner {{SS propose} {TT check} {FF check}}
+
 # Then slower flavours at FF alone on hold paths below the guard, and on
 # paths from a slice's outputs below the slice output margin, each taken
 # back if it brings a path within the setup margin at SS alone
-for {set round 1} {$round <= $corner_rounds} {incr round} {
-    corner_session FF slow
-    corner_session SS setup
-    set channel [open $build/5_3_eco.proposal]
-    set accepted [split [string trim [read $channel]] "\n"]
-    close $channel
-    file delete $build/5_3_eco.proposal
-    puts "slow round $round: [llength $accepted] proposed swaps accepted"
-    if {![llength $accepted]} {
-        break
-    }
-    set channel [open $build/5_3_eco.swaps a]
-    puts $channel [join $accepted "\n"]
-    close $channel
-}
+corner_rounds slow {{FF slow} {SS setup}}
 foreach corner {SS TT FF} {
     corner_session $corner report
 }

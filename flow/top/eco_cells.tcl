@@ -26,41 +26,54 @@ proc path_drivers {path_end} {
     return $cells
 }
 
-proc faster_master {master} {
+# The master of the next flavour that flavours (a dict of suffixes) names,
+# or "" where there is none
+proc next_flavour {master flavours} {
     set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
-    if {$suffix eq "" || ![dict exists $::faster $suffix]} {
+    if {$suffix eq "" || ![dict exists $flavours $suffix]} {
         return ""
     }
-    set target [string map [list $suffix [dict get $::faster $suffix]] $master]
+    set target [string map [list $suffix [dict get $flavours $suffix]] $master]
     if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
         return ""
     }
     return $target
+}
+
+proc faster_master {master} {
+    return [next_flavour $master $::faster]
 }
 
 # The next slower flavour (SLVT to LVT, LVT to RVT)
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
 proc slower_master {master} {
-    set suffix [regexp -inline {_ASAP7_75t_[A-Z]+$} $master]
-    if {$suffix eq "" || ![dict exists $::slower $suffix]} {
-        return ""
+    return [next_flavour $master $::slower]
+}
+
+# A flavour's speed: 0 for SLVT, 1 for LVT, 2 for RVT
+proc vt_rank {master} {
+    switch -glob -- $master {
+        *_ASAP7_75t_SL { return 0 }
+        *_ASAP7_75t_L { return 1 }
+        *_ASAP7_75t_R { return 2 }
     }
-    set target [string map [list $suffix [dict get $::slower $suffix]] $master]
-    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
-        return ""
-    }
-    return $target
+    error "no threshold voltage flavour in $master"
 }
 
 # Does the path start at an output of a slice? The slice's timing model
 # reads hold on those paths better than flat timing does (run 041: 9.2 ps
-# by the model, -1.7 ps flat, on u_slice1's outputs at FF).
+# by the model, -1.7 ps flat, on u_slice1's outputs at FF). The path's
+# pins begin with its clock tree, so the first output pin is a clock
+# buffer's: look for a slice's output pin anywhere on it.
 proc from_slice {path_end} {
     foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-            set cell [get_cells -quiet -of_objects $pin]
-            return [expr {$cell ne "" && [get_property $cell ref_name] eq "rpm_slice"}]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $cell ref_name] eq "rpm_slice"} {
+            return 1
         }
     }
     return 0
