@@ -32,25 +32,27 @@ own checks pass.
      - SIGNOFF PASS, 28 passed
    * - A0
      - ``rpm_top``
-     - none routed (run 039 reached global route)
-     - not signed off
+     - 041
+     - SIGNOFF FAIL, 28 passed; the core clock's port skew at SS misses
    * - B0
      - ``rpm_slice``
-     - 039
+     - 041 (routed again on run 039's A0 slice)
      - SIGNOFF PASS, 29 passed
    * - B0
      - ``rpm_top``
-     - not built on the current RTL
+     - patched and proved on run 041's A0 top, not routed
      - not signed off
 
 Run 039's slice is run 036's layout with one clock leaf buffer in its SLVT
 flavour, so the slice's figures that the swap cannot change name run 036.
 
-No top of the current RTL has been routed yet: run 039 took it to global
-route. So no top layout is handed off, and a figure of the top below reads
-"not read yet" until its first routed layout of this RTL. The last routed
-tops (runs 031 and 033, and B0's top of run 035) predate the reset mends
-and are withdrawn. ``make
+Run 041's top is routed and extracted, and its figures below are read
+from it, but it is not signed off: eight output registers of the
+up-staging are clocked 60.2 ps before the core clock's mean at SS, against
+58.8 ps, and flat timing reads hold -1.7 ps at FF on three paths from
+``u_slice1``'s outputs. So no top layout is handed off. The last routed
+tops of earlier RTL (runs 031 and 033, and B0's top of run 035) predate
+the reset mends and are withdrawn. ``make
 signoff`` from a clean checkout has not run on these layouts.
 
 The SRAMs have a typical Liberty view only, derated by 10%, and the top is
@@ -191,7 +193,10 @@ itself. The block's constraints bound each raw reset to one core period
 (1176 ps) from its pin to the asynchronous clears of both synchronizer
 stages, and check no removal on it.
 
-The arcs that the top's models give the three resets are not read yet.
+The top's models give ``core_rst_n`` a setup arc against ``core_clk``,
+``axil_rst_n`` one against ``axil_clk``, and each link reset one against
+its link clock and one against ``core_clk``; none has a hold arc (run
+041).
 The slice's models give ``core_rst_n`` a setup and a hold arc against
 ``core_clk`` (the recovery and removal of the flops that it clears), and
 each link reset a setup arc against ``core_clk`` and one against its own
@@ -251,13 +256,14 @@ down to the M9 straps comes on top of them.
      - 1.35% (8.5 mV), 46.7 mW (run 039)
    * - drop in the top, from its M9 pins
      - 1.5%
-     - not read yet
+     - 1.31% (8.26 mV) on VDD, 1.30% on VSS (run 041)
    * - both levels, the sum
      - 3%
-     - not read yet
+     - 2.66% (runs 039 and 041)
    * - block power at SS
      -
-     - not read yet
+     - 231.9 mW on the sign-off workload, slices and SRAMs included (run
+       041)
 
 Timing views
 ------------
@@ -285,11 +291,13 @@ balance, are below (rising edge, estimates).
    * - clock
      - SS, TT, FF
    * - ``core_clk``
-     - not read yet
+     - earliest sink 181.6, 142.2, 120.0 ps; latest 626.7, 479.1,
+       396.9 ps (run 041)
    * - ``axil_clk``
-     - not read yet
+     - earliest 549.5, 407.5, 322.7 ps; latest 572.6, 426.3, 339.3 ps
+       (run 041)
    * - ``pN_link_clk``
-     - not read yet
+     - 0.7 to 0.9 ps, the wire to the slice pins (run 041)
 
 The link clocks reach registers only inside the slices, whose insertion the
 slice models carry in their arcs, so the top's model shows only the wire to
@@ -332,21 +340,21 @@ Pin capacitance in the SS model:
    * - pins
      - capacitance
    * - ``core_clk``, ``axil_clk``
-     - not read yet
+     - 9.30 fF, 6.30 fF (run 041)
    * - ``pN_link_clk``
-     - not read yet
+     - 10.72 to 12.59 fF (run 041)
    * - link inputs
-     - not read yet
+     - 0.08 to 0.86 fF (run 041)
    * - ``s_axis_*`` inputs, ``m_axis_tready``
-     - not read yet
+     - 0.21 to 5.20 fF (run 041)
    * - ``s_axil_*`` inputs
-     - not read yet
+     - at most 1.33 fF; inputs that drive nothing read 0 (run 041)
    * - ``scan_in``
-     - not read yet
+     - 0.75 to 13.25 fF (run 041)
    * - ``scan_en``, ``test_mode``
-     - not read yet
+     - 1.23 fF, 0.74 fF (run 041)
    * - resets
-     - not read yet
+     - 0.59 to 1.99 fF (run 041)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -380,7 +388,8 @@ the core clock) of their mean clock arrival at every corner.
    * - ``rpm_slice``
      - 36.4 ps (run 039)
    * - ``rpm_top``
-     - not read yet
+     - 60.2 ps (miss, 8 of 334 port registers early; 50.8 ps at TT, 45.4
+       ps at FF; run 041)
 
 Scan
 ----
@@ -421,11 +430,11 @@ reset, run 038).
    * - 32 to 38
      - top
      - ``core_clk``
-     - not read yet
+     - 921 to 922 (run 041)
    * - 39
      - top
      - ``axil_clk``
-     - not read yet
+     - 116 (run 041)
 
 No chain is longer than 1,000 flops, so a load of the longest chain takes at
 most 10 us at 100 MHz. The chains are stitched from each flop's ``QN`` to
@@ -439,8 +448,9 @@ because ``scan_en`` alone holds the clock gates and synchronizers in
 ``shift``. Only ``shift`` is constrained. No capture mode is timed, and
 neither is a change of ``scan_en``.
 
-The scan shift simulation has not run on a routed top of the current
-RTL.
+The scan shift simulation shifts 128 pattern bits through each of the 40
+chains of the routed top, through the four slices' netlists, and passes
+(run 041, ``make scan-shift-top``).
 
 Spares
 ------
@@ -469,7 +479,7 @@ B0 credit change. Stepping B0 is built from these spares.
    * - ``rpm_top``
      - not read yet
      - not read yet
-     - not read yet
+     - 23 (run 041)
 
 Stepping B0
 -----------
@@ -553,11 +563,11 @@ Open items
    * - item
      - state
    * - the top of the current RTL
-     - not routed (run 039 reached global route), so neither stepping's
-       top is handed off
+     - routed (run 041), not signed off: port skew 60.2 ps at SS against
+       58.8 ps, and flat hold -1.7 ps at FF from ``u_slice1``'s outputs;
+       neither stepping's top is handed off
    * - B0's top
-     - its arbiter patch missed setup at SS by -96.5 ps on the last routed
-       top (run 035, RTL before the reset mends)
+     - patched from 23 spares and proved on run 041's A0 top; not routed
    * - slice utilization, against 56%
      - 57.1% at the final stage (run 036)
    * - ``make signoff`` from a clean checkout, and two complete builds of

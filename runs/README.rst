@@ -439,3 +439,23 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0 (router)
      -
+   * - 041
+     - B0 slice again on run 039's A0 slice (held route's new keep-out rule)
+     - ``a96fb01``
+     - routed, signed off
+     - +84.2 (``signoff``)
+     - 0
+     - +5.2 (``signoff``)
+     -
+     - 0 (``signoff``)
+     -
+   * - 041
+     - top: routed ECO one corner a session, slower cells at FF, slew ECO on four nets
+     - ``44ea847``
+     - final database, views, sign-off (SIGNOFF FAIL, 28 passed: port skew 60.2 ps at SS against 58.8 ps)
+     - +16.2 (final report, SS and FF); +10.4 (flat timing, SS)
+     - 0
+     - +5.7 (FF, final report); -1.7 (FF, flat timing, from ``u_slice1``'s outputs)
+     - 0
+     - 0 (``signoff``)
+     - 6,444.2 um2

@@ -40,19 +40,19 @@ rpm_top,bench_down_gbps,79.78
 rpm_top,bench_switch_down_gbps,108.84
 rpm_top,bench_switch_up_gbps,108.84
 rpm_top,bench_up_gbps,79.37
-rpm_top,cell_area_um2,6431.88
+rpm_top,cell_area_um2,6471.51
 rpm_top,core_area_um2,117839
 rpm_top,die_area_um2,119377
-rpm_top,excepted_endpoints,40
+rpm_top,excepted_endpoints,48
 rpm_top,exceptions,12
-rpm_top,hold_slack_ns,0.001195
+rpm_top,hold_slack_ns,0.005641
 rpm_top,max_delays_ns,1.176
 rpm_top,period_ns,1.176
-rpm_top,power_mw,232.216
-rpm_top,setup_slack_ns,0.005704
-rpm_top,synth_cells,32661
-rpm_top,timed_endpoints,31880
-rpm_top,wire_length_um,436394
+rpm_top,power_mw,231.927
+rpm_top,setup_slack_ns,0.01022
+rpm_top,synth_cells,32722
+rpm_top,timed_endpoints,31870
+rpm_top,wire_length_um,438179
 rpm_top_b0,bench_completion_to_ready_cycles,4
 rpm_top_b0,bench_down_gbps,80
 rpm_top_b0,bench_switch_down_gbps,108.84

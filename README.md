@@ -12,8 +12,8 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 The routed slice above is run 036's layout, of the current RTL, which run
 039 signs off with one clock leaf buffer in its SLVT flavour. The routed
-top below is run 040's, of the current RTL, written without the slew ECO
-and not signed off.
+top below is run 041's final layout, of the current RTL: run 040's
+detailed route with run 041's routed ECOs.
 
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
@@ -24,7 +24,9 @@ value changes, and a request that the link was down for while it came in
 is flushed (`e5a51f1`). These change both levels, so every layout built
 before them is withdrawn from the hand-off, and both levels are being
 rebuilt on the current RTL. The status and the targets name the run and
-commit of each figure.
+commit of each figure. Run 041's figures come from the flow at `44ea847`
+(top) and `a96fb01` (B0's slice); `dbebbe8` changes the top's routed ECO
+after them, and a build of it gives another top layout, not yet routed.
 
 - A0 slice (run 039, run 036's layout with the routed ECO's clock pin
   step of `5108cb6`; sign-off at `000bf82`): SIGNOFF PASS, 28 passed.
@@ -32,28 +34,31 @@ commit of each figure.
   port skew 36.4 ps, drop 1.35%, mutants 93.3% and 100% in control. The
   project's own utilization target is missed (57.1% against 56%,
   `signoff/pending`).
-- B0 slice (run 039, on A0's run 039): the credit patch from 14 spare
-  gates, proved, routed by the held route in three rounds; B0's checks
-  pass (no layer below M1 differs, 14 spare gates, clock tree unchanged);
-  SIGNOFF PASS, 29 passed.
-- A0 top (run 039, flow at `ed3ca66`, on run 039's slice views): at
-  global route no overflow, setup -25.5 ps at SS after repair (TNS
-  -102.3 ps, at the engine's input registers), hold at least +10.0 ps at
-  every corner, grant loop +295.9 ps, no clock pin over 58 ps at TT on
-  global-route parasitics. Routed in run 040 (22 iterations, no
-  violation), with no clock pin over 58 ps at TT on the extracted wires.
-  The slew ECO's held route failed in its second round (an end-of-line
-  spacing among the routed nets), and the final database written without
-  it reads setup -14.2 ps at SS with SS and FF loaded, -20.1 ps with SS
-  alone at four engine inputs (the routed ECO, with three corners loaded,
-  had read +12.1 ps), hold +5.9 ps at SS and +2.0 ps at FF, grant loop
-  +276.3 ps, and 18 slew misses on scan-enable pins. Not signed off.
-- B0 top: not built on the current RTL. On the last routed top (run 035,
-  RTL before the reset mends) its arbiter patch missed setup by -96.5 ps
-  at SS at the staging's class register, whose input carried two hold
-  buffers against the skew of the gated slot registers' clocks; the top's
-  repair now delays those slot registers' outputs ahead of hold repair
-  (`1db3882`), which runs 038 and 039 exercise.
+- B0 slice (run 041 at `a96fb01`, on A0's run 039): the credit patch from
+  14 spare gates, proved, routed by the held route in three rounds; B0's
+  checks pass (no layer below M1 differs, 14 spare gates, clock tree
+  unchanged); SIGNOFF PASS, 29 passed, with the same figures as run 039.
+- A0 top (run 041, flow at `44ea847`, on run 039's slice views; run
+  040's detailed route): the routed ECO judges setup at SS alone and hold
+  at TT alone and at FF alone, as sign-off does, and slows cells at FF on
+  hold paths; the slew ECO buffers four nets (18 buffers) and its held
+  route ends in three rounds. Flow's final report: setup +16.2 ps at SS,
+  hold +5.6 ps at SS and +5.7 ps at FF, grant loop +276.2 ps.
+  Sign-off (`signoff run`, run 041): SIGNOFF FAIL, 28 passed, on one
+  miss, the core clock's port skew at SS: eight up-staging output
+  registers are clocked 60.2 ps before the mean against 58.8 ps (45.4 and
+  50.8 ps at FF and TT pass). Slack, electrical, routing, DRC, LVS, drop
+  (1.31%) and every other group pass: setup +10.2 ps at SS, hold +5.6 ps
+  at SS, +10.1 ps at TT and +5.7 ps at FF, clock pin slew 40.5 ps at TT.
+  The scan shift passes on all 40 chains. Flat timing fails:
+  hold -1.7 ps at FF on three paths from `u_slice1`'s outputs into the up
+  switch, which the slice models read at +9.2 ps; the ECO's step for paths
+  from a slice's outputs (`44ea847`) did not recognize them, and its mend
+  (`dbebbe8`) has run only to the routed ECO, on a copy (run 041).
+- B0 top: its arbiter patch (23 spare gates, 46 nets) is applied to run
+  041's A0 top and proved equal to B0's synthesized netlist on its 100
+  changed points; A0's own netlist fails the proof, as it must. Its held
+  route, views, checks and sign-off have not run on this A0 top.
 
 What is done:
 
@@ -160,30 +165,29 @@ What is done:
 
 What is open:
 
-- the top of the current RTL: signed off, with its views and hand-off,
-  and B0's top on it. Run 040 routed it; three misses stand between it and
-  sign-off: four engine inputs at up to -20.1 ps at SS with that corner
-  alone, which the routed ECO must judge one corner a session; the slew
-  ECO's held route, which failed in round 2 on an end-of-line spacing
-  among its own routed nets; and hold at FF of +2.0 ps in the flow's
-  report, with little margin for sign-off's reading. Run 039 took it to global route with
-  setup at -25.5 ps at SS, which the routed Vt-swap ECO is to recover.
-  The engine's input registers and the register at the mean arrival that
-  their budget counts from sit on separate trees from the clock port, so
-  the derates act on the whole insertion and each engine input needs
-  about 36 ps of hold at every corner before repair; the hold cells are
-  now of the LVT flavour alone (run 039). Its clock pin slew at TT has
-  been read only on global-route parasitics. A full top build and sign-off
-  take several hours from an empty build folder (slice about
-  50 min at eight threads, top about 6 h at twelve, sign-off about 1 h
-  25 min)
+- the top of the current RTL: signed off, with its hand-off, and B0's top
+  on it. Run 041's final layout misses two things. Sign-off's port skew at
+  SS: eight output registers of the up-staging are 60.2 ps early against
+  58.8 ps, and the top's routed ECO has no port-skew step (the slice's
+  speeds up late registers only). Flat timing: hold -1.7 ps at FF on three
+  paths from `u_slice1`'s outputs, which the slice models read 10.9 ps
+  better; the routed ECO's slice-output step is mended (`dbebbe8`) and on a
+  copy took that path to 13.9 ps on the models, but has not been routed,
+  flat-timed or signed off. The engine's input registers and the register
+  at the mean arrival that their budget counts from sit on separate trees
+  from the clock port, so the derates act on the whole insertion and each
+  engine input needs about 36 ps of hold at every corner before repair.
+  From the routed ECO to a sign-off takes about 3 h (ECO 22 min, slew ECO
+  and held route 35 min, final stage 12 min, views 15 min, sign-off 85
+  min); a full top build about 6 h at twelve threads
 - the slice's utilization, 57.1% against 56% (runs 020 and 036). The link
   clocks' 100 ps of shift hold uncertainty needs about 3,400 hold buffers on
   their scan paths, about 340 um2, and neither the leaf order nor power
   recovery freed enough
-- flat timing and the scan shift simulation of a routed top of the current
-  RTL: not run (the last, run 031, passed flat timing with 0.2 ps of hold
-  margin at FF, where the slice models read hold 5.0 ps better than flat)
+- flat timing of the top (run 041): func hold -1.7 ps at FF flat, +5.7 ps
+  on the slice models; setup +10.4 ps at SS, shift hold +1.0 ps flat.
+  The models read hold from the slices' outputs 6.5 to 10.9 ps better
+  than flat, and hold into the slices up to 23.3 ps better
 - `make signoff` from a clean checkout: not run. A second build of the
   slice from a clean checkout (run 040) equals run 039's in 23 of its 24
   outputs; the global route's database differs in bytes while its DEF,
@@ -230,21 +234,22 @@ What is open:
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of runs 001, 011, 017, 036 and 039, the top of runs 019, 023,
-025, 031, 033 and 035 (RTL before the reset mends; run 031: run 025's
-layout with the slew ECO, flow at `5d32c75`) and of run 039 (current RTL,
-to global route). A row that names only runs before 036 is of RTL before
+the slice of runs 001, 011, 017, 036, 039 and 041, the top of runs 019,
+023, 025, 031, 033 and 035 (RTL before the reset mends; run 031: run
+025's layout with the slew ECO, flow at `5d32c75`) and of runs 039 (to
+global route) and 041 (routed and extracted, flow at `44ea847`) of the
+current RTL. A row that names only runs before 036 is of RTL before
 the reset mends. Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
-| core clock, top | 850 MHz | current RTL: routed, -20.1 ps at SS with that corner alone, -14.2 ps in the final report (run 040, without the slew ECO; flow's extraction); last routed top, RTL before the reset mends: WNS +5.7 ps (`signoff`, run 035 on run 033's layout, SIGNOFF FAIL on clocks, electrical and levels) | 040, 039, 035 |
-| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top of the current RTL +2.0 ps at FF and +5.9 ps at SS in the final report, +6.2 ps at TT in the routed ECO (flow's reports, run 040); last routed top of earlier RTL +1.2 ps at FF (run 035) | 039, 040, 035 |
-| flat timing | the top's own figures | func setup +17.9 ps flat and on the slice models; hold +0.2 ps at FF flat in func and shift, +5.2 ps on the slice models (`make flat-timing`) | 031 |
+| core clock, top | 850 MHz | current RTL: routed WNS +10.2 ps at SS, TNS 0 (`signoff`, run 041, SIGNOFF FAIL on port skew alone) | 041 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top +5.7 ps at FF, +10.1 ps at TT, +5.6 ps at SS (`signoff`, run 041) | 039, 041 |
+| flat timing | the top's own figures | func setup +10.4 ps flat and on the slice models; hold -1.7 ps at FF flat (miss), +5.7 ps on the slice models; shift hold +1.0 ps flat (`make flat-timing`) | 041 |
 | slice cells | about 22,000 | 25,565 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,180 placed | 039 |
-| top cells | about 16,000 | current RTL: 42,985 at global route besides the slices, 4,527 of them hold buffers (run 039); RTL before the reset mends: 32,552 at synthesis (sign-off's count, run 019) | 039, 019 |
+| top cells | about 16,000 | current RTL: 43,003 in the final layout besides the slices, 4,527 of them hold buffers (run 041); 32,722 at synthesis (sign-off's count, run 041) | 041 |
 | placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
 | upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
@@ -252,20 +257,20 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone, runs 008 and 011) | 039 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | current RTL: +295.9 ps at global route (flow's report, run 039); RTL before the reset mends: routed +349.4 ps (`make check-targets-top`, extracted SPEF, run 031), +182.4 ps with B0's patch (run 033) | 039, 031, 033 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | current RTL: routed +276.2 ps (flow's final report on its own extraction, run 041); RTL before the reset mends: routed +349.4 ps (`make check-targets-top`, extracted SPEF, run 031), +182.4 ps with B0's patch (run 033) | 041, 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 039 |
 | spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.61%, 10.6 um, all 202 spare flops on leaves and in whole chains (run 039); top 2.78%, 12.9 um, all 113 spare flops likewise (run 023) | 039, 023 |
 | SLVT share | at most 32% of cells | slice 5.27% (run 039), top 9.14% (run 019) | 039, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; last routed top clock pin slew 63.3 ps at TT on 7 pins (miss, run 035; run 031 39.0 ps), port skew 38.2 ps (run 031); top of the current RTL no clock pin over 58 ps at TT on global-route parasitics (run 039); top registers 583.5 to 721.7 ps after the tree, spread 138.1 ps (run 039, flow's report; plan 150 ps) | 039, 031 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; top clock pin slew 40.5 ps at TT, core_clk port skew 60.2 ps at SS (miss: 8 of 334 port registers early), 50.8 ps at TT, 45.4 ps at FF (`signoff`, run 041); top registers 565.1 to 697.3 ps routed, spread 132.2 ps (flow's final report, run 041; plan 150 ps) | 039, 041 |
 | congestion (R9) | no overflow | current RTL: no overflow at global route, 15.4% of resources (run 039); over the strip and channels median 48.6%, 90th percentile 86.1% (run 019) | 039, 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 039 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.3 mV, sign-off's `ir`, run 031) | 039, 031 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.26 mV, sign-off's `ir`, run 041) | 039, 041 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 039, at `000bf82`); B0 slice: SIGNOFF PASS, 29 passed (run 039); A0 and B0 tops of the current RTL: not routed (run 039 reached global route, detailed route running); `make signoff` from a clean checkout not run | 039, 038 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 039, at `000bf82`); B0 slice: SIGNOFF PASS, 29 passed (run 041, at `a96fb01`); A0 top: SIGNOFF FAIL, 28 passed, port skew (run 041, flow at `44ea847`); B0 top: patched and proved on run 041's A0 top, not routed; `make signoff` from a clean checkout not run | 039, 041 |
 
 ## Using the repository
 
