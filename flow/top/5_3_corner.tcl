@@ -21,7 +21,12 @@
 #     flavour is proposed at its next slower flavour, a round at a time;
 #   ECO_STEP=setup (SS): while a path within the setup margin holds a
 #     proposed cell, one such cell is taken back and frozen;
-#   ECO_STEP=report: worst slacks and the worst paths of the corner.
+#   ECO_STEP=skew (SS): the clock buffer nearest each port register that
+#     is clocked more than the port skew limit less its margin before
+#     the mean is proposed at its next slower flavour, and for one after
+#     the mean at its next faster one;
+#   ECO_STEP=report: worst slacks, the worst paths and the port skew of
+#     the corner.
 # The extracted parasitics of the routed database serve every session,
 # since a swap between flavours keeps footprint and wires.
 
@@ -32,10 +37,10 @@ source $::env(TOP_FLOW)/eco_cells.tcl
 set build $::env(TOP_BUILD)
 set corner $::env(ECO_CORNER)
 set step $::env(ECO_STEP)
-if {$step ni {propose check slow setup report}} {
-    error "ECO_STEP must be propose, check, slow, setup or report, not $step"
+if {$step ni {propose check slow setup skew report}} {
+    error "ECO_STEP must be propose, check, slow, setup, skew or report, not $step"
 }
-if {$step in {propose setup} && $corner ne "SS"} {
+if {$step in {propose setup skew} && $corner ne "SS"} {
     error "setup is judged at SS, not at $corner"
 }
 if {$step eq "slow" && $corner ne "FF"} {
@@ -219,8 +224,59 @@ if {$step eq "propose"} {
         $paths $setup_margin $rejected]
     write_list $build/5_3_eco.proposal [dict_lines $proposal]
     write_list $build/5_3_eco.frozen [dict keys $frozen]
+} elseif {$step eq "skew"} {
+    # Only the core clock has port registers at the top; the register
+    # clock is checked alike, and a link clock has none outside the slices
+    set added 0
+    set over 0
+    foreach clock [all_clocks] {
+        set clock_name [get_full_name $clock]
+        set limit [expr {[get_property $clock period] * $port_skew_target_pct / 100.0 - $port_skew_margin}]
+        set skew [port_register_skew $clock_name]
+        dict for {name offset} [dict get $skew registers] {
+            if {abs($offset) <= $limit} {
+                continue
+            }
+            incr over
+            set flavours [expr {$offset < 0 ? $::slower : $::faster}]
+            set buffer [clock_buffer_above $name $flavours]
+            if {$buffer eq ""} {
+                puts [format "SS skew: %s %+.1f ps from the mean of %s, no clock buffer above it to swap" \
+                    $name $offset $clock_name]
+                continue
+            }
+            if {[dict exists $proposal $buffer] || [dict exists $frozen $buffer]} {
+                continue
+            }
+            set master [get_property [get_cells $buffer] ref_name]
+            set target [next_flavour $master $flavours]
+            puts [format "SS skew: %s %+.1f ps from the mean of %s: %s %s -> %s" $name $offset $clock_name \
+                $buffer $master $target]
+            dict set proposal $buffer $target
+            incr added
+        }
+    }
+    puts [format "SS skew: %d port registers beyond the limit less %.0f ps, %d clock buffers proposed" \
+        $over $port_skew_margin $added]
+    write_list $build/5_3_eco.proposal [dict_lines $proposal]
 } else {
     report_corners "routed eco"
+    foreach clock [all_clocks] {
+        set skew [port_register_skew [get_full_name $clock]]
+        set worst ""
+        set worst_offset 0.0
+        dict for {name offset} [dict get $skew registers] {
+            if {abs($offset) > abs($worst_offset)} {
+                set worst $name
+                set worst_offset $offset
+            }
+        }
+        if {$worst ne ""} {
+            puts [format "%s port skew of %s: %+.1f ps at %s, mean %.1f ps, limit %.1f ps" $corner \
+                [get_full_name $clock] $worst_offset $worst [dict get $skew mean] \
+                [expr {[get_property $clock period] * $port_skew_target_pct / 100.0}]]
+        }
+    }
     if {$corner eq "SS"} {
         report_grant_loop "routed eco"
         report_checks -path_delay max -digits 1 -slack_max 0 -group_path_count 5

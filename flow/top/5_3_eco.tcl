@@ -259,6 +259,11 @@ proc corner_rounds {label sessions} {
         close $channel
     }
 }
+# First the port registers that sign-off finds too far from their clock's
+# mean (run 041: eight output registers of the up-staging 60.2 ps before
+# it at SS, against 58.8 ps), by the flavour of the clock buffer above
+# them; the rounds after judge the paths with those clocks
+corner_rounds skew {{SS skew}}
 corner_rounds corner {{SS propose} {TT check} {FF check}}
 
 # Then slower flavours at FF alone on hold paths below the guard, and on

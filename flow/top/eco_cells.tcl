@@ -105,3 +105,63 @@ proc swap_rank {name} {
     }
     return 1
 }
+
+# Port skew as sign-off reads it: each flop's clock arrival is the middle
+# of its early and late arrival (the derates' two sides), and the mean is
+# that of every flop of the clock. Run 041's sign-off put the up-staging's
+# output registers 60.2 ps before that mean at SS, where the late
+# arrival alone read 41.6 ps. Returns a dict: mean, then each port
+# register of the clock with its arrival less the mean.
+proc port_register_skew {clock} {
+    if {![info exists ::port_register_cells]} {
+        set inputs {}
+        foreach port [all_inputs -no_clocks] {
+            if {[get_full_name $port] ni {scan_en test_mode}} {
+                lappend inputs $port
+            }
+        }
+        set ::port_register_cells {}
+        foreach cell [get_cells -quiet [concat \
+            [get_fanout -flat -only_cells -endpoints_only -from $inputs] \
+            [get_fanin -flat -only_cells -startpoints_only -to [all_outputs]]]] {
+            dict set ::port_register_cells [get_full_name $cell] 1
+        }
+    }
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set cell [get_cells -of_objects $pin]
+        if {![string match *DF* [get_property $cell ref_name]]} {
+            continue
+        }
+        dict set arrivals [get_full_name $cell] \
+            [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+    set result [dict create]
+    if {![dict size $arrivals]} {
+        return [dict create mean 0 registers $result]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+        if {[dict exists $::port_register_cells $name]} {
+            dict set result $name [expr {$arrival - $mean}]
+        }
+    }
+    return [dict create mean $mean registers $result]
+}
+
+# The clock buffer nearest a register's clock pin that the flavours (a
+# dict of suffixes) can swap, or "" where the tree has none above it
+proc clock_buffer_above {name flavours} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name/CLK]]
+    while {$net ne ""} {
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        if {$driver eq "" || ![string match BUF* [get_property $driver ref_name]]} {
+            return ""
+        }
+        if {[next_flavour [get_property $driver ref_name] $flavours] ne ""} {
+            return [get_full_name $driver]
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    return ""
+}

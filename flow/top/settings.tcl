@@ -192,6 +192,10 @@ set slice_out_hold_margin 15
 set clock_pin_slew_limit 60
 set clock_pin_slew_margin 2
 set eco_hold_guard 5
+# Sign-off's port skew limit (% of the period, at every corner) and the
+# routed ECO's margin below it (ps)
+set port_skew_target_pct 5
+set port_skew_margin 3
 
 # Slew ECO on the routed database (5_5_slew, slew_eco.tcl). The limits are
 # the slice views' 50 ps on their inputs, the SRAM views' 227 ps and the
