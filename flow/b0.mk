@@ -68,14 +68,18 @@ B0_THREADS := 2
 B0_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(ORFS_DONT_USE_CELLS)' \
   NUM_CORES=$(B0_THREADS) RTL_ROOT=$(abspath $(B0_DIR)/src/rtl)
 
-# Synthesis follows the content of B0's RTL, so that a patch hunk in the
-# bench or the model, or a new copy of the same sources, does not
-# synthesize B0 again
+# Synthesis follows the content of B0's RTL and of the flow's synthesis
+# settings, so that a patch hunk in the bench or the model, or a new copy
+# of the same sources, does not synthesize B0 again
 $(B0_DIR)/rtl.hash: $(B0_DIR)/src/applied
 	@cd $(B0_DIR)/src && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum > ../rtl.hash.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "b0: RTL changed"; fi
 
-$(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/rtl.hash flow/common/orfs.mk
+$(B0_DIR)/synth/rpm_slice/synth.hash $(B0_DIR)/synth/rpm_top/synth.hash: $(B0_DIR)/synth/%/synth.hash: \
+  $(B0_DIR)/rtl.hash flow/common/orfs.mk FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/synth/%/synth.hash
 	rm -rf $(@D)/orfs
 	mkdir -p $(@D)
 	@echo "b0: synthesizing $* from B0's RTL"
@@ -86,7 +90,7 @@ $(B0_DIR)/synth/%/1_synth.v: $(B0_DIR)/rtl.hash flow/common/orfs.mk
 
 # Keep every step's files, since later steps and the checks read them
 .PRECIOUS: $(B0_DIR)/synth/%/1_synth.v $(B0_DIR)/compare/%/compare.json $(B0_DIR)/%/sources.tcl \
-  $(B0_DIR)/%/6_1_patch.odb $(B0_DIR)/%/6_1_patch.v $(B0_DIR)/%/6_1_patch.def $(B0_DIR)/%/klayout.lyt \
+  $(B0_DIR)/%/patch.hash $(B0_DIR)/%/held.hash $(B0_DIR)/%/6_1_patch.odb $(B0_DIR)/%/6_1_patch.v $(B0_DIR)/%/6_1_patch.def $(B0_DIR)/%/klayout.lyt \
   $(B0_DIR)/%/6_final.odb $(B0_DIR)/%/6_final.def $(B0_DIR)/%/6_final.v $(B0_DIR)/%/6_final.spef \
   $(B0_DIR)/%/6_final.gds $(B0_DIR)/rpm_slice/rpm_slice.lef $(B0_DIR)/rpm_slice/rpm_slice_%.lib
 
@@ -108,8 +112,8 @@ B0_OPENROAD = openroad -exit -no_init -threads $(B0_THREADS)
 # Each level's steps follow A0's own files as well
 $(B0_DIR)/compare/rpm_slice/compare.json $(B0_DIR)/rpm_slice/sources.tcl: $(B0_A0_SLICE)/6_final.v
 $(B0_DIR)/compare/rpm_top/compare.json $(B0_DIR)/rpm_top/sources.tcl: $(B0_A0_TOP)/6_final.v $(B0_A0_SLICE)/rpm_slice_SS.lib
-$(B0_DIR)/rpm_slice/6_1_patch.odb: $(B0_A0_SLICE)/6_final.odb
-$(B0_DIR)/rpm_top/6_1_patch.odb: $(B0_A0_TOP)/6_final.odb
+$(B0_DIR)/rpm_slice/patch.hash: $(B0_A0_SLICE)/6_final.odb
+$(B0_DIR)/rpm_top/patch.hash: $(B0_A0_TOP)/6_final.odb
 
 # Compare the changed registers' cones of A0's netlist with B0's
 $(B0_DIR)/compare/%/compare.json: $(B0_DIR)/synth/%/1_synth.v $(B0_NETLIST_SCRIPTS)
@@ -123,10 +127,14 @@ $(B0_DIR)/%/sources.tcl: $(B0_DIR)/synth/%/1_synth.v scripts/b0_sources.py $(B0_
 	python3 scripts/b0_sources.py $(B0_CHANGE_$*) --a0 $(B0_A0_$*)/6_final.v --b0 $< --top $* \
 	  --libraries $(ASAP7_LIB_DIR) $(B0_LIBERTY_$*) --out $@
 
-# Patch A0's routed database from its spares, unrouted
-$(B0_DIR)/%/6_1_patch.odb: $(B0_DIR)/%/sources.tcl flow/b0/patch.tcl flow/b0/b0_rx_credit.tcl flow/b0/b0_arbiter.tcl
+# Patch A0's routed database from its spares, unrouted, when the content
+# of A0's database, the patch's sources or its scripts changes
+$(B0_DIR)/%/patch.hash: $(B0_DIR)/%/sources.tcl flow/b0/patch.tcl flow/b0/b0_rx_credit.tcl flow/b0/b0_arbiter.tcl FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/%/6_1_patch.odb: $(B0_DIR)/%/patch.hash
 	@echo "b0: patching $* with $(B0_CHANGE_$*)"
-	set -o pipefail; B0_A0_DB=$(B0_A0_$*)/6_final.odb B0_SOURCES=$< B0_OUT=$(@D) \
+	set -o pipefail; B0_A0_DB=$(B0_A0_$*)/6_final.odb B0_SOURCES=$(@D)/sources.tcl B0_OUT=$(@D) \
 	  $(B0_OPENROAD) flow/b0/$(B0_CHANGE_$*).tcl 2>&1 | grep -v '^\[INFO ODB' | tee $(@D)/patch.log
 
 $(B0_DIR)/%/6_1_patch.v $(B0_DIR)/%/6_1_patch.def: $(B0_DIR)/%/6_1_patch.odb
@@ -172,8 +180,6 @@ B0_ROUTE_THREADS_rpm_slice := 3
 B0_ROUTE_THREADS_rpm_top := 8
 B0_FLOW_rpm_slice = flow/slice
 B0_FLOW_rpm_top = flow/top
-B0_HELD = flow/b0/wire_copy.tcl flow/b0/held_1_special.tcl flow/b0/held_2_route.tcl flow/b0/held_3_splice.tcl \
-  flow/b0/held_4_check.tcl
 
 # Step 4 runs the router's own rule check around the routed nets of the
 # spliced database. The router judges corner spacing and end-of-line
@@ -208,7 +214,12 @@ define held_route
 	done
 endef
 
-$(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/6_1_patch.odb $(B0_HELD)
+# The held route follows the content of the patched database and of its
+# scripts
+$(B0_DIR)/rpm_slice/held.hash $(B0_DIR)/rpm_top/held.hash: $(B0_DIR)/%/held.hash: $(B0_DIR)/%/6_1_patch.odb $(B0_HELD) FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/%/6_final.odb: $(B0_DIR)/%/held.hash
 	@echo "b0: routing the patch of $*"
 	$(call held_route,$(@D),$(B0_FLOW_$*),$(B0_CHANGE_$*),$(B0_GDS_LEFS_$*),$(B0_ROUTE_THREADS_$*))
 

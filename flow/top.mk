@@ -1,6 +1,7 @@
 # rpm_top flow to GDS, and the early sign-off of both levels
 
 include flow/common/orfs.mk
+include flow/common/stamp.mk
 
 TOP_BUILD ?= build/flow_top
 TOP_FLOW = flow/top
@@ -137,13 +138,13 @@ $(eval $(call top_stage,5_4_eco,5_3_eco,$(TOP_TIMING) $(TOP_TT_TIMING) $(TOP_BUI
 # thread count pinned for B0's top
 TOP_SLEW_SCRIPTS = $(TOP_FLOW)/5_5_slew.tcl $(TOP_FLOW)/slew_eco.tcl flow/common/eco_route.tcl
 $(TOP_BUILD)/5_5_slew.hash: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_SLEW_SCRIPTS) \
-  $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/geometry.tcl $(TOP_TIMING) FORCE
+  $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/geometry.tcl $(TOP_TIMING) $(B0_HELD) FORCE
 	$(call top_hash,$(TOP_SLEW_SCRIPTS) $(TOP_FLOW)/geometry.tcl)
 
 $(TOP_BUILD)/5_5_slew/6_1_patch.odb: $(TOP_BUILD)/5_5_slew.hash
 	$(call top_stage_run,5_5_slew)
 
-$(TOP_BUILD)/5_5_slew.odb: $(TOP_BUILD)/5_5_slew/6_1_patch.odb $(B0_HELD)
+$(TOP_BUILD)/5_5_slew.odb: $(TOP_BUILD)/5_5_slew/6_1_patch.odb
 	@echo "== rpm_top 5_5_slew held route"
 	$(call held_route,$(TOP_BUILD)/5_5_slew,$(TOP_FLOW),slew,$(TOP_GDS_LEFS),$(B0_ROUTE_THREADS_rpm_top))
 	cp $(TOP_BUILD)/5_5_slew/6_final.odb $@

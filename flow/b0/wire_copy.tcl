@@ -307,6 +307,19 @@ proc held_keepouts_apply {out_dir} {
   return $added
 }
 
+# Does an earlier round's keep-out (net, layer and box in database
+# units, as in held/keepouts.txt) of the net on the layer overlap the box?
+proc keepout_covered {earlier net layer box} {
+  foreach old $earlier {
+    lassign $old old_net old_layer ox1 oy1 ox2 oy2
+    if {$old_net eq $net && $old_layer eq $layer && $ox1 <= [lindex $box 2] && [lindex $box 0] <= $ox2
+      && $oy1 <= [lindex $box 3] && [lindex $box 1] <= $oy2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The signal nets, other than the routed ones (a dict of names), that have
 # a wire shape on the layer within the box (database units)
 proc held_wires_near {layer_name box routed_set} {
@@ -439,15 +452,7 @@ proc held_give_back {report names step} {
       }
       # An earlier keep-out of this net over the place did not keep the
       # routed wire away: give the net back
-      set covered 0
-      foreach old $earlier {
-        lassign $old old_net old_layer ox1 oy1 ox2 oy2
-        if {$old_net eq $other && $old_layer eq $layer && $ox1 <= [lindex $box 2] && [lindex $box 0] <= $ox2 \
-          && $oy1 <= [lindex $box 3] && [lindex $box 1] <= $oy2} {
-          set covered 1
-        }
-      }
-      if {$covered} {
+      if {[keepout_covered $earlier $other $layer $box]} {
         lappend back $other
       } else {
         lappend keepouts [list $other $layer {*}$box]
@@ -491,15 +496,7 @@ proc held_give_back {report names step} {
         [expr {round(($bx2 + $grow) * $units)}] [expr {round(($by2 + $grow) * $units)}]]
       set near [held_wires_near $layer $box $routed_set]
       foreach other $near {
-        set covered 0
-        foreach old $earlier {
-          lassign $old old_net old_layer ox1 oy1 ox2 oy2
-          if {$old_net eq $other && $old_layer eq $layer && $ox1 <= [lindex $box 2] && [lindex $box 0] <= $ox2 \
-            && $oy1 <= [lindex $box 3] && [lindex $box 1] <= $oy2} {
-            set covered 1
-          }
-        }
-        if {$covered} {
+        if {[keepout_covered $earlier $other $layer $box]} {
           lappend back $other
         } else {
           lappend keepouts [list $other $layer {*}$box]
