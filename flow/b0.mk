@@ -233,13 +233,21 @@ b0-route: b0-route-slice b0-route-top
 
 # Views of the routed B0 slice for the top, written by the slice's own
 # scripts from the views SDC of A0, one corner a session
-$(B0_DIR)/rpm_slice/rpm_slice.lef: $(B0_DIR)/rpm_slice/6_final.odb $(SLICE_FLOW)/6_abstract.tcl
+# Each follows its inputs' content (content_stamp), not their dates.
+$(B0_DIR)/rpm_slice/abstract.hash: $(B0_DIR)/rpm_slice/6_final.odb $(SLICE_FLOW)/6_abstract.tcl FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/rpm_slice/rpm_slice.lef: $(B0_DIR)/rpm_slice/abstract.hash
 	@echo "b0: abstract of the slice"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_BUILD=$(@D) $(B0_OPENROAD) $(SLICE_FLOW)/6_abstract.tcl \
 	  > $(@D)/6_abstract.log 2>&1 || { tail -20 $(@D)/6_abstract.log; exit 1; }
 
-$(B0_DIR)/rpm_slice/rpm_slice_%.lib: $(B0_DIR)/rpm_slice/6_final.odb $(B0_DIR)/rpm_slice/6_final.spef \
-  $(SLICE_BUILD)/views.sdc $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl
+$(foreach corner,SS TT FF,$(B0_DIR)/rpm_slice/model_$(corner).hash): $(B0_DIR)/rpm_slice/model_%.hash: \
+  $(B0_DIR)/rpm_slice/6_final.odb $(B0_DIR)/rpm_slice/6_final.spef $(SLICE_BUILD)/views.sdc \
+  $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/rpm_slice/rpm_slice_%.lib: $(B0_DIR)/rpm_slice/model_%.hash
 	@echo "b0: timing model of the slice at $*"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_BUILD=$(@D) SLICE_CORNER=$* \
 	  SLICE_CORNER_LIBS='$(STDCELL_$*_LIBS) $(SLICE_SRAM_LIBS)' SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc \
@@ -253,13 +261,20 @@ b0-views-slice: $(B0_DIR)/rpm_slice/rpm_slice.lef $(foreach corner,SS TT FF,$(B0
 # Views of the routed B0 top, written by the top's own scripts on B0's
 # slice views, from A0's views SDC (no driving cell on the clocks), one
 # corner a session
-$(B0_DIR)/rpm_top/rpm_top.lef: $(B0_DIR)/rpm_top/6_final.odb $(TOP_FLOW)/6_abstract.tcl
+$(B0_DIR)/rpm_top/abstract.hash: $(B0_DIR)/rpm_top/6_final.odb $(TOP_FLOW)/6_abstract.tcl FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/rpm_top/rpm_top.lef: $(B0_DIR)/rpm_top/abstract.hash
 	@echo "b0: abstract of the top"
 	@set -o pipefail; TOP_BUILD=$(@D) $(B0_OPENROAD) $(TOP_FLOW)/6_abstract.tcl \
 	  > $(@D)/6_abstract.log 2>&1 || { tail -20 $(@D)/6_abstract.log; exit 1; }
 
-$(B0_DIR)/rpm_top/rpm_top_%.lib: $(B0_DIR)/rpm_top/6_final.odb $(B0_DIR)/rpm_top/6_final.spef \
-  $(TOP_BUILD)/views.sdc $(TOP_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(B0_DIR)/rpm_slice/rpm_slice_%.lib
+$(foreach corner,SS TT FF,$(B0_DIR)/rpm_top/model_$(corner).hash): $(B0_DIR)/rpm_top/model_%.hash: \
+  $(B0_DIR)/rpm_top/6_final.odb $(B0_DIR)/rpm_top/6_final.spef $(TOP_BUILD)/views.sdc \
+  $(TOP_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(B0_DIR)/rpm_slice/rpm_slice_%.lib FORCE
+	$(call content_stamp)
+
+$(B0_DIR)/rpm_top/rpm_top_%.lib: $(B0_DIR)/rpm_top/model_%.hash
 	@echo "b0: timing model of the top at $*"
 	@set -o pipefail; TOP_BUILD=$(@D) TOP_FLOW=$(TOP_FLOW) ASAP7_DIR=$(ASAP7_DIR) TOP_CORNER=$* \
 	  TOP_VIEWS_SDC=$(TOP_BUILD)/views.sdc \

@@ -221,7 +221,11 @@ route-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_report.log $(SLICE_BUIL
 # in a session of its own. The models are written from a copy of the SDC
 # without a driving cell on the clock ports, which write_timing_model
 # would count into every arc.
-$(SLICE_BUILD)/rpm_slice.lef: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/6_abstract.tcl
+# Each follows its inputs' content (content_stamp), not their dates.
+$(SLICE_BUILD)/abstract.hash: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/6_abstract.tcl FORCE
+	$(call content_stamp)
+
+$(SLICE_BUILD)/rpm_slice.lef: $(SLICE_BUILD)/abstract.hash
 	$(call run_stage,6_abstract)
 
 $(SLICE_BUILD)/views.sdc: $(SLICE_SDC)
@@ -229,8 +233,12 @@ $(SLICE_BUILD)/views.sdc: $(SLICE_SDC)
 	grep -q '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $@.new
 	mv $@.new $@
 
-$(SLICE_BUILD)/rpm_slice_%.lib: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/views.sdc \
-  $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl
+$(foreach corner,SS TT FF,$(SLICE_BUILD)/model_$(corner).hash): $(SLICE_BUILD)/model_%.hash: \
+  $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/views.sdc \
+  $(SLICE_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_FLOW)/settings.tcl FORCE
+	$(call content_stamp)
+
+$(SLICE_BUILD)/rpm_slice_%.lib: $(SLICE_BUILD)/model_%.hash
 	@echo "== 6_timing_model $*"
 	@set -o pipefail; $(SLICE_STAGE_ENV) SLICE_CORNER=$* SLICE_CORNER_LIBS='$(STDCELL_$*_LIBS) $(SLICE_SRAM_LIBS)' \
 	  SLICE_VIEWS_SDC=$(SLICE_BUILD)/views.sdc $(OPENROAD_STAGE) $(SLICE_FLOW)/6_timing_model.tcl \

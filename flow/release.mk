@@ -4,7 +4,11 @@ HANDOFF ?= build/handoff
 
 # Views of the top: the abstract, and one timing model per corner, each in
 # a session of its own and from an SDC without a driving cell on the clocks
-$(TOP_BUILD)/rpm_top.lef: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/6_abstract.tcl
+# Each follows its inputs' content (content_stamp), not their dates.
+$(TOP_BUILD)/abstract.hash: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/6_abstract.tcl FORCE
+	$(call content_stamp)
+
+$(TOP_BUILD)/rpm_top.lef: $(TOP_BUILD)/abstract.hash
 	$(call top_stage_run,6_abstract)
 
 $(TOP_BUILD)/views.sdc: $(TOP_SDC)
@@ -12,8 +16,12 @@ $(TOP_BUILD)/views.sdc: $(TOP_SDC)
 	grep -q '^set_driving_cell .* \[all_inputs -no_clocks\]$$' $@.new
 	mv $@.new $@
 
-$(TOP_BUILD)/rpm_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views.sdc \
-  $(TOP_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_VIEWS)/rpm_slice_%.lib
+$(foreach corner,SS TT FF,$(TOP_BUILD)/model_$(corner).hash): $(TOP_BUILD)/model_%.hash: \
+  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views.sdc \
+  $(TOP_FLOW)/6_timing_model.tcl flow/common/model_derate.tcl $(SLICE_VIEWS)/rpm_slice_%.lib FORCE
+	$(call content_stamp)
+
+$(TOP_BUILD)/rpm_top_%.lib: $(TOP_BUILD)/model_%.hash
 	@echo "== rpm_top 6_timing_model $*"
 	@set -o pipefail; $(TOP_STAGE_ENV) TOP_CORNER=$* TOP_VIEWS_SDC=$(TOP_BUILD)/views.sdc \
 	  TOP_CORNER_LIBS='$(STDCELL_$*_LIBS) $(TOP_SRAM_LIBS) $(SLICE_VIEWS)/rpm_slice_$*.lib' \
