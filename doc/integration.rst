@@ -13,8 +13,9 @@ the AXI4-Lite port, the core clock and the test controls.
 Layouts in the hand-off
 -----------------------
 
-The hand-off (section Hand-off files) holds the slice of each stepping; no
-top of the current RTL is handed off yet. Every measured figure in these
+The hand-off (section Hand-off files) holds the slice of each stepping and
+A0's top (run 042). B0's top is written by ``make handoff`` too, but it is
+not signed off (below), so it is not handed off. Every measured figure in these
 notes names its run. The block is signed off only when one run of ``make signoff``
 from a clean checkout gives SIGNOFF PASS at every level and the project's
 own checks pass.
@@ -32,28 +33,27 @@ own checks pass.
      - SIGNOFF PASS, 28 passed
    * - A0
      - ``rpm_top``
-     - 041
-     - SIGNOFF FAIL, 28 passed; the core clock's port skew at SS misses
+     - 042 (run 040's detailed route with run 042's routed ECOs)
+     - SIGNOFF PASS, 29 passed
    * - B0
      - ``rpm_slice``
-     - 041 (routed again on run 039's A0 slice)
+     - 042 (routed again on run 039's A0 slice)
      - SIGNOFF PASS, 29 passed
    * - B0
      - ``rpm_top``
-     - patched and proved on run 041's A0 top, not routed
-     - not signed off
+     - 042 (routed on run 042's A0 top)
+     - SIGNOFF FAIL: setup -53.2 ps at SS on four grant-loop endpoints
 
 Run 039's slice is run 036's layout with one clock leaf buffer in its SLVT
 flavour, so the slice's figures that the swap cannot change name run 036.
 
-Run 041's top is routed and extracted, and its figures below are read
-from it, but it is not signed off: eight output registers of the
-up-staging are clocked 60.2 ps before the core clock's mean at SS, against
-58.8 ps, and flat timing reads hold -1.7 ps at FF on three paths from
-``u_slice1``'s outputs. So no top layout is handed off. The last routed
-tops of earlier RTL (runs 031 and 033, and B0's top of run 035) predate
-the reset mends and are withdrawn. ``make
-signoff`` from a clean checkout has not run on these layouts.
+Run 042's top is run 040's detailed route with run 042's routed ECOs,
+extracted and signed off, and its figures below are read from it. Flat
+timing across the hierarchy passes on it (setup +10.5 ps at SS, hold
++1.0 ps at FF flat, run 042). The last routed tops of earlier RTL (runs
+031 and 033, and B0's top of run 035) predate the reset mends and are
+withdrawn. ``make signoff`` from a clean checkout has not run on these
+layouts.
 
 The SRAMs have a typical Liberty view only, derated by 10%, and the top is
 timed on the slice's timing models. Every timing figure below rests on
@@ -196,7 +196,7 @@ stages, and check no removal on it.
 The top's models give ``core_rst_n`` a setup arc against ``core_clk``,
 ``axil_rst_n`` one against ``axil_clk``, and each link reset one against
 its link clock and one against ``core_clk``; none has a hold arc (run
-041).
+042).
 The slice's models give ``core_rst_n`` a setup and a hold arc against
 ``core_clk`` (the recovery and removal of the flops that it clears), and
 each link reset a setup arc against ``core_clk`` and one against its own
@@ -256,14 +256,14 @@ down to the M9 straps comes on top of them.
      - 1.35% (8.5 mV), 46.7 mW (run 039)
    * - drop in the top, from its M9 pins
      - 1.5%
-     - 1.31% (8.26 mV) on VDD, 1.30% on VSS (run 041)
+     - 1.31% (8.26 mV) on VDD, 1.30% on VSS (run 042)
    * - both levels, the sum
      - 3%
-     - 2.66% (runs 039 and 041)
+     - 2.66% (runs 039 and 042)
    * - block power at SS
      -
      - 231.9 mW on the sign-off workload, slices and SRAMs included (run
-       041)
+       042)
 
 Timing views
 ------------
@@ -292,12 +292,12 @@ balance, are below (rising edge, estimates).
      - SS, TT, FF
    * - ``core_clk``
      - earliest sink 181.6, 142.2, 120.0 ps; latest 626.7, 479.1,
-       396.9 ps (run 041)
+       396.9 ps (run 042)
    * - ``axil_clk``
      - earliest 549.5, 407.5, 322.7 ps; latest 572.6, 426.3, 339.3 ps
-       (run 041)
+       (run 042)
    * - ``pN_link_clk``
-     - 0.7 to 0.9 ps, the wire to the slice pins (run 041)
+     - 0.7 to 1.4 ps, the wire to the slice pins (run 042)
 
 The link clocks reach registers only inside the slices, whose insertion the
 slice models carry in their arcs, so the top's model shows only the wire to
@@ -340,21 +340,21 @@ Pin capacitance in the SS model:
    * - pins
      - capacitance
    * - ``core_clk``, ``axil_clk``
-     - 9.30 fF, 6.30 fF (run 041)
+     - 9.30 fF, 6.30 fF (run 042)
    * - ``pN_link_clk``
-     - 10.72 to 12.59 fF (run 041)
+     - 10.72 to 12.59 fF (run 042)
    * - link inputs
-     - 0.08 to 0.86 fF (run 041)
+     - 0.08 to 0.86 fF (run 042)
    * - ``s_axis_*`` inputs, ``m_axis_tready``
-     - 0.21 to 5.20 fF (run 041)
+     - 0.93 to 5.20 fF (run 042)
    * - ``s_axil_*`` inputs
-     - at most 1.33 fF; inputs that drive nothing read 0 (run 041)
+     - at most 1.33 fF; inputs that drive nothing read 0 (run 042)
    * - ``scan_in``
-     - 0.75 to 13.25 fF (run 041)
+     - 0.75 to 13.25 fF (run 042)
    * - ``scan_en``, ``test_mode``
-     - 1.23 fF, 0.74 fF (run 041)
+     - 1.23 fF, 0.74 fF (run 042)
    * - resets
-     - 0.59 to 1.99 fF (run 041)
+     - 0.59 to 1.99 fF (run 042)
 
 Port budgets
 ~~~~~~~~~~~~
@@ -388,8 +388,7 @@ the core clock) of their mean clock arrival at every corner.
    * - ``rpm_slice``
      - 36.4 ps (run 039)
    * - ``rpm_top``
-     - 60.2 ps (miss, 8 of 334 port registers early; 50.8 ps at TT, 45.4
-       ps at FF; run 041)
+     - 55.7 ps (46.2 ps at TT, 42.2 ps at FF; run 042)
 
 Scan
 ----
@@ -430,11 +429,11 @@ reset, run 038).
    * - 32 to 38
      - top
      - ``core_clk``
-     - 921 to 922 (run 041)
+     - 921 to 922 (run 042)
    * - 39
      - top
      - ``axil_clk``
-     - 116 (run 041)
+     - 116 (run 042)
 
 No chain is longer than 1,000 flops, so a load of the longest chain takes at
 most 10 us at 100 MHz. The chains are stitched from each flop's ``QN`` to
@@ -450,7 +449,7 @@ neither is a change of ``scan_en``.
 
 The scan shift simulation shifts 128 pattern bits through each of the 40
 chains of the routed top, through the four slices' netlists, and passes
-(run 041, ``make scan-shift-top``).
+(run 042, ``make scan-shift-top``).
 
 Spares
 ------
@@ -479,7 +478,7 @@ B0 credit change. Stepping B0 is built from these spares.
    * - ``rpm_top``
      - not read yet
      - not read yet
-     - 23 (run 041)
+     - 23 (run 042)
 
 Stepping B0
 -----------
@@ -562,12 +561,11 @@ Open items
 
    * - item
      - state
-   * - the top of the current RTL
-     - routed (run 041), not signed off: port skew 60.2 ps at SS against
-       58.8 ps, and flat hold -1.7 ps at FF from ``u_slice1``'s outputs;
-       neither stepping's top is handed off
    * - B0's top
-     - patched from 23 spares and proved on run 041's A0 top; not routed
+     - routed on run 042's A0 top, B0's checks pass, but sign-off fails
+       on setup at SS (-53.2 ps on four grant-loop endpoints; the patch's
+       spare gates take about 310 ps of the loop, where A0 keeps 276.2
+       ps); not signed off
    * - slice utilization, against 56%
      - 57.1% at the final stage (run 036)
    * - ``make signoff`` from a clean checkout, and two complete builds of

@@ -185,9 +185,12 @@ The clock pin slew at TT is kept under 60 ps by placing a tree buffer that
 drives a slice's clock pin at that pin, by moving a register more than 25
 um from its leaf to a nearer leaf of its own kind, and by a BUFx16f for
 each SRAM's two clock pins. At run 039's global route no clock pin read
-over 58 ps; routed, sign-off reads 40.5 ps at TT (run 041). The tree left
-eight output registers of the up-staging 60.2 ps before the mean at SS
-(run 041), over the 58.8 ps that port registers may be from it.
+over 58 ps; routed, sign-off reads 40.5 ps at TT (run 042). The tree
+leaves the up-staging's output registers, below their clock gate, up to
+60.2 ps before the core clock's mean at SS, over the 58.8 ps that port
+registers may be from it; the routed ECO swaps the leaf buffers above
+those more than 55.8 ps from the mean to a slower flavour, which left
+them at most 55.7 ps early at SS (run 042).
 
 Every crossing between a link clock and ``core_clk`` passes a two-stage
 synchronizer: the FIFO pointers and the returned Rx space and sent counts as

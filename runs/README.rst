@@ -459,3 +459,33 @@ estimates. A record of each run stands beside this table.
      - 0
      - 0 (``signoff``)
      - 6,444.2 um2
+   * - 042
+     - top: routed ECO with a port-skew step, on run 040's detailed route
+     - ``3c3af04``
+     - final database, views, sign-off (SIGNOFF PASS, 29 passed), flat timing PASS
+     - +10.2 (``signoff``); +10.5 (flat timing, SS)
+     - 0
+     - +5.7 (FF, ``signoff``); +1.0 (FF, flat timing)
+     - 0
+     - 0 (``signoff``)
+     - 6,471.5 um2 (``signoff``)
+   * - 042
+     - B0 slice again on run 039's A0 slice, from a new checkout
+     - ``ce7801d``
+     - routed, signed off
+     - +84.2 (``signoff``)
+     - 0
+     - +5.2 (``signoff``)
+     -
+     - 0 (``signoff``)
+     -
+   * - 042
+     - B0 top on run 042's A0 top (arbiter patch, held route in seven rounds)
+     - ``4ece3c4``
+     - routed, B0's checks PASS, sign-off (SIGNOFF FAIL, 29 passed: setup at SS)
+     - -53.2 (``signoff``); -34.4 (grant loop, ``make b0-grant-loop``)
+     - -104.2
+     - +5.7 (FF, ``signoff``)
+     -
+     - 0 (``signoff``)
+     - 6,471.5 um2 (``signoff``)

@@ -45,11 +45,11 @@ rpm_top,core_area_um2,117839
 rpm_top,die_area_um2,119377
 rpm_top,excepted_endpoints,48
 rpm_top,exceptions,12
-rpm_top,hold_slack_ns,0.005641
+rpm_top,hold_slack_ns,0.005659
 rpm_top,max_delays_ns,1.176
 rpm_top,period_ns,1.176
-rpm_top,power_mw,231.927
-rpm_top,setup_slack_ns,0.01022
+rpm_top,power_mw,231.922
+rpm_top,setup_slack_ns,0.010194
 rpm_top,synth_cells,32722
 rpm_top,timed_endpoints,31870
 rpm_top,wire_length_um,438179
@@ -58,16 +58,16 @@ rpm_top_b0,bench_down_gbps,80
 rpm_top_b0,bench_switch_down_gbps,108.84
 rpm_top_b0,bench_switch_up_gbps,108.84
 rpm_top_b0,bench_up_gbps,79.44
-rpm_top_b0,cell_area_um2,6454.43
+rpm_top_b0,cell_area_um2,6471.51
 rpm_top_b0,core_area_um2,117839
 rpm_top_b0,die_area_um2,119377
-rpm_top_b0,excepted_endpoints,40
+rpm_top_b0,excepted_endpoints,48
 rpm_top_b0,exceptions,12
-rpm_top_b0,hold_slack_ns,0.005078
+rpm_top_b0,hold_slack_ns,0.005659
 rpm_top_b0,max_delays_ns,1.176
 rpm_top_b0,period_ns,1.176
-rpm_top_b0,power_mw,231.966
-rpm_top_b0,setup_slack_ns,-0.413229
-rpm_top_b0,synth_cells,32810
-rpm_top_b0,timed_endpoints,31792
-rpm_top_b0,wire_length_um,438354
+rpm_top_b0,power_mw,231.732
+rpm_top_b0,setup_slack_ns,-0.053171
+rpm_top_b0,synth_cells,32509
+rpm_top_b0,timed_endpoints,31870
+rpm_top_b0,wire_length_um,438620

@@ -12,8 +12,8 @@ arbiter, the tag table, the staging buffers and the AXI4-Lite register file.
 
 The routed slice above is run 036's layout, of the current RTL, which run
 039 signs off with one clock leaf buffer in its SLVT flavour. The routed
-top below is run 041's final layout, of the current RTL: run 040's
-detailed route with run 041's routed ECOs.
+top below is run 042's final layout, of the current RTL: run 040's
+detailed route with run 042's routed ECOs.
 
 ![routed rpm_top](runs/img/rpm_top_routed.png)
 
@@ -22,11 +22,11 @@ from its pin: the synchronizers are cleared from the raw reset and release
 on the clock, a timeout decided under one TIMEOUT value lapses when the
 value changes, and a request that the link was down for while it came in
 is flushed (`e5a51f1`). These change both levels, so every layout built
-before them is withdrawn from the hand-off, and both levels are being
-rebuilt on the current RTL. The status and the targets name the run and
-commit of each figure. Run 041's figures come from the flow at `44ea847`
-(top) and `a96fb01` (B0's slice); `dbebbe8` changes the top's routed ECO
-after them, and a build of it gives another top layout, not yet routed.
+before them is withdrawn from the hand-off. On the current RTL, A0's
+slice and top and B0's slice are signed off; B0's top misses setup in the
+grant loop. The status and the targets name the run and commit of each
+figure. Run 042's figures come from the flow at `3c3af04` (A0's top),
+`ce7801d` (B0's slice) and `4ece3c4` (B0's top).
 
 - A0 slice (run 039, run 036's layout with the routed ECO's clock pin
   step of `5108cb6`; sign-off at `000bf82`): SIGNOFF PASS, 28 passed.
@@ -34,31 +34,32 @@ after them, and a build of it gives another top layout, not yet routed.
   port skew 36.4 ps, drop 1.35%, mutants 93.3% and 100% in control. The
   project's own utilization target is missed (57.1% against 56%,
   `signoff/pending`).
-- B0 slice (run 041 at `a96fb01`, on A0's run 039): the credit patch from
-  14 spare gates, proved, routed by the held route in three rounds; B0's
+- B0 slice (run 042 at `ce7801d`, on A0's run 039; built again from a
+  new checkout, as in run 041 at `a96fb01`): the credit patch from 14
+  spare gates, proved, routed by the held route in three rounds; B0's
   checks pass (no layer below M1 differs, 14 spare gates, clock tree
   unchanged); SIGNOFF PASS, 29 passed, with the same figures as run 039.
-- A0 top (run 041, flow at `44ea847`, on run 039's slice views; run
+- A0 top (run 042, flow at `3c3af04`, on run 039's slice views; run
   040's detailed route): the routed ECO judges setup at SS alone and hold
-  at TT alone and at FF alone, as sign-off does, and slows cells at FF on
-  hold paths; the slew ECO buffers four nets (18 buffers) and its held
-  route ends in three rounds. Flow's final report: setup +16.2 ps at SS,
-  hold +5.6 ps at SS and +5.7 ps at FF, grant loop +276.2 ps.
-  Sign-off (`signoff run`, run 041): SIGNOFF FAIL, 28 passed, on one
-  miss, the core clock's port skew at SS: eight up-staging output
-  registers are clocked 60.2 ps before the mean against 58.8 ps (45.4 and
-  50.8 ps at FF and TT pass). Slack, electrical, routing, DRC, LVS, drop
-  (1.31%) and every other group pass: setup +10.2 ps at SS, hold +5.6 ps
-  at SS, +10.1 ps at TT and +5.7 ps at FF, clock pin slew 40.5 ps at TT.
-  The scan shift passes on all 40 chains. Flat timing fails:
-  hold -1.7 ps at FF on three paths from `u_slice1`'s outputs into the up
-  switch, which the slice models read at +9.2 ps; the ECO's step for paths
-  from a slice's outputs (`44ea847`) did not recognize them, and its mend
-  (`dbebbe8`) has run only to the routed ECO, on a copy (run 041).
-- B0 top: its arbiter patch (23 spare gates, 46 nets) is applied to run
-  041's A0 top and proved equal to B0's synthesized netlist on its 100
-  changed points; A0's own netlist fails the proof, as it must. Its held
-  route, views, checks and sign-off have not run on this A0 top.
+  at TT alone and at FF alone, as sign-off does; a port-skew step slows
+  three clock leaf buffers above early output registers; slower flavours
+  at FF hold the paths from the slices' outputs to 15 ps on the models;
+  the slew ECO buffers four nets (18 buffers) and its held route ends in
+  three rounds. Sign-off (`signoff run`, run 042): SIGNOFF PASS, 29
+  passed. Setup +10.2 ps at SS, hold +15.6 ps at SS, +10.1 ps at TT and
+  +5.7 ps at FF, core clock port skew 55.7, 46.2 and 42.2 ps at SS, TT and
+  FF (58.8 ps), clock pin slew 40.5 ps at TT, drop 1.31%. Flat timing
+  passes (`make flat-timing`): setup +10.5 ps, hold +1.0 ps at FF flat in
+  both modes. The scan shift passes on all 40 chains.
+- B0 top (run 042, on A0's run 042 top): the arbiter patch from 23 spare
+  gates, proved on its 100 changed points (A0's own netlist fails the
+  proof), routed by the held route in seven rounds; B0's checks pass (no
+  layer below M1 differs, 23 spare gates, 1,949 clock cells and 8,545
+  clock pins unchanged). Sign-off (`signoff run`, run 042): SIGNOFF FAIL
+  on setup at SS alone, -53.2 ps on 4 of 15,393 endpoints, all in the
+  grant loop (`make b0-grant-loop`: -34.4 ps into the grant from the
+  eligibility registers, against +276.2 ps in A0). The patch's five spare
+  gates take about 310 ps of the loop, where run 033's took 167 ps.
 
 What is done:
 
@@ -141,6 +142,13 @@ What is done:
 - the routed ECO's port-skew step in the slice (run 020): port registers
   more than 4% of the period after their clock's mean get SLVT clock
   buffers above them
+- the top's routed ECO port-skew step (run 042): each port register more
+  than 55.8 ps from its clock's mean, read as sign-off reads it (the
+  middle of the early and late arrival, against the mean of every flop of
+  the clock), gets the clock buffer above it a flavour slower or faster
+- content stamps in place of dates for B0's synthesis, patch and held
+  route, the top's slew held route and both levels' views (`ce7801d`,
+  `4ece3c4`), so a new checkout builds none of them again
 - the repair stages of both levels lift the case analysis of `scan_en`
   and `test_mode` around `repair_design`, which skips a constant net
 - the ECO round with rerouting (`flow/common/eco_route.tcl`): only new and
@@ -165,29 +173,35 @@ What is done:
 
 What is open:
 
-- the top of the current RTL: signed off, with its hand-off, and B0's top
-  on it. Run 041's final layout misses two things. Sign-off's port skew at
-  SS: eight output registers of the up-staging are 60.2 ps early against
-  58.8 ps, and the top's routed ECO has no port-skew step (the slice's
-  speeds up late registers only). Flat timing: hold -1.7 ps at FF on three
-  paths from `u_slice1`'s outputs, which the slice models read 10.9 ps
-  better; the routed ECO's slice-output step is mended (`dbebbe8`) and on a
-  copy took that path to 13.9 ps on the models, but has not been routed,
-  flat-timed or signed off. The engine's input registers and the register
-  at the mean arrival that their budget counts from sit on separate trees
-  from the clock port, so the derates act on the whole insertion and each
-  engine input needs about 36 ps of hold at every corner before repair.
-  From the routed ECO to a sign-off takes about 3 h (ECO 22 min, slew ECO
-  and held route 35 min, final stage 12 min, views 15 min, sign-off 85
-  min); a full top build about 6 h at twelve threads
+- B0's top misses setup at SS by 53.2 ps on four grant-loop endpoints
+  (run 042). Each of the patch's 23 gates is the nearest free spare to its
+  anchor, so the 23 gates spread over seven spare clusters across 27
+  um: in the worst path the first NOR2 stands
+  11 um from its anchor and 20 um from the next gate, and the five x1
+  gates take 314 ps with their wires. A0's 250 ps reserve in the grant
+  loop (R7) is met (+276.2 ps) but does not cover this patch. Not mended:
+  choosing the spares for the whole path's delay rather than each gate's
+  distance, and reserving the arbiter clusters' gates for this change,
+  are the next steps; each needs a new held route (57 min) and sign-off
+  (45 min)
+- a full top rebuild: from the routed ECO to a sign-off takes about 2.5 h
+  (ECO 35 min, slew ECO and held route 35 min, final stage 5 min, views
+  25 min, sign-off 45 min, run 042); a full top build about 6 h at twelve threads.
+  The engine's input registers and the register at the mean arrival that
+  their budget counts from sit on separate trees from the clock port, so
+  the derates act on the whole insertion and each engine input needs about
+  36 ps of hold at every corner before repair
 - the slice's utilization, 57.1% against 56% (runs 020 and 036). The link
   clocks' 100 ps of shift hold uncertainty needs about 3,400 hold buffers on
   their scan paths, about 340 um2, and neither the leaf order nor power
   recovery freed enough
-- flat timing of the top (run 041): func hold -1.7 ps at FF flat, +5.7 ps
-  on the slice models; setup +10.4 ps at SS, shift hold +1.0 ps flat.
-  The models read hold from the slices' outputs 6.5 to 10.9 ps better
-  than flat, and hold into the slices up to 23.3 ps better
+- flat timing of the top passes with little margin (run 042): func hold
+  +1.0 ps at FF flat into `u_slice0`, which the slice models read at
+  24.3 ps, and +2.4 ps flat from `u_slice1`'s outputs (13.1 ps on the
+  models). The models read hold from the slices' outputs 6.5 to 10.9 ps
+  better than flat, and hold into the slices up to 23.3 ps better; the
+  cause of the second is not found (the views are written without a
+  driving cell on the clock ports)
 - `make signoff` from a clean checkout: not run. A second build of the
   slice from a clean checkout (run 040) equals run 039's in 23 of its 24
   outputs; the global route's database differs in bytes while its DEF,
@@ -213,9 +227,6 @@ What is open:
   match-result queue in the cycle another is read loses its timer hold.
   The port is proved never to fill that queue (`make formal-rx-results`),
   so no input reaches it, and the check of the buffer alone stays a miss
-- the spread of the top's registers (plan 150 ps at SS): 138.1 ps after
-  the tree in run 039, not yet read routed (runs 023 and 025 had 156.4
-  and 152.5 ps routed)
 - the routed ECO's clock pin step repeats between the slice's and the
   top's scripts, since each level keeps its own stage scripts
 - surviving mutants: two at the top (`rpm_tx_unpack.sv` line 42, and a slot
@@ -234,22 +245,23 @@ What is open:
 ## Targets
 
 Figures are from the runs named beside them, whose records are in `runs/`:
-the slice of runs 001, 011, 017, 036, 039 and 041, the top of runs 019,
+the slice of runs 001, 011, 017, 036, 039, 041 and 042, the top of runs 019,
 023, 025, 031, 033 and 035 (RTL before the reset mends; run 031: run
 025's layout with the slew ECO, flow at `5d32c75`) and of runs 039 (to
-global route) and 041 (routed and extracted, flow at `44ea847`) of the
-current RTL. A row that names only runs before 036 is of RTL before
+global route), 041 (routed and extracted, flow at `44ea847`) and 042
+(routed, extracted and signed off, flow at `3c3af04`) of the current
+RTL. A row that names only runs before 036 is of RTL before
 the reset mends. Slack is at SS with 5% OCV and the SRAMs' 10% derate, and
 every figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 850 MHz, setup uncertainty 35 ps | routed WNS +84.2 ps, TNS 0 (`signoff`) | 039 |
-| core clock, top | 850 MHz | current RTL: routed WNS +10.2 ps at SS, TNS 0 (`signoff`, run 041, SIGNOFF FAIL on port skew alone) | 041 |
-| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top +5.7 ps at FF, +10.1 ps at TT, +5.6 ps at SS (`signoff`, run 041) | 039, 041 |
-| flat timing | the top's own figures | func setup +10.4 ps flat and on the slice models; hold -1.7 ps at FF flat (miss), +5.7 ps on the slice models; shift hold +1.0 ps flat (`make flat-timing`) | 041 |
+| core clock, top | 850 MHz | current RTL: routed WNS +10.2 ps at SS, TNS 0 (`signoff`, run 042) | 042 |
+| hold | no negative slack at FF | slice +5.2 ps at FF, +7.3 ps at TT, +5.3 ps at SS (`signoff`, run 039); top +5.7 ps at FF, +10.1 ps at TT, +15.6 ps at SS (`signoff`, run 042) | 039, 042 |
+| flat timing | the top's own figures | func setup +10.5 ps flat and on the slice models; hold +1.0 ps at FF flat, +5.7 ps on the slice models; shift hold +1.0 ps flat (`make flat-timing`) | 042 |
 | slice cells | about 22,000 | 25,565 at synthesis (sign-off's count), `DESC_DEPTH` 8; 35,180 placed | 039 |
-| top cells | about 16,000 | current RTL: 43,003 in the final layout besides the slices, 4,527 of them hold buffers (run 041); 32,722 at synthesis (sign-off's count, run 041) | 041 |
+| top cells | about 16,000 | current RTL: 43,003 in the final layout besides the slices, 4,527 of them hold buffers (run 041; run 042 swaps flavours only); 32,722 at synthesis (sign-off's count, runs 041 and 042) | 041, 042 |
 | placed instances, block | about 104,000 and 38 SRAMs | 182,829 with four slices (32,812 hold buffers), 38 SRAMs (`make instance-classes`) | 017, 019 |
 | `DESC_DEPTH` | 8 to 32, nearest the estimate | 8 | 001 |
 | upstream links at line rate | at least 78 Gb/s | 79.37 Gb/s | 017, 019 |
@@ -257,20 +269,20 @@ every figure that rests on the SRAMs' typical-only views is an estimate.
 | switch, saturated, each way | at least 107.7 Gb/s | 108.84 Gb/s | 017, 019 |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% at `975f25a` (96.7% at run 019's RTL) | 033 |
 | mutants, slice | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100%, with the slice bench (86.7% and 95.0% by the top bench alone, runs 008 and 011) | 039 |
-| arbiter grant loop (R7) | at least 250 ps setup slack at SS | current RTL: routed +276.2 ps (flow's final report on its own extraction, run 041); RTL before the reset mends: routed +349.4 ps (`make check-targets-top`, extracted SPEF, run 031), +182.4 ps with B0's patch (run 033) | 041, 031, 033 |
+| arbiter grant loop (R7) | at least 250 ps setup slack at SS | current RTL: routed +276.2 ps (flow's final report on its own extraction, runs 041 and 042); B0's patch -34.4 ps (miss, `make b0-grant-loop`, run 042); RTL before the reset mends: routed +349.4 ps (`make check-targets-top`, extracted SPEF, run 031), +182.4 ps with B0's patch (run 033) | 041, 042, 031, 033 |
 | completion to grant | at most 6 core cycles, from an assertion | 5 cycles, assertion `a_grant_after_completion` in `rpm_top` | 019 |
 | slice utilization | 56% with spares, final | 57.1% (miss, `signoff/pending`) | 039 |
 | spares | at least 2%, within 15 um, flops on leaves and in chains | slice 2.61%, 10.6 um, all 202 spare flops on leaves and in whole chains (run 039); top 2.78%, 12.9 um, all 113 spare flops likewise (run 023) | 039, 023 |
 | SLVT share | at most 32% of cells | slice 5.27% (run 039), top 9.14% (run 019) | 039, 019 |
 | channels between slices | at most 10 um | 4.176 um | 019 |
 | layers | slice M1-M6, top M1-M7, power M8-M9 | slice signals M1-M6, supply at most M6; top signals M1-M7, mesh on M8 and M9 | 017, 019 |
-| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; top clock pin slew 40.5 ps at TT, core_clk port skew 60.2 ps at SS (miss: 8 of 334 port registers early), 50.8 ps at TT, 45.4 ps at FF (`signoff`, run 041); top registers 565.1 to 697.3 ps routed, spread 132.2 ps (flow's final report, run 041; plan 150 ps) | 039, 041 |
+| clock trees | skew and insertion per clock; clock pin slew at most 60 ps at TT | slice clock pin slew 57.9 ps at TT, core_clk port skew 36.4 ps at SS (58.8 ps), run 039; top clock pin slew 40.5 ps at TT, core_clk port skew 55.7 ps at SS, 46.2 ps at TT, 42.2 ps at FF (`signoff`, run 042); top registers 566.8 to 697.3 ps routed, spread 130.5 ps at SS (flow's final report, run 042; plan 150 ps) | 039, 042 |
 | congestion (R9) | no overflow | current RTL: no overflow at global route, 15.4% of resources (run 039); over the strip and channels median 48.6%, 90th percentile 86.1% (run 019) | 039, 019 |
 | coverage, top (in CI) | 90% of lines and branches | lines 100%, branches 99.8% | 019 |
 | coverage, slice (in CI) | 90% of lines and branches | lines 100%, branches 99.7% | 039 |
-| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.26 mV, sign-off's `ir`, run 041) | 039, 041 |
+| static IR drop (R10) | 1.5% a level | slice 1.35% (8.5 mV, run 039); top 1.31% (8.26 mV, sign-off's `ir`, run 042) | 039, 042 |
 | outline | slice 104.112 x 208.440 um, block 436.032 x 273.780 um | as planned (the `die_area_um2` goals pass) | 017, 019 |
-| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 039, at `000bf82`); B0 slice: SIGNOFF PASS, 29 passed (run 041, at `a96fb01`); A0 top: SIGNOFF FAIL, 28 passed, port skew (run 041, flow at `44ea847`); B0 top: patched and proved on run 041's A0 top, not routed; `make signoff` from a clean checkout not run | 039, 041 |
+| sign-off | SIGNOFF PASS at both levels | A0 slice: SIGNOFF PASS, 28 passed (run 039, at `000bf82`); B0 slice: SIGNOFF PASS, 29 passed (run 042, at `ce7801d`); A0 top: SIGNOFF PASS, 29 passed (run 042, flow at `3c3af04`); B0 top: SIGNOFF FAIL, setup -53.2 ps at SS in the grant loop (run 042); `make signoff` from a clean checkout not run | 039, 042 |
 
 ## Using the repository
 
