@@ -175,10 +175,9 @@ What is open:
 
 - B0's top misses setup at SS by 53.2 ps on four grant-loop endpoints
   (run 042). Each of the patch's 23 gates is the nearest free spare to its
-  anchor, so the 23 gates spread over seven spare clusters across 27
-  um: in the worst path the first NOR2 stands
-  11 um from its anchor and 20 um from the next gate, and the five x1
-  gates take 314 ps with their wires. A0's 250 ps reserve in the grant
+  anchor, so the 23 gates spread over seven spare clusters across 27 um:
+  in the worst path the first NOR2 stands 11 um from its anchor and 20 um
+  from the next gate, and the five x1 gates take 314 ps with their wires. A0's 250 ps reserve in the grant
   loop (R7) is met (+276.2 ps) but does not cover this patch. Not mended:
   choosing the spares for the whole path's delay rather than each gate's
   distance, and reserving the arbiter clusters' gates for this change,
@@ -186,8 +185,8 @@ What is open:
   (45 min)
 - a full top rebuild: from the routed ECO to a sign-off takes about 2.5 h
   (ECO 35 min, slew ECO and held route 35 min, final stage 5 min, views
-  25 min, sign-off 45 min, run 042); a full top build about 6 h at twelve threads.
-  The engine's input registers and the register at the mean arrival that
+  25 min, sign-off 45 min, run 042); a full top build about 6 h at
+  twelve threads. The engine's input registers and the register at the mean arrival that
   their budget counts from sit on separate trees from the clock port, so
   the derates act on the whole insertion and each engine input needs about
   36 ps of hold at every corner before repair
