@@ -179,6 +179,17 @@ by the delay of the whole path, and the arbiter's own clusters kept for
 this change, each need a new held route (57 minutes) and sign-off (45
 minutes).
 
+A trial on scratch copies, not committed, timed the loop on placement
+estimates (``estimate_parasitics -placement``, SS alone, A0's slice
+views) for three databases: A0's final top +350.1 ps (routed: +276.2),
+this run's unrouted patch +107.7 ps (routed: -34.4), and a patch whose
+eight periodic terms were reserved jointly, the closest register and spare
+first, with two copies of the OR of the halves, each for the four
+contending gates nearest it (24 spares) +134.6 ps. The joint choice gains
+about 27 ps on the estimates; the held route cost this run's patch about
+68 ps more than routing cost A0 against the same estimates. Neither alone
+covers the 53.2 ps.
+
 Hand-off
 --------
 

@@ -182,7 +182,9 @@ What is open:
   choosing the spares for the whole path's delay rather than each gate's
   distance, and reserving the arbiter clusters' gates for this change,
   are the next steps; each needs a new held route (57 min) and sign-off
-  (45 min)
+  (45 min). A trial of the first on placement estimates gained about 27
+  ps, and the held route cost the patch about 68 ps more than routing
+  cost A0 (run 042 record), so neither alone closes the loop
 - a full top rebuild: from the routed ECO to a sign-off takes about 2.5 h
   (ECO 35 min, slew ECO and held route 35 min, final stage 5 min, views
   25 min, sign-off 45 min, run 042); a full top build about 6 h at
